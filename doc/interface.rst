@@ -470,14 +470,18 @@ starts a section only after its tag has been matched:
   next section is examined.
 
 A missing section can only be seen when the next section arrives, so the
-output waits (``out_tvalid`` low) until it does.
+output waits (``out_tvalid`` low) until it does. The wait also ends when the
+strobe of a later symbol has come and the output has had nothing to send for
+32 clk_core cycles. The expected section is then missing as above. This ends
+the wait for a section that ``rst_fh_n`` removed from the window when the DU
+sends nothing more for that subframe.
 
 In a subframe that is not output, each enabled carrier and symbol 0 to 2 in
-turn drops the oldest section when its tag is that carrier-symbol, and
-otherwise drops nothing and goes on without waiting. No status bit is set for
-this. The DU still sends the sections of such a subframe at the CFI it
-intended, and the first beat of each must be in the window before the strobe
-of its symbol.
+turn waits for the start of the oldest section in the window, from the strobe
+of its symbol until the next strobe. It drops that section when its tag is
+that carrier-symbol, and otherwise leaves it and goes on. No status bit is set
+for this. The DU still sends the sections of such a subframe at the CFI it
+intended, and each must start before the strobe that follows its symbol.
 
 
 Output stream

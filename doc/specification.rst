@@ -423,7 +423,23 @@ issued. A subframe that is not coded by its first strobe is not output. Its
 jobs are issued as discard jobs, each of which passes a marker through the
 output FIFO, and the read side drops the matching section only when the marker
 is taken at the strobe. A section that arrives after the previous symbol's
-strobe is therefore still found.
+strobe is therefore still found. When no section has started by then, the
+discard job waits for the next start entry until the strobe toggle changes, so
+a section whose first beat is still crossing from clk_fh is not left behind to
+fill the window.
+
+The strobe pulse on clk_div4 keeps the clock wake request asserted until it has
+been sampled. Without this, an idle block would gate off the clk_div4 edge that
+reads the pulse, and the scheduler would see ``tmr_subframe`` only at the next
+strobe.
+
+A job of the read side that is waiting for a start entry gives the section up
+after 32 clk_core cycles in which the output FIFO is empty and a release of a
+later symbol is pending. Its data REs are output as 0 and SECT_ERROR is set,
+as for any missing section. This ends the wait for a section that ``rst_fh_n``
+removed from the window. Without it, the first section of the next subframe
+would look older than the awaited one, since tags carry no subframe number,
+and would be dropped.
 
 Output FIFO depth
 ~~~~~~~~~~~~~~~~~

@@ -70,6 +70,7 @@ module crg_mapper #(
     wire [1:0] release_count;
     wire [1:0] done_count_next;
     wire       mid_symbol_next;
+    wire       strobe_toggle;
 
     crg_strobe u_strobe (
         .clk_core_free   (clk_core_free),
@@ -82,6 +83,7 @@ module crg_mapper #(
         .skip_toggle     (skip_toggle),
         .release_count   (release_count),
         .wake_strobe     (wake_strobe),
+        .strobe_toggle   (strobe_toggle),
         .sf_start        (sf_start),
         .sym_start       (sym_start),
         .sym_index       (sym_index)
@@ -246,6 +248,7 @@ module crg_mapper #(
     wire [127:0] data_head;
     wire         data_pop;
     wire [2:0]   markers_done;
+    wire         starved_late;
     wire         sect_error;
     wire         window_active;
 
@@ -270,6 +273,8 @@ module crg_mapper #(
         .claimed_beats (claimed_beats),
         .data_at_least (data_at_least),
         .markers_done  (markers_done),
+        .strobe_toggle (strobe_toggle),
+        .starved_late  (starved_late),
         .sect_error    (sect_error),
         .active        (window_active)
     );
@@ -317,6 +322,7 @@ module crg_mapper #(
         .done_count_next  (done_count_next),
         .mid_symbol_next  (mid_symbol_next),
         .markers_done     (markers_done),
+        .starved_late     (starved_late),
         .issued_groups    (issued_groups),
         .issue_allowed    (issue_allowed),
         .out_tdata        (out_tdata),

@@ -15,6 +15,7 @@ module crg_out_fifo (
     output wire [1:0]   done_count_next,
     output wire         mid_symbol_next,
     output reg  [2:0]   markers_done,
+    output reg          starved_late,
 
     input  wire [3:0]   issued_groups,
     output reg          issue_allowed,
@@ -80,6 +81,7 @@ module crg_out_fifo (
             done_count <= 2'd0;
             mid_symbol <= 1'b0;
             markers_done <= 3'd0;
+            starved_late <= 1'b0;
             popped <= 6'd0;
             issued_seen <= 4'd0;
             issue_allowed <= 1'b0;
@@ -97,6 +99,7 @@ module crg_out_fifo (
 
             done_count <= done_count_next;
             mid_symbol <= mid_symbol_next;
+            starved_late <= (count == 5'd0) && ((release_count - done_count) >= 2'd2);
             if (consume_marker)
                 markers_done <= markers_done + 3'd1;
 

@@ -12,6 +12,7 @@ module crg_strobe (
     input  wire       skip_toggle,
     output reg  [1:0] release_count,
     output reg        wake_strobe,
+    output reg        strobe_toggle,
 
     output reg        sf_start,
     output reg        sym_start,
@@ -23,7 +24,6 @@ module crg_strobe (
     reg subframe_in;
 
     reg [3:0] symbol_count;
-    reg       strobe_toggle;
     reg       strobe_subframe;
     reg [3:0] strobe_index;
     reg       toggle_seen;
@@ -50,7 +50,9 @@ module crg_strobe (
         end else begin
             symbol_in <= tmr_symbol || tmr_subframe;
             subframe_in <= tmr_subframe;
-            wake_strobe <= symbol_in || (strobe_toggle != toggle_seen);
+            // Keep clk_div4 running until the strobe pulse has been sampled. An idle block would
+            // otherwise gate off the edge that reads it, and the pulse would last to the next strobe.
+            wake_strobe <= symbol_in || (strobe_toggle != toggle_seen) || sym_start;
             if (symbol_in) begin
                 symbol_count <= index_now;
                 strobe_toggle <= !strobe_toggle;

@@ -25,6 +25,8 @@ module crg_window_read (
     output reg  [4:1]   data_at_least,
 
     input  wire [2:0]   markers_done,
+    input  wire         strobe_toggle,
+    input  wire         starved_late,
     output reg          sect_error,
     output wire         active
 );
@@ -87,6 +89,9 @@ module crg_window_read (
     reg [10:0] skip_target;
     reg        long_reported;
     reg [2:0]  discards_taken;
+    reg        discard_waiting;
+    reg [4:0]  starved_cycles;
+    reg        waiting_toggle;
 
     wire       job_pending = (job_write_seen != job_read);
     wire [7:0] job_entry = job_queue[job_read[1:0]];
@@ -97,6 +102,10 @@ module crg_window_read (
     wire [4:0] job_key = {job_tag[1:0], job_tag[4:2]};
     wire       head_start = bnd_valid && (bnd_kind == BOUNDARY_START);
     wire       at_end = bnd_valid && (bnd_kind == BOUNDARY_END) && (read_index == bnd_index);
+    wire       marker_ready = (markers_done != discards_taken);
+
+    // A discarded carrier-symbol waits for its section's start entry until the next strobe
+    wire       discard_decide = marker_ready && (bnd_valid || (discard_waiting && (strobe_toggle != waiting_toggle)));
 
     reg take_job;
     reg pop_beat;
@@ -134,7 +143,7 @@ module crg_window_read (
             STATE_ZERO:
                 push_zero = data_room;
             STATE_DISCARD:
-                pop_boundary = (markers_done != discards_taken) && head_start && (bnd_tag == job_tag);
+                pop_boundary = discard_decide && head_start && (bnd_tag == job_tag);
             default: ;
         endcase
     end
@@ -155,6 +164,9 @@ module crg_window_read (
             read_index <= 11'd0;
             long_reported <= 1'b0;
             discards_taken <= 3'd0;
+            discard_waiting <= 1'b0;
+            waiting_toggle <= 1'b0;
+            starved_cycles <= 5'd0;
             job_read <= 3'd0;
             job_write_seen <= 3'd0;
             sect_error <= 1'b0;
@@ -188,6 +200,16 @@ module crg_window_read (
 
                     // Drop a stray end entry or an older section, and zero-fill when a later one shows ours is missing
                     STATE_START: begin
+                        // Give the section up when the output has starved for it past a later strobe
+                        // This ends the wait for a section that rst_fh_n removed from the window.
+                        if (!bnd_valid && starved_late)
+                            starved_cycles <= starved_cycles + 5'd1;
+                        else
+                            starved_cycles <= 5'd0;
+                        if (!bnd_valid && starved_cycles == 5'd31) begin
+                            sect_error <= 1'b1;
+                            state <= STATE_ZERO;
+                        end
                         if (bnd_valid) begin
                             if (!head_start) begin
                                 skip_target <= bnd_index;
@@ -244,12 +266,16 @@ module crg_window_read (
                     end
 
                     STATE_DISCARD: begin
-                        if (markers_done != discards_taken) begin
+                        if (discard_decide) begin
                             discards_taken <= discards_taken + 3'd1;
+                            discard_waiting <= 1'b0;
                             if (pop_boundary)
                                 state <= STATE_DROP;
                             else
                                 state <= STATE_IDLE;
+                        end else if (marker_ready && !discard_waiting) begin
+                            discard_waiting <= 1'b1;
+                            waiting_toggle <= strobe_toggle;
                         end
                     end
 
