@@ -396,13 +396,15 @@
   endfunction
 
   // Mark a subframe's output as unpredictable, including blocks whose strobe has already passed.
+  // A block strobed before the reset may already have output some of its beats, so it takes any
+  // output even where later blocks of the subframe must have none.
   task automatic disturb_subframe(input int sub, input int mode);
     sub_disturbed[sub] = 1'b1;
     sub_disturb_mode[sub] = mode;
     sub_status_skip[sub] = 1'b1;
     for (int b = 0; b < blocks_queued; b++)
       if (block_sub[b] == sub)
-        block_mode[b] = mode;
+        block_mode[b] = (mode == MODE_NONE) ? MODE_ANY : mode;
   endtask
 
   // Wait until a block's output is complete. A symbol whose REs all come from sections follows the section
@@ -421,6 +423,21 @@
       fail($sformatf("subframe %0d symbol %0d: output incomplete after %0d cycles", block_sub[b],
                      block_symbol[b], timeout));
   endtask
+
+  // Bound the symbol 2 output time of a subframe.
+  // A data RE can leave only after its section beat has arrived, one beat per clk_fh cycle, and the
+  // window is nearly empty at the strobe when symbol 1 also came from sections. An all-data symbol 2
+  // of two carriers therefore takes about 6,900 clk_core cycles, more than the strobe spacing.
+  function automatic longint output_timeout(int sub, longint spacing);
+    longint beats;
+    longint section_cycles;
+    beats = 0;
+    for (int i = 0; i < case_sections; i++)
+      if (section_sub[i] == sub && section_symbol[i] == 2)
+        beats += section_beats[i];
+    section_cycles = longint'($ceil(real'(beats) * fh_period_ns / core_period_ns));
+    return (section_cycles > spacing ? section_cycles : spacing) + 4000;
+  endfunction
 
   // Wait until every carrier-symbol expected for the subframe has been output.
   task automatic wait_output_done(input int sub, input longint timeout);
@@ -443,9 +460,14 @@
     logic [31:0] status;
     int mask;
     mask = sub_status_mask[sub] & ~sub_extra_status_mask[sub];
-    if (sub_status_skip[sub])
-      return;
+
+    // clear the events of a disturbed subframe unchecked, so that they do not reach the next one
     reg_read(REG_STATUS, status);
+    if (sub_status_skip[sub]) begin
+      if (status != 0)
+        reg_write(REG_STATUS, status);
+      return;
+    end
     checks++;
     if ((int'(status[7:0]) & mask) != (sub_status_value[sub] & mask))
       fail($sformatf("subframe %0d: STATUS 0x%02h, expected 0x%02h under mask 0x%02h", sub, status[7:0],
@@ -648,7 +670,7 @@
     end
 
     // finish the subframe
-    wait_output_done(sub, spacing + 4000);
+    wait_output_done(sub, output_timeout(sub, spacing));
     if (!next_overlaps)
       wait (desc_tvalid == 1'b0);
     check_status(sub);

@@ -353,14 +353,16 @@ module tb_mapper_path;
     always @(posedge clk_core)
         cycle <= cycle + 1;
 
-    task strobe(input integer symbol);
+    // Measure the latency only where no section error is expected, because the output waits for the
+    // section after a missing one.
+    task strobe(input integer subframe, input integer symbol);
         begin
             @(posedge clk_core) #10;
             tmr_symbol = 1'b1;
             tmr_subframe = (symbol == 0);
             if (symbol < 3) begin
                 strobe_time = cycle;
-                waiting_first = 1'b1;
+                waiting_first = !(subframes[subframe][11] && subframes[subframe][3]);
             end
             @(posedge clk_core) #10;
             tmr_symbol = 1'b0;
@@ -387,7 +389,7 @@ module tb_mapper_path;
             wait (ready_subframe == subframe);
             repeat (600 + ($urandom % 4)) @(posedge clk_core);
             for (symbol = 0; symbol < 4; symbol = symbol + 1) begin
-                strobe(symbol);
+                strobe(subframe, symbol);
                 repeat (SPACING) @(posedge clk_core);
                 while (symbol < 3 && tlast_count < sections_through(subframe, symbol))
                     @(posedge clk_core);
