@@ -53,7 +53,7 @@ module crg_coder #(
     wire clear = reset || cancel;
 
     // Find the next enabled carrier above a given one
-    function [2:0] next_carrier;
+    function automatic [2:0] next_carrier;
         input [2:0] current;
         input [5:0] enable;
         input       from_start;
@@ -550,7 +550,7 @@ module crg_coder #(
     end
 
     // CFI codewords of TS 36.212 table 5.3.4-1, b0 at bit 0
-    function [31:0] pcfich_codeword;
+    function automatic [31:0] pcfich_codeword;
         input [1:0] cfi;
         begin
             case (cfi)

@@ -10,7 +10,7 @@ module crg_coder_phich (
     localparam [15:0] SEQUENCE_SIGNS = 16'b0110_1100_1010_0000;
 
     // Sum four BPSK symbols of sequences first to first + 3 at one spreading position
-    function [3:0] spread_sum;
+    function automatic [3:0] spread_sum;
         input [15:0] fields;
         input integer first;
         input integer symbol;

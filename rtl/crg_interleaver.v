@@ -14,7 +14,7 @@ module crg_interleaver (
 );
 
     // Inter-column permutation of 3GPP TS 36.212, table 5.1.4-2
-    function [4:0] permutation;
+    function automatic [4:0] permutation;
         input [4:0] column;
         begin
             permutation = {column[0], column[1], column[2], column[3], ~column[4]};

@@ -179,7 +179,7 @@ module crg_quad_reader (
     // Precode one RE onto ports 0 and 2, or 1 and 3
     // A PHICH quadruplet keeps all four REs on the pair chosen by (i + group) mod 2, while
     // PDCCH and PCFICH put REs 0 and 1 on ports 0 and 2 and REs 2 and 3 on ports 1 and 3.
-    function [15:0] component;
+    function automatic [15:0] component;
         input        negative;
         input [14:0] magnitude;
         begin
@@ -187,7 +187,7 @@ module crg_quad_reader (
         end
     endfunction
 
-    function [127:0] precode;
+    function automatic [127:0] precode;
         input         use_previous;
         input [1:0]   index;
         input [7:0]   newest_s;

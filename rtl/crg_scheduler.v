@@ -82,7 +82,7 @@ module crg_scheduler #(
     localparam [2:0] BUILD_WAIT_MAP = 3'd4;
 
     // Find the next enabled carrier above a given one
-    function [2:0] next_carrier;
+    function automatic [2:0] next_carrier;
         input [2:0] current;
         input [5:0] enable;
         input       from_start;

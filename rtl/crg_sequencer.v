@@ -59,7 +59,7 @@ module crg_sequencer (
     localparam [1:0] CLASS_PHICH  = 2'd2;
 
     // Cell ID modulo 3 gives the CRS subcarrier shift of symbols 0 and 1
-    function [1:0] modulo_three;
+    function automatic [1:0] modulo_three;
         input [8:0] value;
         integer bit_index;
         reg [2:0] remainder;

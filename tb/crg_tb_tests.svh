@@ -117,18 +117,27 @@
     join_none
   endtask
 
-  task automatic test_workload();
-    real idle_start_ns;
-    start_case(case_name);
-    overlap_sets = 1'b1;
+  // Play every subframe of the case with the run's own disturbances.
+  // Every run goes through this one loop, because Verilator inlines each call of play_subframe
+  // and one copy per run made the bench take a quarter of an hour to compile.
+  task automatic play_subframes();
     for (int sub = 0; sub < case_subframes; sub++) begin
+      if (test_name == "stalls" && sub > 0 && sub_output_mask[sub] != 0)
+        strobe_stall(sub % 4);
+      if (test_name == "window")
+        late_sections = (sub % 2 == 1 && sub_output_mask[sub] != 0) ? 1 : 0;
       play_subframe(sub);
       if (sub == 0)
         full_load_start_ns = $realtime;
     end
     full_load_end_ns = $realtime;
+    late_sections = 0;
+    stall_percent = 0;
+  endtask
 
-    // idle window with clocks running and no traffic
+  // Hold the clocks running with no traffic after the workload, and mark both windows for power.
+  task automatic idle_window();
+    real idle_start_ns;
     wait_core_cycles(2000);
     idle_start_ns = $realtime;
     wait_core_cycles(20000);
@@ -141,43 +150,6 @@
       fail("output during the idle window");
   endtask
 
-  task automatic test_stalls();
-    start_case(case_name);
-    stall_percent = 20;
-    stall_length = 24;
-    extra_spacing = 3000;
-    for (int sub = 0; sub < case_subframes; sub++) begin
-      if (sub > 0 && sub_output_mask[sub] != 0)
-        strobe_stall(sub % 4);
-      play_subframe(sub);
-    end
-    stall_percent = 0;
-  endtask
-
-  task automatic test_window();
-    start_case(case_name);
-    for (int sub = 0; sub < case_subframes; sub++) begin
-      late_sections = (sub % 2 == 1 && sub_output_mask[sub] != 0) ? 1 : 0;
-      play_subframe(sub);
-    end
-    late_sections = 0;
-    checks++;
-    if (window_full_cycles == 0)
-      fail("sect_tready never fell, the window was not filled");
-    else
-      note($sformatf("window full for %0d clk_fh cycles", window_full_cycles));
-  endtask
-
-  task automatic test_resets(input int every);
-    start_case(case_name);
-    mid_reset_every = every;
-    for (int sub = 0; sub < case_subframes; sub++)
-      play_subframe(sub);
-    checks++;
-    if (every > 0 && mid_reset_count == 0)
-      fail("no reset was applied in mid-traffic");
-  endtask
-
   initial begin
     #0.002;
     if (case_name == "")
@@ -186,26 +158,49 @@
                    test_name, case_name, seed, core_period_ns, fh_period_ns, fh_offset_ns, ahb_period_ns,
                    ahb_offset_ns));
     power_up();
+
+    // set up the run
     case (test_name)
       "workload":
-        test_workload();
-      "stalls":
-        test_stalls();
-      "window":
-        test_window();
+        overlap_sets = 1'b1;
+      "stalls": begin
+        stall_percent = 20;
+        stall_length = 24;
+        extra_spacing = 3000;
+      end
       "config": begin
         load_case(case_name);
         register_checks();
-        play_case(case_name);
       end
       "reset_core", "reset_fh", "reset_h", "reset_all":
-        test_resets(2);
+        mid_reset_every = 2;
       "reset_sweep": begin
         sweep_steps = 12;
-        test_resets(3);
+        mid_reset_every = 3;
       end
-      default:
-        play_case(case_name);
+      default: ;
+    endcase
+
+    start_case(case_name);
+    play_subframes();
+
+    // check what the run itself must have seen
+    case (test_name)
+      "workload":
+        idle_window();
+      "window": begin
+        checks++;
+        if (window_full_cycles == 0)
+          fail("sect_tready never fell, the window was not filled");
+        else
+          note($sformatf("window full for %0d clk_fh cycles", window_full_cycles));
+      end
+      "reset_core", "reset_fh", "reset_h", "reset_all", "reset_sweep": begin
+        checks++;
+        if (mid_reset_count == 0)
+          fail("no reset was applied in mid-traffic");
+      end
+      default: ;
     endcase
     finish_run();
   end

@@ -713,8 +713,3 @@
     end
   endtask
 
-  task automatic play_case(input string name);
-    start_case(name);
-    for (int sub = 0; sub < case_subframes; sub++)
-      play_subframe(sub);
-  endtask
