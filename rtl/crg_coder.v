@@ -371,7 +371,7 @@ module crg_coder #(
                     gold_state <= GOLD_PCFICH;
                 end
                 GOLD_PCFICH: begin
-                    gold_pcfich[8 * gold_step +: 8] <= gold_bits;
+                    gold_pcfich <= {gold_bits, gold_pcfich[31:8]};
                     gold_step <= gold_step + 2'd1;
                     if (gold_step == 2'd3)
                         gold_state <= GOLD_JUMP_PDCCH;

@@ -95,6 +95,11 @@ module crg_scheduler #(
         end
     endfunction
 
+    // Decoded writes of per-carrier fields
+    // A write at a variable part-select becomes a negative shift in Yosys, which Verilator
+    // reads as zero, so the sign-off's simulation of the RTL as Yosys reads it lost the data.
+    integer slot;
+
     // Pending subframe record, clk_div2
     reg        pend_valid;
     reg        pend_coding;
@@ -217,8 +222,9 @@ module crg_scheduler #(
                 pend_coded <= 1'b1;
             end
 
-            if (phich_valid)
-                pend_signs[12 * phich_carrier +: 12] <= phich_signs;
+            for (slot = 0; slot < 6; slot = slot + 1)
+                if (phich_valid && phich_carrier == slot[2:0])
+                    pend_signs[12 * slot +: 12] <= phich_signs;
         end
     end
 
@@ -269,8 +275,12 @@ module crg_scheduler #(
                 BUILD_REQUEST: begin
                     if (build_ready) begin
                         built_valid[build_carrier] <= 1'b1;
-                        built_cell_id[9 * build_carrier +: 9] <= build_cell_id;
-                        built_ng[2 * build_carrier +: 2] <= build_ng;
+                        for (slot = 0; slot < 6; slot = slot + 1) begin
+                            if (build_carrier == slot[2:0]) begin
+                                built_cell_id[9 * slot +: 9] <= build_cell_id;
+                                built_ng[2 * slot +: 2] <= build_ng;
+                            end
+                        end
                         built_duration[build_carrier] <= build_duration;
                         build_wait <= 2'd2;
                         build_state <= BUILD_SETTLE;
