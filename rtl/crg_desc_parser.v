@@ -267,9 +267,14 @@ module crg_desc_parser #(
                         order_carrier <= pair_carrier;
                         order_dci <= 1'b1;
                         order_cce <= pair_next_cce;
-                        if (dci_count[6 * wr_half + pair_carrier] == 6'd0)
-                            dci_addr[6 * wr_half + pair_carrier] <= wr_addr;
-                        dci_count[6 * wr_half + pair_carrier] <= dci_count[6 * wr_half + pair_carrier] + 6'd1;
+                        // Decode the carrier, so that synthesis keeps no entry for carriers not built
+                        for (index = 0; index < NUM_CARRIERS; index = index + 1) begin
+                            if (pair_carrier == index[2:0]) begin
+                                if (dci_count[6 * wr_half + index] == 6'd0)
+                                    dci_addr[6 * wr_half + index] <= wr_addr;
+                                dci_count[6 * wr_half + index] <= dci_count[6 * wr_half + index] + 6'd1;
+                            end
+                        end
                     end
                 end else if (word_type == TYPE_PHICH) begin
                     if (write_word) begin
@@ -279,9 +284,13 @@ module crg_desc_parser #(
                         order_dci <= 1'b0;
                         order_group <= phich_first;
                         order_cce <= 7'd0;
-                        if (phich_count[6 * wr_half + word_carrier] == 4'd0)
-                            phich_addr[6 * wr_half + word_carrier] <= word_count[6:0];
-                        phich_count[6 * wr_half + word_carrier] <= phich_count[6 * wr_half + word_carrier] + 4'd1;
+                        for (index = 0; index < NUM_CARRIERS; index = index + 1) begin
+                            if (word_carrier == index[2:0]) begin
+                                if (phich_count[6 * wr_half + index] == 4'd0)
+                                    phich_addr[6 * wr_half + index] <= word_count[6:0];
+                                phich_count[6 * wr_half + index] <= phich_count[6 * wr_half + index] + 4'd1;
+                            end
+                        end
                     end
                 end else if (word_type == TYPE_DCI) begin
                     // Keep the header until its payload decides the pair
