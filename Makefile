@@ -15,13 +15,16 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 export PROJECT_DIR FLOW_HOME RUN_DIR THREADS ASAP7_USE_VT
 
-.PHONY: all synth floorplan scan taps pdn global_place detail_place place early check ci lint picture clean_flow
+.PHONY: all synth floorplan scan taps pdn global_place stitch detail_place place early check ci lint picture clean_flow
 
 .DELETE_ON_ERROR:
 
 all: place
 
 -include model/vectors.mk
+
+# Later stages, scan and sign-off
+include $(sort $(wildcard flow/*.mk tests/*/*.mk scripts/*.mk))
 
 # Synthesis
 # The platform's own DONT_USE_CELLS is replaced on the command line, so it is repeated here.
@@ -52,6 +55,7 @@ scan: $(RUN_DIR)/3_scan.odb
 taps: $(RUN_DIR)/4_taps.odb
 pdn: $(RUN_DIR)/5_pdn.odb
 global_place: $(RUN_DIR)/6_global_place.odb
+stitch: $(RUN_DIR)/6_1_stitch.odb
 detail_place: $(RUN_DIR)/7_detail_place.odb
 place: detail_place
 
@@ -72,17 +76,20 @@ $(RUN_DIR)/6_global_place.odb: $(RUN_DIR)/5_pdn.odb flow/global_place.tcl flow/r
 	@echo "check: SDC names"
 	! grep -E 'STA-0(349|351|354|361|363|366)' $(RUN_DIR)/logs/6_global_place.log
 
-$(RUN_DIR)/7_detail_place.odb: $(RUN_DIR)/6_global_place.odb flow/detail_place.tcl flow/report.tcl $(STAGE_DEPS)
+$(RUN_DIR)/6_1_stitch.odb: $(RUN_DIR)/6_global_place.odb flow/stitch.tcl $(STAGE_DEPS)
+	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(RUN_DIR)/logs/6_1_stitch.log
+
+$(RUN_DIR)/7_detail_place.odb: $(RUN_DIR)/6_1_stitch.odb flow/detail_place.tcl flow/report.tcl $(STAGE_DEPS)
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(RUN_DIR)/logs/7_detail_place.log
 
 clean_flow:
 	rm -rf $(RUN_DIR)
 
 # Checks
-early: $(RUN_DIR)/6_global_place.odb
-	signoff run signoff/crg.toml -j $(THREADS) -D run=$(RUN) --early build/flow/$(RUN)/6_global_place.odb
+early: $(RUN_DIR)/6_1_stitch.odb
+	signoff run signoff/crg.toml -j $(THREADS) -D run=$(RUN) --early build/flow/$(RUN)/6_1_stitch.odb
 
-check: $(RUN_DIR)/6_global_place.odb
+check: $(RUN_DIR)/6_1_stitch.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(RUN_DIR)/logs/check_floorplan.log
 
 # Lint the RTL with every warning on
@@ -95,13 +102,13 @@ ci:
 	status=0; \
 	echo "ci: lint of the RTL"; \
 	$(MAKE) lint || status=1; \
-	echo "ci: sign-off of lock, design and bench"; \
-	signoff run signoff/crg.toml -j $(THREADS) --only lock,design,bench || status=1; \
-	echo "ci: flow through global placement"; \
-	if $(MAKE) global_place; then \
+	echo "ci: sign-off of lock, design, bench, coverage and mutants"; \
+	signoff run signoff/crg.toml -j $(THREADS) --only lock,design,bench,coverage,mutants || status=1; \
+	echo "ci: flow through scan stitching"; \
+	if $(MAKE) stitch; then \
 		echo "ci: early sign-off of the placed database"; \
 		$(MAKE) early || status=1; \
-		echo "ci: floorplan and scan check"; \
+		echo "ci: floorplan and scan chain check"; \
 		$(MAKE) check || status=1; \
 	else \
 		status=1; \

@@ -27,6 +27,13 @@ set_clock_uncertainty -setup 120 [get_clocks hclk]
 # Hold uncertainty
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Propagate the clocks once the tree is built
+# The flow reads this file again after clock tree synthesis with ::clock_tree_built set, so the
+# port budgets below count from the tree's mean arrival.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
 # Test inputs
 # Hold the cluster gates' test enable and the scan enable low, because this mode has no scan.
 set_case_analysis 0 [get_ports test_mode]
@@ -75,11 +82,31 @@ set_output_delay {*}$bus -max 2000 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hre
 set_output_delay {*}$bus -min 0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp irq}]
 
 # Scan ports
-# The chains run through the functional flops, so the scan ports keep their shift budget here.
-set_input_delay {*}$core -max 3000 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 3000 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# The chains end on functional flops, so scan_out toggles in this mode although nothing samples
+# it. The shift budget of 3 ns does not fit a clk_core period, so the scan ports get the 400 ps
+# budget of the east interface here and every path through them stays bounded. The stitching
+# stage puts the two clk_fh chains on scan ports 29 and 30 and the hclk chain on port 31, so
+# those ports count from their own clocks and no chain end is a crossing.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set bit 0} {$bit < 29} {incr bit} {
+    lappend core_scan_inputs "scan_in\[$bit\]"
+    lappend core_scan_outputs "scan_out\[$bit\]"
+}
+set_input_delay {*}$core -max 400 [get_ports $core_scan_inputs]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core -max 400 [get_ports $core_scan_outputs]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
+
+set_input_delay {*}$fronthaul -max 400 [get_ports {scan_in[29] scan_in[30]}]
+set_input_delay {*}$fronthaul -min 0 [get_ports {scan_in[29] scan_in[30]}]
+set_output_delay {*}$fronthaul -max 400 [get_ports {scan_out[29] scan_out[30]}]
+set_output_delay {*}$fronthaul -min 0 [get_ports {scan_out[29] scan_out[30]}]
+
+set_input_delay {*}$bus -max 400 [get_ports {scan_in[31]}]
+set_input_delay {*}$bus -min 0 [get_ports {scan_in[31]}]
+set_output_delay {*}$bus -max 400 [get_ports {scan_out[31]}]
+set_output_delay {*}$bus -min 0 [get_ports {scan_out[31]}]
 
 # Resets
 # The reset ports are asynchronous. They reach the reset synchronizers, and the raw levels also

@@ -64,8 +64,25 @@ set_output_delay {*}$bus -max 3000 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hre
 set_output_delay {*}$bus -min 0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp irq}]
 
 # Scan ports
-# The chains of all three domains shift on one tester clock, so the scan ports count from clk_core.
-set_input_delay {*}$core -max 3000 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 3000 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# The stitching stage puts the two clk_fh chains on scan ports 29 and 30 and the hclk chain on
+# port 31, so those ports count from their own clocks and the rest from clk_core.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set bit 0} {$bit < 29} {incr bit} {
+    lappend core_scan_inputs "scan_in\[$bit\]"
+    lappend core_scan_outputs "scan_out\[$bit\]"
+}
+set_input_delay {*}$core -max 3000 [get_ports $core_scan_inputs]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core -max 3000 [get_ports $core_scan_outputs]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
+
+set_input_delay {*}$fronthaul -max 3000 [get_ports {scan_in[29] scan_in[30]}]
+set_input_delay {*}$fronthaul -min 0 [get_ports {scan_in[29] scan_in[30]}]
+set_output_delay {*}$fronthaul -max 3000 [get_ports {scan_out[29] scan_out[30]}]
+set_output_delay {*}$fronthaul -min 0 [get_ports {scan_out[29] scan_out[30]}]
+
+set_input_delay {*}$bus -max 3000 [get_ports {scan_in[31]}]
+set_input_delay {*}$bus -min 0 [get_ports {scan_in[31]}]
+set_output_delay {*}$bus -max 3000 [get_ports {scan_out[31]}]
+set_output_delay {*}$bus -min 0 [get_ports {scan_out[31]}]

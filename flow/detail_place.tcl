@@ -2,7 +2,7 @@
 
 source $::env(PROJECT_DIR)/flow/load.tcl
 source $::env(PROJECT_DIR)/flow/report.tcl
-load_stage 6_global_place
+load_stage 6_1_stitch
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout

@@ -1,7 +1,21 @@
 # crg floorplan and scan check
 
-set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RUN_DIR)/6_global_place.odb"}]
+set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RUN_DIR)/6_1_stitch.odb"}]
+
+# Read the cells and the functional constraints
+# The timer gives each scan flop its clock.
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+source $platform_dir/liberty_suppressions.tcl
+foreach vt $::env(ASAP7_USE_VT) {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+        read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    }
+}
+foreach macro {fakeram7_128x64 fakeram_256x64 fakeregfile_128x64} {
+    read_liberty $platform_dir/lib/NLDM/$macro.lib
+}
 read_db $database
+read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
 set block [ord::get_db_block]
 set failures 0
 
@@ -181,27 +195,137 @@ foreach net [$block getNets] {
 puts "check: $high_wires signal wire shapes above M7"
 if {$high_wires} { fail "$high_wires signal wire shapes above M7" }
 
-# Check the scan flops
-# Only the reset synchronizers keep flops without scan, because no scan flop of the kit has an
-# asynchronous reset.
-set scan_flops 0
-set stitched 0
+# Check the flops without scan
+# Only the two stages of each reset synchronizer may stay without scan, because no scan flop
+# of the kit has an asynchronous reset.
+set synchronizers {u_reset_core u_reset_h u_reset_h_core u_reset_core_h u_fifo_reset_core u_fifo_reset_fh}
+set scan_flops {}
+set fixed 0
 foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
-        incr scan_flops
-        if {[[$inst findITerm SI] getNet] ne "NULL"} { incr stitched }
-    } elseif {[string match DFF* $master] && ![string match DFFASRHQN* $master]} {
-        fail "[$inst getName] is a $master without scan"
-    } elseif {[string match DFFASRHQN* $master] && ![string match *u_clock_reset.*stage_* [$inst getName]]} {
-        fail "[$inst getName] has an asynchronous reset outside the reset synchronizers"
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    if {[$inst findITerm SI] ne "NULL"} {
+        lappend scan_flops $inst
+        continue
+    }
+    set listed 0
+    foreach synchronizer $synchronizers {
+        foreach stage {stage_first stage_second} {
+            if {[string match "u_clock_reset.$synchronizer.$stage*" [$inst getName]]} { set listed 1 }
+        }
+    }
+    if {!$listed || ![string match DFFASRHQN* [$master getName]]} {
+        fail "[$inst getName] ([$master getName]) has no scan and is not a listed reset synchronizer stage"
+    }
+    incr fixed
+}
+puts "check: [llength $scan_flops] scan flops, $fixed reset synchronizer flops without scan"
+
+# Find the driver of a net through buffers and inverters
+proc source_of {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return {none ""} }
+        set inst [$driver getInst]
+        if {[$inst findITerm SI] ne "NULL" && [[$driver getMTerm] getName] eq "QN"} { return [list flop $inst] }
+        if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+            return [list cell "[$inst getName]/[[$driver getMTerm] getName]"]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return {none ""}
+}
+
+# Find the functional clock of a clock pin
+# Clock gates whose enable is tied low pass no clock in the timer, so the search walks up
+# through the gate or buffer that drives the pin until the timer names a clock.
+proc pin_clocks {iterm} {
+    for {set level 0} {$level < 8} {incr level} {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set clocks [lsort -unique [lmap clock [get_property [get_pins $name] clocks] {get_name $clock}]]
+        if {[llength $clocks]} { return $clocks }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} { return {} }
+        set driver [[$net getFirstOutput] getInst]
+        set iterm [$driver findITerm CLK]
+        if {$iterm eq "NULL"} { set iterm [$driver findITerm A] }
+        if {$iterm eq "NULL"} { return {} }
+    }
+    return {}
+}
+
+# Check whether a flop may end a chain
+# The last flop drives scan_out, so it must not be the first stage of a synchronizer or any
+# other flop that takes data from another clock or from a reset port.
+set groups {clk_core core clk_div2 core clk_div4 core clk_fh clk_fh hclk hclk}
+proc may_end_chain {inst clock} {
+    global groups
+    set name [$inst getName]
+    foreach domain [get_property [get_pins $name/D] clock_domains] {
+        if {[dict get $groups [get_name $domain]] ne [dict get $groups $clock]} { return 0 }
+    }
+    foreach start [get_fanin -to [get_pins $name/D] -startpoints_only -flat] {
+        if {[$start is_top_level_port] && [get_full_name $start] in {rst_core_n rst_fh_n hresetn}} { return 0 }
+    }
+    return 1
+}
+
+# Check the scan enables
+set enables 0
+foreach inst $scan_flops {
+    if {[source_of [[$inst findITerm SE] getNet]] ne {port scan_en}} {
+        if {$enables < 5} { puts "check: [$inst getName]/SE is not driven by scan_en" }
+        incr enables
     }
 }
-puts "check: $scan_flops scan flops, $stitched with SI connected"
-if {$stitched == 0} {
-    puts "check: chains are not stitched yet, so they are not traced"
-} else {
-    fail "chains are stitched but this script does not trace them yet"
+if {$enables} { fail "$enables scan flops do not take SE from scan_en" }
+
+# Trace the chains
+# Each chain is followed back from its scan_out port, QN to SI through buffers and inverters,
+# and must reach the scan_in port of the same index. The constraints time ports 29 and 30
+# against clk_fh and port 31 against hclk, so those chains must be on these clocks.
+set on_chain [dict create]
+set chain_count [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] scan_out*]]
+if {$chain_count != 32} { fail "$chain_count scan_out ports, not 32" }
+for {set index 0} {$index < $chain_count} {incr index} {
+    set bterm [$block findBTerm "scan_out\[$index\]"]
+    if {$bterm eq "NULL"} { fail "scan_out\[$index\] is missing"; continue }
+    lassign [source_of [$bterm getNet]] kind object
+    if {$kind ne "flop"} { fail "scan_out\[$index\] is driven by $kind $object, not a scan flop"; continue }
+    set last $object
+    set length 0
+    set clocks {}
+    set broken 0
+    while {$kind eq "flop"} {
+        set flop $object
+        if {[dict exists $on_chain [$flop getName]]} {
+            fail "chain $index meets [$flop getName] a second time"
+            set broken 1
+            break
+        }
+        dict set on_chain [$flop getName] $index
+        incr length
+        lappend clocks {*}[pin_clocks [$flop findITerm CLK]]
+        lassign [source_of [[$flop findITerm SI] getNet]] kind object
+    }
+    if {$broken} continue
+    if {$kind ne "port" || $object ne "scan_in\[$index\]"} {
+        fail "chain $index does not start at scan_in\[$index\]: the first SI is driven by $kind $object"
+        continue
+    }
+    set clocks [lsort -unique $clocks]
+    puts [format "check: chain %2d  %-9s %4d flops" $index $clocks $length]
+    if {[llength $clocks] != 1} { fail "chain $index runs through the clocks $clocks"; continue }
+    set wanted [expr {$index in {29 30} ? "clk_fh" : $index == 31 ? "hclk" : "core"}]
+    if {[dict get $groups $clocks] ne $wanted} { fail "chain $index is on $clocks, but its scan ports are timed against $wanted" }
+    if {![may_end_chain $last $clocks]} { fail "chain $index ends on [$last getName], which takes data from another clock or a reset" }
+}
+puts "check: [dict size $on_chain] scan flops on $chain_count chains"
+if {[dict size $on_chain] != [llength $scan_flops]} {
+    fail "[expr {[llength $scan_flops] - [dict size $on_chain]}] scan flops are on no chain"
 }
 
 if {$failures} {

@@ -25,6 +25,14 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# The scan ports carry nothing in the functional mode. They keep the bounded budget that the
+# functional constraints give them there.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.v"]

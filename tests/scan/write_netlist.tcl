@@ -1,0 +1,4 @@
+# crg netlist for the scan simulation
+
+read_db $::env(SCAN_ODB)
+write_verilog $::env(SCAN_NETLIST)
