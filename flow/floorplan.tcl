@@ -5,9 +5,9 @@ load_stage 1_synth
 set block [ord::get_db_block]
 
 # Set the outline targets
-# cell_area is the standard-cell area after scan insertion, as this script reports it for the
-# two-carrier netlist. It is measured again on the frozen netlist.
-set cell_area 12744.0
+# cell_area is the standard-cell area after scan insertion of the frozen two-carrier netlist, as
+# this script reports it. The outline derived from it is fixed from RTL freeze on.
+set cell_area 12642.0
 set utilization 0.53
 set aspect 1.6
 set margin 2.16
