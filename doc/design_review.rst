@@ -7,8 +7,9 @@ D10 come from that review, and R1 to R5 are cases found by a second reading of
 the plan. Each row gives the failing case, its severity, the fix now in the
 design or the reason for none, and the testbench run or flow run that covers
 it. Bench runs are named by their plusargs, which you pass to the testbench to
-repeat a run. A run marked planned has not been made yet, and its result will
-be entered here.
+repeat a run. A bench run marked as passing passes on the RTL in the sign-off's
+bench check (``signoff run --only bench``) on the frozen RTL. A run marked
+planned has not been made yet, and its result will be entered here.
 
 
 Findings of the review
@@ -33,7 +34,7 @@ Findings of the review
        gates are enabled and the phase counter counts. The minimum reset
        length is derived in clk_div4 edges.
      - ``+test=reset_core``, ``+test=reset_fh`` and ``+test=reset_h`` at
-       idle and in mid-traffic, gate-level simulation (planned)
+       idle and in mid-traffic (passes), gate-level simulation (planned)
    * - D2
      - ``rst_fh_n`` alone with both descriptor FIFO pointers at 9. The write
        pointer jumps from Gray 1101 to 0000 and the read side can settle on a
@@ -45,7 +46,7 @@ Findings of the review
        synchronizers, and the port's ready is 0 until it is released on
        clk_fh.
      - ``+test=reset_sweep``, each reset alone and all three together in
-       each cycle of a transfer, from random start states (planned)
+       each cycle of a transfer, from random start states (passes)
    * - D3
      - ``hresetn`` alone returns the request toggle to 0, and the core takes
        it as a request and loads cell ID 0 into a running carrier. With
@@ -55,7 +56,7 @@ Findings of the review
        sides after either reset, each reset synchronized into the other
        domain, and a resend of all registers after any reset.
      - ``+test=reset_h`` and ``+test=reset_core`` in mid-traffic, checked
-       against the model (planned)
+       against the model (passes)
    * - D4
      - ``rst_fh_n`` alone after 150 of 400 beats of carrier 1, symbol 0. The
        next carrier's beats complete carrier 1, and each later
@@ -65,7 +66,7 @@ Findings of the review
        records its start and end. The read side checks each section, drops or
        zero-fills to the boundary, and sets SECT_ERROR.
      - ``+test=section_errors`` with short, long and wrongly tagged sections
-       (planned)
+       (passes)
    * - D5
      - Ng written from 1/6 to 2 during symbol 1. The coder lays out 621 PDCCH
        lanes and 25 groups while the map has 687 PDCCH REGs and 3 groups.
@@ -73,7 +74,7 @@ Findings of the review
      - Cell ID, Ng and PHICH duration can be written only while the carrier
        is disabled, and other writes get an ERROR response.
      - ``+test=config +case=config_resets``, a write to a running carrier
-       (planned)
+       (passes)
    * - D6
      - Subframe n at CFI 3, n + 1 at CFI 1. The symbol 0 pre-run of n + 1
        reads n's half at CFI 3, and stale PCFICH REs leave at each subframe
@@ -83,7 +84,7 @@ Findings of the review
        CFI, M_quad and PHICH signs are switched. A subframe not coded by its
        first strobe is not output and sets MISSED_SUBFRAME.
      - ``+test=workload``, consecutive subframes with different CFI, Ng and
-       cell ID (planned)
+       cell ID (passes)
    * - D7
      - Two REG maps are 12,600 scan flops (4,590 µm²) plus 740 µm² of
        multiplexers in a band of 6,050 µm², 89% against 53%. Sizing from
@@ -103,7 +104,7 @@ Findings of the review
      - PHICH lanes start on an even lane after one pad lane, and the reader
        keeps the words of the last REG it read.
      - ``+test=phich_odd``, odd N_group with v_shift 1 and 4 against the model
-       (planned)
+       (passes)
    * - D9
      - A strobe releases a full 16-entry output FIFO, and in two of the four
        clk_div4 phases ``out_tvalid`` falls for one or two cycles at the 17th
@@ -112,7 +113,7 @@ Findings of the review
      - The output FIFO has 20 entries, which covers the 16-cycle credit loop
        in all four phases.
      - ``+test=stalls`` in all four strobe phases, with an assertion that
-       ``out_tvalid`` stays high (planned)
+       ``out_tvalid`` stays high (passes)
    * - D10
      - The locked ``cells`` is 100,000 against about 50,000 planned, and the
        limits have no skew goal.
@@ -145,7 +146,7 @@ Cases found by a second reading of the plan
        those the map was built from, and the map is rebuilt before the carrier
        is output again.
      - ``+test=config +case=config_resets``, disable, new cell ID and enable
-       within 100 ns (planned)
+       within 100 ns (passes)
    * - R2
      - A section entry written at ``tlast`` comes after the 384-beat window is
        full, so the reader must start without it. With carrier 1's symbol 0
@@ -155,7 +156,7 @@ Cases found by a second reading of the plan
        end entry at its ``tlast``. The reader matches the tag before using a
        section and keeps a later section for its turn.
      - ``+test=section_errors`` with a missing and a wrongly tagged section
-       (planned)
+       (passes)
    * - R3
      - ``rst_fh_n`` alone at idle after 3,200 beats clears the window write
        pointer, while the read pointer behind the closed clk_core gate stays
@@ -164,7 +165,7 @@ Cases found by a second reading of the plan
      - Every reset synchronized into a domain, including the FIFO and
        configuration resets, opens that domain's gates while asserted.
      - ``+test=reset_fh``, ``rst_fh_n`` alone at idle after traffic
-       (planned)
+       (passes)
    * - R4
      - A set that arrives 10 µs after subframe n's first strobe could be a
        late n or an early n + 1. Accepted as n + 1, it puts each later
@@ -173,7 +174,7 @@ Cases found by a second reading of the plan
      - Each set carries its subframe number. The block counts
        ``tmr_subframe`` modulo 10 from a value set through TIMER and accepts
        a set only for the next subframe.
-     - ``+test=descriptor_errors``, late and early sets (planned)
+     - ``+test=descriptor_errors``, late and early sets (passes)
    * - R5
      - ``rst_fh_n`` falls just before a clk_core edge, and the asynchronous
        FIFO reset clears some read pointer bits and not others. The
@@ -182,5 +183,5 @@ Cases found by a second reading of the plan
      - Each reset synchronizer ends in two ungated flops, so a reset asserts
        synchronously in each receiving domain. The port's ready falls with
        the raw reset, before the logic behind it is reset.
-     - ``+test=reset_sweep``, reset assertion in each cycle of a transfer,
-       and the crossing check of the sign-off (planned)
+     - ``+test=reset_sweep``, reset assertion in each cycle of a transfer
+       (passes), and the crossing check of the sign-off (planned)

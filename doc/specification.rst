@@ -756,22 +756,35 @@ times the width. Scan insertion replaces each flop by SDFHx1 (0.365 µm²), so i
 adds about a fifth to the cell area of this design, and the size is not taken
 from the pre-scan area. The planning estimate of 15,400 µm² after scan at four
 carriers gives a core of 41,550 µm², about 161 × 258 µm. At two carriers the
-core is smaller, and its figures are set at RTL freeze from the frozen
-netlist:
+core is smaller, and its figures were set at RTL freeze from the frozen
+netlist (flow run ``freeze``, synthesis and floorplan). The outline is fixed
+from then on. The die adds a margin of 2.16 µm on every side, and both sides
+are rounded to the site width (0.054 µm) and the row height (0.27 µm).
 
-.. list-table::
+.. list-table:: Outline at RTL freeze
    :header-rows: 1
 
    * - Figure
      - Value
    * - ``NUM_CARRIERS``
      - 2
+   * - Logic cells and flops at synthesis
+     - 64,151 and 21,525
    * - Cell area after scan insertion
-     - set at RTL freeze
+     - 12,642 µm²
    * - Core width × height
-     - set at RTL freeze
+     - 149.904 × 242.460 µm (36,346 µm²)
    * - Die width × height and area
-     - set at RTL freeze
+     - 154.224 × 246.780 µm (38,059 µm²)
+   * - Starting utilization
+     - 53.0%
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit 6b0f53b, from which the outline was derived.
+A later RTL change needs a reason from a report, a review or a failing test,
+named in its commit message.
 
 Lanes and macros
 ~~~~~~~~~~~~~~~~

@@ -15,21 +15,27 @@ The design is described in `doc/specification.rst`, its ports and registers in
 
 ## Status
 
-RTL, reference model, testbench, constraints and the flow through detailed placement exist. The
-block is **not signed off**: it has not been taken through clock tree synthesis, routing or GDS,
-and the top-level testbench passes 4 of its 12 runs (aggregation, section_errors, config, stalls). The failing runs stand in `signoff/pending` with what was seen, so in `signoff run --only lock,design,bench` the bench check is OPEN and the run ends SIGNOFF PARTIAL (exit 0). Mutation and coverage runs are not in CI yet, because they need a passing bench.
+RTL, reference model, testbench, constraints, scan stitching and the flow through detailed
+placement exist, and the RTL is frozen (`doc/specification.rst`, RTL freeze). The block is **not
+signed off**: it has not been taken through clock tree synthesis, routing or GDS yet.
 
-The synthesis and placement figures below come from run `main` on the RTL of commit 10c6a35 (`runs/README.rst`, `runs/first-placement.rst`); the RTL fixes since then are functional and were not placed again. The bench figures come from the runs named in each row.
+The top-level testbench passes all twelve runs, and `signoff run --only
+lock,design,bench,coverage,mutants` passes every check on the frozen RTL (commit 6b0f53b, excerpt
+in `runs/function-signoff.txt`). Three mutants survive, listed under Known weaknesses.
+
+The synthesis and floorplan figures below come from flow run `freeze` on the frozen RTL; the
+placement figures still come from run `main` on the RTL of commit 10c6a35 (`runs/README.rst`,
+`runs/first-placement.rst`). The bench figures come from the sign-off bench run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Planned size (`logic_cells`) | about 50,000 | 64,872 at 2 carriers | `main`, synthesis |
+| Planned size (`logic_cells`) | about 50,000 | 64,151 at 2 carriers | `freeze`, synthesis |
 | Setup at SS, placed, ideal clocks | within 5% of each period at placement | clk_core +16.7 ps, clk_div2 +171.5, clk_div4 +126.2, clk_fh +281.7, hclk +758.9 | `main`, detailed placement |
-| Starting utilization | 53% | 53.0% | `main`, floorplan |
-| Outline | 1.6:1, long sides west and east | die 154.602 × 247.320 µm | `main`, floorplan |
-| SLVT share | at most 28% of cells | 10.5% at synthesis | `main`, synthesis |
-| Coding time (`code_time_ns`) | at most 8,000 ns | subframe 1 output with its first strobe 7,997.9 ns after the last descriptor beat; the run fails later (subframe 2) | `+test=workload`, failing |
-| Symbol strobe to first RE | at most 16 clk_core cycles | 3 (worst over the runs that reached output) | `signoff --only bench`, 4 of 12 runs passing |
+| Starting utilization | 53% | 53.0% | `freeze`, floorplan |
+| Outline | 1.6:1, long sides west and east | die 154.224 × 246.780 µm | `freeze`, floorplan |
+| SLVT share | at most 28% of cells | 11.6% at synthesis | `freeze`, synthesis |
+| Coding time (`code_time_ns`) | at most 8,000 ns | 7,998.1 ns (the bench strobes at the budget, so this is an upper bound) | `signoff --only bench`, workload |
+| Symbol strobe to first RE | at most 16 clk_core cycles | 3 | `signoff --only bench`, workload |
 | Setup and hold, both modes, SS and FF, routed | no negative slack | not run | open |
 | Skew, insertion, 40 ps pairs | 80 ps, 350/420 ps, 40 ps | no clock tree yet | open |
 | Idle power against full load | at most 15% | not run | open |
@@ -46,11 +52,12 @@ Verilator 5, Icarus Verilog and Python 3.11. Nothing is fetched at build time.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: `signoff run --only lock,design,bench`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make ci` | the test command that `.ci/run` calls: `signoff run --only lock,design,bench,coverage,mutants`, the flow through scan stitching, `signoff run --early` on the stitched database, and the floorplan and scan chain check |
 | `make vectors` | runs the model's self-test and regenerates `tests/cases/` |
 | `make place` | synthesis and the project's stages up to `build/flow/main/7_detail_place.odb` |
 | `make picture` | draws `runs/placement.png` from the placed database |
 | `make lint` | Verilator lint of the RTL with every warning on |
+| `make scan_shift` | scan shift simulation through every chain of the netlist of `SCAN_ODB` (default: the stitched database) |
 | `tests/four_state/run.sh` | four-state Icarus simulation: no control output unknown after reset |
 | `tests/unit/*/run.sh` | unit benches of each unit |
 
@@ -62,8 +69,10 @@ Verilator 5, Icarus Verilog and Python 3.11. Nothing is fetched at build time.
   every figure through an SRAM is an estimate.
 - `u_sync_subframe` carries the binary subframe number through a plain two-flop synchronizer, so a
   TIMER read in the cycle of a subframe change can return a mixed value.
-- The output-path unit bench (`tests/unit/mapper_path`) fails its section_errors run on the strobe
-  to first RE bound (1107 cycles, where the expected section is missing and the next one arrives
-  late); its data compares exactly.
-- The bench step of CI spends about 15 minutes in Verilator's C++ compile, so CI takes about 30
-  minutes, over the 20-minute aim.
+- Three mutants survive the bench (`signoff --only mutants`, 2 of 2 items passed):
+  the reset value of the configuration request synchronizer inverted (the core side then takes one
+  extra snapshot of an unchanged register set after rst_core_n), no reset of the strobe's
+  `strobe_subframe` (it is written at every strobe before it is read), and bit 9 of the window
+  read pointer inverted in its increment (the pointer feeds only `win_count`, which nothing uses,
+  and the wake request). These effects were worked out by reading the RTL, not shown by a run, and
+  no port-level test has been found that tells the mutants from the design.
