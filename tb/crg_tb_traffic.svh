@@ -208,14 +208,24 @@
       shadow_cfg[c] = '0;
   endtask
 
+  // Send a stray header from a process of its own while the caller pulses a reset.
+  // A fork here made Verilator 5.046 stop with an internal error in a traced netlist build.
+  bit stray_request = 1'b0;
+
+  initial begin : stray_sender
+    forever begin
+      wait (stray_request);
+      stray_request = 1'b0;
+      send_stray_header();
+    end
+  end
+
   // Check the ports during an idle reset and access each one in the first cycle after it ends.
   task automatic idle_resets(input int kinds);
     logic [31:0] status;
     note($sformatf("reset at idle:%s", reset_names(kinds)));
     if (kinds & (RESET_CORE | RESET_FH))
-      fork
-        send_stray_header();
-      join_none
+      stray_request = 1'b1;
     pulse_resets(kinds);
     if (kinds & RESET_H)
       forget_shadow();
