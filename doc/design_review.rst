@@ -93,8 +93,9 @@ Findings of the review
      - The core is sized from the cell area after scan insertion, and the maps
        spread unfenced over the west and centre lanes. ``NUM_CARRIERS`` and
        the outline follow the first synthesis count.
-     - ``runs/``, first synthesis count and placed utilization and density
-       picture at the frozen outline (planned)
+     - First synthesis count (``runs/synthesis-count.rst``), and flow run
+       ``freeze``: 53.0% at the floorplan and after detailed placement at the
+       frozen outline, density picture ``runs/placement.png``
    * - D8
      - N_group is odd, so PHICH lanes start on an odd lane and every other
        group straddles two words. With cell ID 1, Ng 1 and CFI 3, group 1 is

@@ -24,6 +24,9 @@ main, 4 carriers   4         global place  -29.7     -1,376.5  -6.3       \-   2
 main, 4 carriers   4         detail place  +2.9      0         -6.5       \-   not reported
 main, 2 carriers   2         global place  +19.7     0         -6.1       \-   15,515 cells (0.099)
 main, 2 carriers   2         detail place  +16.7     0         -6.2       \-   19,438, 53%
+freeze             2         synthesis     \-        \-        \-         \-   64,151 logic cells
+freeze             2         global place  -98.9     -1,589.2  -6.2       \-   19,343, 53% (0.100)
+freeze             2         detail place  0.0       0         -6.3       \-   19,353, 53%
 =================  ========  ============  ========  ========  =========  ===  ====================
 
 The figure in parentheses is the overflow. No run has been routed, so no DRC count exists yet.
@@ -35,4 +38,6 @@ Records
 - ``first-placement.rst``: the first placements, at four carriers and then at two.
 - ``placement-worst-paths.txt``: the per-clock slack summary and the worst ``clk_core`` path of the
   2-carrier detailed placement.
-- ``placement.png``: the placement picture of the same run (``make picture``).
+- ``placement.png``: the placement picture of run ``freeze``, the frozen RTL at the derived outline
+  (``make picture RUN=freeze``).
+- ``freeze.rst``: the run on the frozen RTL, from synthesis to the routed database.
