@@ -24,11 +24,12 @@ module crg_desc_fifo (
     wire [3:0] read_gray_fh;
 
     // Accept words on clk_fh
-    // The port ready falls with the asynchronous stage of the FIFO reset, so
-    // no beat is taken once either raw reset is asserted.
+    // The port ready falls with either raw reset, so no beat is taken once one is
+    // asserted. The raw level reaches only the port: a word written in the cycles
+    // before the FIFO reset arrives is cleared by it, and the DU sends it again.
     assign desc_tready = ready & ~reset_fh_async;
 
-    wire       push = desc_tvalid & desc_tready;
+    wire       push = desc_tvalid & ready;
     wire [3:0] write_bin_next = write_bin + {3'd0, push};
     wire [3:0] write_gray_next = write_bin_next ^ (write_bin_next >> 1);
     wire       full_next = (write_gray_next == {~read_gray_fh[3:2], read_gray_fh[1:0]});

@@ -29,11 +29,9 @@ module crg_reset_sync (
         reset <= hold;
     end
 
-    // Take the raw level as well as the first stage
-    // A reset that is low from power-up gives no falling edge, so in
-    // simulation the first stage only clears at the first clock edge and
-    // holds its start value until then.
-    assign reset_async = ~stage_first | ~reset_n_in;
+    // Pass the raw level for the port handshakes alone
+    // The first stage feeds only the second, as a synchronizer must.
+    assign reset_async = ~reset_n_in;
     assign reset_last = stage_second & hold;
 
 endmodule

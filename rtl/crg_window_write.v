@@ -43,7 +43,10 @@ module crg_window_write (
 
     assign sect_tready = ready & ~reset_async;
 
-    wire push = sect_tvalid & sect_tready;
+    // Take beats on the synchronous ready alone
+    // A beat written before the window reset arrives is cleared by it, and the port
+    // ready already showed the DU that it was not taken.
+    wire push = sect_tvalid & ready;
     wire first = push & ~in_section;
     wire [9:0] write_pointer_next = (push & (write_pointer == POINTER_LAST)) ? POINTER_FIRST : write_pointer + {9'd0, push};
 

@@ -51,6 +51,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after synthesis and the chains are stitched after placement, so the netlist adds scan_en loads and drives scan_out"
 
+# The AHB slave leaves a transfer and holds the bus ready while hresetn is low, so a transfer in
+# the first cycle after the release is taken without waiting for the synchronizer. The raw level
+# therefore reaches its state and response registers. At assertion the whole hclk domain goes
+# into reset anyway, and at release these registers are idle with the bus ready, so the branch
+# that the raw level selects gives the same next state as the one that follows.
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_config.ready_out", "u_config.response_error", "u_config.state"]
+modes = ["func"]
+reason = "raw hresetn holds the AHB slave idle and ready; its next state is the same on both sides of the release (see the comment above)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_fh_n", "hresetn"]
@@ -67,6 +79,18 @@ reason = "the tester holds every reset inactive while the chains shift"
 scheme = "synchroniser"
 from = ["u_desc_fifo.write_gray", "u_desc_fifo.read_gray", "u_window.u_write.data_gray", "u_window.u_write.boundary_gray", "u_window.u_fetch.read_gray", "u_window.u_fetch.boundary_read_gray"]
 reason = "Gray-coded pointers of the descriptor FIFO, the window and its boundary FIFO, each into a two-flop synchronizer"
+
+# The top bit of a Gray count equals that of its binary count, and synthesis keeps one register
+# for both, under the binary name.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_desc_fifo.write_bin[3]", "u_window.u_fetch.boundary_bin[3]", "u_window.u_fetch.issue_pointer[9]", "u_window.u_write.boundary_bin[3]"]
+reason = "top bits of the Gray pointers above, merged with the binary counts' top bits"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_desc_fifo.entry", "u_window.u_write.boundary_fifo"]
+reason = "FIFO words, written before the Gray write pointer that covers them passes to the read side, and read only when the synchronized pointer shows them"
 
 [[crossing]]
 scheme = "synchroniser"
