@@ -208,24 +208,39 @@
       shadow_cfg[c] = '0;
   endtask
 
-  // Send a stray header from a process of its own while the caller pulses a reset.
-  // A fork here made Verilator 5.046 stop with an internal error in a traced netlist build.
+  // Send every stray header from one process of its own
+  // A call of send_stray_header inside a fork made Verilator 5.046 stop with an internal
+  // error in a traced netlist build. With clear_abort the sender first waits for the
+  // descriptor port and ends the abort of the set in flight.
   bit stray_request = 1'b0;
+  bit stray_clear_abort = 1'b0;
+  int stray_sent = 0;
 
   initial begin : stray_sender
     forever begin
       wait (stray_request);
       stray_request = 1'b0;
+      if (stray_clear_abort) begin
+        wait (!desc_busy);
+        desc_abort = 1'b0;
+        stray_clear_abort = 1'b0;
+      end
       send_stray_header();
+      stray_sent++;
     end
   end
+
+  task automatic request_stray(input bit clear_abort);
+    stray_clear_abort = clear_abort;
+    stray_request = 1'b1;
+  endtask
 
   // Check the ports during an idle reset and access each one in the first cycle after it ends.
   task automatic idle_resets(input int kinds);
     logic [31:0] status;
     note($sformatf("reset at idle:%s", reset_names(kinds)));
     if (kinds & (RESET_CORE | RESET_FH))
-      stray_request = 1'b1;
+      request_stray(1'b0);
     pulse_resets(kinds);
     if (kinds & RESET_H)
       forget_shadow();
@@ -273,9 +288,7 @@
       // start a crossing and assert the reset while it is under way
       if (kinds & (RESET_CORE | RESET_FH)) begin
         stray_accept_ns = -1.0;
-        fork
-          send_stray_header();
-        join_none
+        request_stray(1'b0);
         wait (stray_accept_ns > 0.0);
         #((real'(assert_offset) + fraction) * core_period_ns);
       end else begin
@@ -290,9 +303,12 @@
       // access the ports a few cycles after the release
       fork
         if (kinds & (RESET_CORE | RESET_FH)) begin
+          int sent_before;
           repeat (release_offset)
             fh_step();
-          send_stray_header();
+          sent_before = stray_sent;
+          request_stray(1'b0);
+          wait (stray_sent != sent_before);
         end
         begin
           repeat (release_offset)
@@ -506,13 +522,10 @@
     end
     if (kinds & RESET_CORE)
       section_release = (sub + 1) * 3;
+    if (kinds & (RESET_CORE | RESET_FH))
+      request_stray(1'b1);
     fork
       pulse_resets(kinds);
-      if (kinds & (RESET_CORE | RESET_FH)) begin
-        wait (!desc_busy);
-        desc_abort = 1'b0;
-        send_stray_header();
-      end
     join_none
     if (kinds & RESET_CORE) begin
       wait (rst_core_n == 1'b0);
