@@ -20,7 +20,7 @@ placement exist, and the RTL is frozen (`doc/specification.rst`, RTL freeze). Th
 signed off**: it has not been taken through clock tree synthesis, routing or GDS yet.
 
 The top-level testbench passes all twelve runs, and `signoff run --only
-lock,design,bench,coverage,mutants` passes every check on the frozen RTL (commit 6b0f53b, excerpt
+lock,design,bench,coverage,mutants` passes every check on the RTL (commit 0bec672, excerpt
 in `runs/function-signoff.txt`). Three mutants survive, listed under Known weaknesses.
 
 The synthesis and floorplan figures below come from flow run `freeze` on the frozen RTL; the
