@@ -1,0 +1,67 @@
+# crg final database and views
+
+source $::env(PROJECT_DIR)/flow/load.tcl
+set ::clock_tree_built 1
+set views $::env(RUN_DIR)/views
+file mkdir $views
+set fillers {}
+foreach vt $::env(ASAP7_USE_VT) {
+    set flavour [string map {LVT L RVT R SLVT SL} $vt]
+    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+
+if {![info exists ::env(VIEW_CORNER)]} {
+    load_stage 10_detail_route
+    set block [ord::get_db_block]
+
+    # Fill every row
+    # Plain fillers only, because decap cells placed after routing can break spacing to wires.
+    # Each threshold flavour has its own implant, so each gets its own fillers.
+    filler_placement $fillers
+    global_connect
+    check_placement -verbose
+
+    # Check the supplies and the routing
+    check_power_grid -net VDD
+    check_power_grid -net VSS
+    if {![design_is_routed]} { error "final: some nets are not routed" }
+
+    # Rename nets that share an instance's name
+    # insert_buffer numbers buffers and nets from one counter, so a net can take the name of
+    # another buffer, and Verilog readers refuse a wire and a cell of one name.
+    set renamed 0
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            $net rename [$net getName]_net
+            incr renamed
+        }
+    }
+    puts "final: $renamed nets renamed"
+
+    # Write the database, the DEF, the netlist and the abstract
+    write_db $::env(RUN_DIR)/final.odb
+    write_def $::env(RUN_DIR)/final.def
+    write_verilog -remove_cells $fillers $::env(RUN_DIR)/final.v
+    file copy -force $::env(RUN_DIR)/final.v $views/crg.v
+    write_abstract_lef -bloat_occupied_layers $views/crg.lef
+
+    # Time the final layout on extracted wires
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    record_stage final
+} else {
+    # Write one corner's views in a session of its own
+    # With several corners loaded every view gets the slow clock-to-output.
+    set corner $::env(VIEW_CORNER)
+    load_stage final $corner
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $views/crg_$corner.spef
+
+    # Drop the port drivers before writing the timing model
+    # write_timing_model counts the clock port's driving cell into every arc, so the top would
+    # read the block's hold figures too good.
+    set_drive 0 [all_inputs]
+    write_timing_model -library_name crg_$corner -cell_name crg $views/crg_$corner.lib
+    puts "final: views of $corner in $views"
+}

@@ -1,0 +1,51 @@
+# crg global route
+
+source $::env(PROJECT_DIR)/flow/load.tcl
+set ::clock_tree_built 1
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+load_stage [expr {$corner eq "SS" ? "8_cts" : "9_global_route"}] $corner
+set_dont_use $::env(DONT_USE)
+set_wire_rc -clock -layer M5
+
+# Keep signals on M1 to M7
+# M8 and M9 carry the supply mesh and its pins. Clock nets stay on M4 to M7, which the tree
+# was estimated on.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+if {$corner eq "SS"} {
+    # Route the tree and the signals
+    global_route -congestion_iterations 50 -verbose \
+        -congestion_report_file $::env(RUN_DIR)/reports/9_congestion.rpt
+    estimate_parasitics -global_routing
+
+    # Repair slew, setup and hold on the routed estimate
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 10 -repair_tns 100
+    repair_timing -hold -hold_margin 10
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(RUN_DIR)/reports/9_congestion_repair.rpt
+    check_placement -verbose
+
+    global_connect
+    estimate_parasitics -global_routing
+    write_db $::env(RUN_DIR)/9_global_route.odb
+    record_stage 9_global_route 0
+} else {
+    # Repair hold at the fast corner
+    # This session loads the fast corner alone, so the divided clocks get their own latency
+    # up to the cluster gates. Most endpoints sit a few ps above zero at this corner, so the
+    # margin is kept small to avoid thousands of buffers.
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 5 -allow_setup_violations
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(RUN_DIR)/reports/9_congestion_hold.rpt
+    check_placement -verbose
+
+    global_connect
+    estimate_parasitics -global_routing
+    write_db $::env(RUN_DIR)/9_1_hold.odb
+    record_stage 9_1_hold 0
+}

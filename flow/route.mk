@@ -1,0 +1,52 @@
+# crg clock tree, routing and views
+
+ROUTE_ENV = DONT_USE="$(DONT_USE)"
+CORNERS := SS TT FF
+
+.PHONY: cts global_route hold detail_route final route gds views clock_tree_report
+
+cts: $(RUN_DIR)/8_cts.odb
+global_route: $(RUN_DIR)/9_global_route.odb
+hold: $(RUN_DIR)/9_1_hold.odb
+detail_route: $(RUN_DIR)/10_detail_route.odb
+final: $(RUN_DIR)/final.odb
+gds: $(RUN_DIR)/final.gds
+route: gds
+
+$(RUN_DIR)/8_cts.odb: $(RUN_DIR)/7_detail_place.odb flow/cts.tcl flow/clock_cluster.tcl flow/report.tcl $(STAGE_DEPS)
+	$(ROUTE_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(RUN_DIR)/logs/8_cts.log
+
+$(RUN_DIR)/9_global_route.odb: $(RUN_DIR)/8_cts.odb flow/global_route.tcl $(STAGE_DEPS)
+	$(ROUTE_ENV) CORNER=SS $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(RUN_DIR)/logs/9_global_route.log
+
+# Hold is repaired in a session of its own with the fast corner alone
+$(RUN_DIR)/9_1_hold.odb: $(RUN_DIR)/9_global_route.odb flow/global_route.tcl $(STAGE_DEPS)
+	$(ROUTE_ENV) CORNER=FF $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(RUN_DIR)/logs/9_1_hold.log
+
+$(RUN_DIR)/10_detail_route.odb: $(RUN_DIR)/9_1_hold.odb flow/detail_route.tcl $(STAGE_DEPS)
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(RUN_DIR)/logs/10_detail_route.log
+
+$(RUN_DIR)/final.odb: $(RUN_DIR)/10_detail_route.odb flow/final.tcl $(STAGE_DEPS)
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(RUN_DIR)/logs/11_final.log
+
+$(RUN_DIR)/final.gds: $(RUN_DIR)/final.odb flow/gds.sh
+	flow/gds.sh $(RUN_DIR) 2>&1 | tee $(RUN_DIR)/logs/12_gds.log
+
+# Hand-off views
+# Each corner's Liberty and SPEF come from a session that loads that corner alone.
+VIEWS_DIR := $(RUN_DIR)/views
+views: $(foreach corner,$(CORNERS),$(VIEWS_DIR)/crg_$(corner).lib) $(VIEWS_DIR)/crg.gds $(VIEWS_DIR)/crg_func.sdc $(VIEWS_DIR)/crg_shift.sdc
+
+$(VIEWS_DIR)/crg_%.lib: $(RUN_DIR)/final.odb flow/final.tcl
+	VIEW_CORNER=$* $(OPENROAD) flow/final.tcl 2>&1 | tee $(RUN_DIR)/logs/views_$*.log
+
+$(VIEWS_DIR)/crg.gds: $(RUN_DIR)/final.gds
+	cp $< $@
+
+$(VIEWS_DIR)/crg_%.sdc: constraints/%.sdc $(RUN_DIR)/final.odb
+	cp $< $@
+
+# Clock tree figures of the routed block at the slow and the fast corner
+clock_tree_report: $(RUN_DIR)/final.odb
+	STAGE=final CORNER=SS $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(RUN_DIR)/reports/clock_tree_SS.rpt
+	STAGE=final CORNER=FF $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(RUN_DIR)/reports/clock_tree_FF.rpt
