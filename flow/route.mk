@@ -3,7 +3,7 @@
 ROUTE_ENV = DONT_USE="$(DONT_USE)"
 CORNERS := SS TT FF
 
-.PHONY: cts global_route hold detail_route final route gds views clock_tree_report
+.PHONY: cts global_route hold detail_route final route gds views clock_tree_report pictures
 
 cts: $(RUN_DIR)/8_cts.odb
 global_route: $(RUN_DIR)/9_global_route.odb
@@ -50,3 +50,8 @@ $(VIEWS_DIR)/crg_%.sdc: constraints/%.sdc $(RUN_DIR)/final.odb
 clock_tree_report: $(RUN_DIR)/final.odb
 	STAGE=final CORNER=SS $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(RUN_DIR)/reports/clock_tree_SS.rpt
 	STAGE=final CORNER=FF $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(RUN_DIR)/reports/clock_tree_FF.rpt
+
+# Pictures of the routed layout and of the global-route congestion
+pictures: $(RUN_DIR)/final.odb
+	STAGE=final OUT=runs/layout.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/layout_picture.tcl 2>&1 | tail -n 2
+	STAGE=final OUT=runs/congestion.png CONGESTION=1 QT_QPA_PLATFORM=offscreen openroad -gui -no_init scripts/layout_picture.tcl 2>&1 | tail -n 2
