@@ -33,6 +33,19 @@ modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
+# Register bits that no register holds and the ID leaves at 0
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[12]", "ahb_hrdata[13]", "ahb_hrdata[15]", "ahb_hrdata[23]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "read data bits that are 0 in every register of the map, ID included"
+
+# The slave takes word accesses only, decodes NONSEQ and SEQ by HTRANS[1], and stores only the
+# register fields that the map defines
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "byte address bits of word accesses, the HTRANS bit that only tells NONSEQ from SEQ, and write data bits of no register field"
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.v"]
