@@ -2,7 +2,7 @@ Flow runs
 =========
 
 Each run builds the block in its own folder, ``build/flow/<run>/``, with ``make <stage> RUN=<run>``.
-The stages write ``1_synth.odb`` to ``7_detail_place.odb`` there, with their logs in ``logs/`` and
+The stages write ``1_synth.odb`` to ``final.odb`` and ``final.gds`` there, with their logs in ``logs/`` and
 the timing reports in ``reports/``. Timing is taken at the slow corner (SS, 0.63 V, 100 °C) in the
 ``func`` mode with ideal clocks, OCV derates and uncertainty, from ``constraints/func.sdc``. The SRAM
 timing rests on typical-only Liberty, so every path through an SRAM is an estimate.
@@ -27,9 +27,18 @@ main, 2 carriers   2         detail place  +16.7     0         -6.2       \-   1
 freeze             2         synthesis     \-        \-        \-         \-   64,151 logic cells
 freeze             2         global place  -98.9     -1,589.2  -6.2       \-   19,343, 53% (0.100)
 freeze             2         detail place  0.0       0         -6.3       \-   19,353, 53%
+freeze2            2         detail place  +6.4      0         -8.9       \-   19,368, 53%
+freeze2            2         clock tree    +12.9     0         +5.9       \-   14,399 cells
+freeze2            2         global route  +12.5     0         +8.8       0    14,432 cells
+freeze2            2         detail route  +52.1     0         -43.0      0    15,218 cells
+freeze2            2         sign-off      +17.0     0         -266.5     0    FAIL, see freeze2.rst
 =================  ========  ============  ========  ========  =========  ===  ====================
 
-The figure in parentheses is the overflow. No run has been routed, so no DRC count exists yet.
+The figure in parentheses is the global placer's overflow; from the global route on, the overflow
+column is the router's. From the clock tree on, the area is the standard-cell area of the flow's
+run table, and hold is the flow's own figure at SS, except on the sign-off line, which gives the
+sign-off's worst setup (func, SS) and worst hold (shift, SS) on extracted parasitics. The DRC column
+counts the detailed router's violations.
 
 Records
 -------
@@ -40,4 +49,8 @@ Records
   2-carrier detailed placement.
 - ``placement.png``: the placement picture of run ``freeze``, the frozen RTL at the derived outline
   (``make picture RUN=freeze``).
-- ``freeze.rst``: the run on the frozen RTL, from synthesis to the routed database.
+- ``freeze2.rst``: the first pass to GDS and sign-off, on the frozen RTL with the reset crossing fix.
+- ``freeze2-worst-paths.txt``: the worst setup and hold path of each mode and corner of that run.
+- ``layout.png`` and ``congestion.png``: its routed layout and its global-route congestion map
+  (``make pictures RUN=freeze2``).
+- ``function-signoff.txt``: the sign-off of lock, design, bench, coverage and mutants on the RTL.
