@@ -8,8 +8,11 @@ the plan. Each row gives the failing case, its severity, the fix now in the
 design or the reason for none, and the testbench run or flow run that covers
 it. Bench runs are named by their plusargs, which you pass to the testbench to
 repeat a run. A bench run marked as passing passes on the RTL in the sign-off's
-bench check (``signoff run --only bench``) on the frozen RTL. A run marked
-planned has not been made yet, and its result will be entered here.
+bench check (``signoff run --only bench``) on the frozen RTL, and every run
+also passes on the synthesized and the routed netlist of flow run ``freeze2``
+in the sign-off's gate-level simulation (gatesim, 24 of 24 items, from three
+random starts and from all ones). A run marked planned has not been made yet,
+and its result will be entered here.
 
 
 Findings of the review
@@ -34,7 +37,7 @@ Findings of the review
        gates are enabled and the phase counter counts. The minimum reset
        length is derived in clk_div4 edges.
      - ``+test=reset_core``, ``+test=reset_fh`` and ``+test=reset_h`` at
-       idle and in mid-traffic (passes), gate-level simulation (planned)
+       idle and in mid-traffic (passes), also on the netlists
    * - D2
      - ``rst_fh_n`` alone with both descriptor FIFO pointers at 9. The write
        pointer jumps from Gray 1101 to 0000 and the read side can settle on a
@@ -122,7 +125,8 @@ Findings of the review
      - No change. The locked count is a ceiling, and the size is met by
        setting ``NUM_CARRIERS`` at the first synthesis. Skew is held per
        clock in ``func`` mode by a project script.
-     - ``runs/`` synthesis count, clock tree measurement script (planned)
+     - ``runs/`` synthesis count, and ``scripts/clock_tree_report.tcl`` on
+       run ``freeze2`` (skew misses at SS, listed in ``signoff/pending``)
 
 
 Cases found by a second reading of the plan
@@ -185,4 +189,5 @@ Cases found by a second reading of the plan
        synchronously in each receiving domain. The port's ready falls with
        the raw reset, before the logic behind it is reset.
      - ``+test=reset_sweep``, reset assertion in each cycle of a transfer
-       (passes), and the crossing check of the sign-off (planned)
+       (passes), and the crossing check of the sign-off on run ``freeze2``
+       (passes)

@@ -103,3 +103,8 @@ are not counted.
   read pointer inverted in its increment (the pointer feeds only `win_count`, which nothing uses,
   and the wake request). These effects were worked out by reading the RTL, not shown by a run, and
   no port-level test has been found that tells the mutants from the design.
+- CI takes about half an hour, over its 20-minute aim: the mutant runs take about nine minutes,
+  and synthesis and placement through scan stitching about twenty.
+- The AHB slave's state and response registers take the raw `hresetn` level, so that a transfer
+  in the first cycle after the release is taken. The crossing check takes this on its stated
+  reason (scheme other) and does not verify it.
