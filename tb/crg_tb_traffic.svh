@@ -276,6 +276,7 @@
   task automatic sweep_resets(input int kinds);
     logic [31:0] rdata;
     bit error;
+    int sent_before;
     for (int step = 0; step < sweep_steps; step++) begin
       int assert_offset;
       int release_offset;
@@ -303,7 +304,6 @@
       // access the ports a few cycles after the release
       fork
         if (kinds & (RESET_CORE | RESET_FH)) begin
-          int sent_before;
           repeat (release_offset)
             fh_step();
           sent_before = stray_sent;
