@@ -65,9 +65,10 @@ awk '/^ wire / && !off { print "/*verilator tracing_off*/"; off = 1 }
 
 # Build the testbench on the netlist
 # Cells named by the synthesis start with an underscore, which Verilator leaves out of the
-# trace unless told otherwise.
+# trace unless told otherwise. Verilator 5.046 stops with an internal error (V3Localize) on the
+# routed netlist with SAIF tracing unless its own optimizations are off (-O0).
 echo "power: building the testbench on the netlist"
-verilator --binary --timing --trace-saif -j "$THREADS" --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --trace-saif -O0 -j "$THREADS" --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps --top-module crg_power_tb -Itb --Mdir "$out/obj" -o Vcrg_power_tb \
     tests/power/crg_power_tb.vlt tests/power/crg_power_tb.sv tb/crg_tb.sv \
     "$out/netlist.v" "$out/cells.v" "$out/clock_gates.v" models/ICGx1_ASAP7_75t_R.v \
