@@ -37,7 +37,7 @@ The figures below come from run `freeze2` unless the row names another run.
 | Skew within each clock | 80 ps | at SS 108.2 (clk_core), 51.4, 83.3, 80.1, 8.1 ps; at FF 73.7 at most | `scripts/clock_tree_report.tcl`, **miss** |
 | Insertion delay | 350 ps clk_core, 420 ps divided | 332.6, 337.8 and 309.3 ps at SS | `scripts/clock_tree_report.tcl` |
 | Launch/capture pairs in the core family | 40 ps | 81.5 ps at SS, 50.7 ps at FF | `scripts/clock_tree_report.tcl`, **miss** |
-| Idle power against full load | at most 15% | 5.2% on the detailed placement of run `freeze`, estimated parasitics and no clock tree | `scripts/idle_power.sh` |
+| Idle power against full load | at most 15% | 5.2% on the detailed placement of run `freeze`, estimated parasitics and no clock tree; not measured on the routed netlist (listed) | `scripts/idle_power.sh`, **open** |
 | Static IR drop | 3% per rail | VDD 5.11%, VSS 3.92% | sign-off, **miss** |
 | Coding time (`code_time_ns`) | at most 8,000 ns | 7,998.1 ns (the bench strobes at the budget, so this is an upper bound) | bench, workload |
 | Symbol strobe to first RE | at most 16 clk_core cycles | 3 | bench, workload |
