@@ -34,7 +34,9 @@ pin, which the sign-off judges as met in the func mode at SS.
 Sign-off
 --------
 
-Of the 33 checks, 25 pass, 3 are not applicable (frozen, rebuilt, antenna) and 5 fail:
+The sign-off ran every check. Twenty pass, three are not applicable (frozen, rebuilt, antenna),
+six fail (structure, fixed since, and the five below), and the rtl check and the summary checks
+after it were still running when this record was written:
 
 .. code-block:: text
 

@@ -21,7 +21,10 @@ sign-off fails on five checks (electrical, slack, clocks, drc, ir), and two of t
 clock-tree figures miss. Every miss stands in `signoff/pending` with its figure, and
 `runs/freeze2.rst` gives the diagnosis and the next fixes. Setup passes in both modes at every
 corner, the bench passes on the synthesized and the routed netlist, and equivalence, crossings,
-LVS, routing, grid, power, coverage and mutants pass.
+LVS, routing, grid, power, coverage and mutants pass. The structure check failed on AHB bits that
+are constant or unread by design; they are now listed, and a rerun of that check passes. The rtl
+check (routed netlist against the RTL) was still running when this was written, so its result is
+not known.
 
 The figures below come from run `freeze2` unless the row names another run.
 
