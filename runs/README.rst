@@ -51,6 +51,7 @@ Records
   (``make picture RUN=freeze``).
 - ``freeze2.rst``: the first pass to GDS and sign-off, on the frozen RTL with the reset crossing fix.
 - ``freeze2-worst-paths.txt``: the worst setup and hold path of each mode and corner of that run.
+- ``freeze2-signoff.txt``: the verdict lines of the full sign-off of that run.
 - ``layout.png`` and ``congestion.png``: its routed layout and its global-route congestion map
   (``make pictures RUN=freeze2``).
 - ``function-signoff.txt``: the sign-off of lock, design, bench, coverage and mutants on the RTL.

@@ -34,9 +34,9 @@ pin, which the sign-off judges as met in the func mode at SS.
 Sign-off
 --------
 
-The sign-off ran every check. Twenty pass, three are not applicable (frozen, rebuilt, antenna),
-six fail (structure, fixed since, and the five below), and the rtl check and the summary checks
-after it were still running when this record was written:
+The sign-off ran every check (66 minutes at eight threads, most of it in the rtl check). 21 pass,
+five are not applicable (frozen, rebuilt, antenna, levels, faults), and eight fail: structure
+(fixed since), record (the run was made without ``--record``), rtl, and the five below:
 
 .. code-block:: text
 
@@ -52,6 +52,11 @@ after it were still running when this record was written:
          rule/M6.W.2: 140 markers; rule/V7.M7.EN.1: 21 markers (80 of 400 windows)
    FAIL  ir           0 of 2 items passed
          drop/VDD: 5.1124 %, drop/VSS: 3.9236 % (at most 3)
+
+The rtl check found 138 of 172 outputs and 13,250 of 24,251 register next states different
+from the RTL in its random runs. Equivalence with the synthesized netlist and the bench on both
+netlists pass, and 104 registers that synthesis left unnamed have no RTL partner, so unmatched
+start states are the first suspect; the cause is not confirmed.
 
 Setup passes everywhere: func +17.0 ps at SS, +160.2 at TT, +226.1 at FF. The bench passes on the
 synthesized and the routed netlist from three random starts and from all ones (gatesim, 24 of

@@ -17,14 +17,16 @@ The design is described in `doc/specification.rst`, its ports and registers in
 
 The block has been taken from RTL to GDS once, in flow run `freeze2` on the frozen RTL with the
 reset crossing fix (commit 0bec672), and through the whole sign-off. It is **not signed off**: the
-sign-off fails on five checks (electrical, slack, clocks, drc, ir), and two of the project's
+sign-off fails on electrical, slack, clocks, drc, ir, rtl and record, and two of the project's
 clock-tree figures miss. Every miss stands in `signoff/pending` with its figure, and
 `runs/freeze2.rst` gives the diagnosis and the next fixes. Setup passes in both modes at every
 corner, the bench passes on the synthesized and the routed netlist, and equivalence, crossings,
 LVS, routing, grid, power, coverage and mutants pass. The structure check failed on AHB bits that
 are constant or unread by design; they are now listed, and a rerun of that check passes. The rtl
-check (routed netlist against the RTL) was still running when this was written, so its result is
-not known.
+check (routed netlist against the RTL) fails as well: in its random comparison most outputs of the
+routed netlist differ from the RTL, while the bench passes on that netlist and equivalence with the
+synthesized netlist holds. 104 registers that synthesis left unnamed are the first suspect
+(`signoff/pending`).
 
 The figures below come from run `freeze2` unless the row names another run.
 
