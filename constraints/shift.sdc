@@ -39,6 +39,20 @@ set reset_ports [get_ports {rst_core_n rst_fh_n hresetn}]
 set_max_delay 10000 -from $reset_ports
 set_false_path -hold -from $reset_ports
 
+# Clock-domain crossings
+# Each chain stays within one clock, and with scan_en high no flop samples its D pin, so the
+# paths between clk_core and the other two clocks carry no data while the chains shift. Bound
+# each one to a shift period, as the functional crossings are bound to theirs, and drop hold
+# across it. clk_fh and hclk share no path.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_fh] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_fh] -to [get_clocks clk_core]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fh]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fh]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
+
 # Functional ports
 # These ports carry no data while the chains shift. They get the scan ports' 3 ns budget
 # against their own clocks, so that every path of this mode stays timed.

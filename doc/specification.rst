@@ -686,7 +686,11 @@ Modes
 For scan shift you set ``test_mode`` and ``scan_en`` to 1. The test enable of
 each cluster gate is then high, which bypasses the dividers, and all three
 core-family clocks run at the shift clock. The scan ports have 3 ns budgets
-each way, and the functional ports are not timed. All registers except the
+each way, and the functional ports get the same budgets so that no path of the
+mode is left untimed. Each chain stays within one clock and no scan flop samples
+its D pin while shifting, so paths between clk_core, clk_fh and hclk carry no
+data in this mode. They are bounded to one shift period with no hold check,
+as the functional crossings are. All registers except the
 first two flops of each reset synchronizer (12 flops) are scan flops (SDFHx1)
 with synchronous reset. The synchronizer flops stay out of the chains
 because they need an asynchronous clear, which no ASAP7 scan flop has. Thirty-two
@@ -856,9 +860,13 @@ that find their objects by name pattern and derive coordinates from the core.
 Power
 -----
 
-The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh that
-carries the supply pins of the block. The rows of M4 supply pins of each SRAM
-are joined by M5 straps over the macro. Signal routing stays on M1 to M7. Static IR drop is
+The grid has M1 and M2 rails, M5, M6 and M7 straps, and an M8 and M9 mesh that
+carries the supply pins of the block. Every via joins two adjacent layers where
+their straps cross. The M7 straps (0.544 µm, a pair every 21.6 µm) take about
+9% of the M7 tracks. The rows of M4 supply pins of each SRAM are joined by M5
+straps over the macro to the M6 straps, and M7 straps over the macro (a pair
+every 5.4 µm) carry its current up to the M8 straps, which repeat every 10.8 µm.
+Signal routing stays on M1 to M7. Static IR drop is
 at most 3% on each rail at the typical corner, with each SRAM counted at
 1.5 mW (21 mW for the 14 macros).
 
@@ -919,3 +927,8 @@ closes a case that the plan left open.
      - A disable, write and enable within one subframe reaches the core as one
        unchanged enable, and a rebuild only at enable would leave the old map
        in use.
+   * - M7 straps join the M6 straps to the M8 mesh in the core and over each
+       SRAM, and every via joins two adjacent layers.
+     - Via stacks from M5 up to M8 left M6 pads wider than the rule deck
+       allows, and the SRAMs were fed only along the M6 straps (5.1% drop at
+       the west descriptor SRAM in run freeze2).

@@ -3,10 +3,19 @@
 source $::env(PROJECT_DIR)/flow/load.tcl
 source $::env(PROJECT_DIR)/flow/report.tcl
 load_stage 6_1_stitch
-estimate_parasitics -placement
+
+# Give every constant pin its own tie cell
+# Synthesis leaves one tie cell of each kind. Its TIEHI net reached 403 pins, the reset
+# synchronizers' D and SETN among them, with a slew of 6.5 ns.
+set flavour [string map {LVT L RVT R SLVT SL} [lindex $::env(ASAP7_USE_VT) 0]]
+foreach {cell port} [list TIEHIx1_ASAP7_75t_$flavour H TIELOx1_ASAP7_75t_$flavour L] {
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
 
 # Repair slew, capacitance and fanout
 # scan_en reaches every flop and is buffered here like any other high-fanout net.
+estimate_parasitics -placement
 repair_design
 
 # Legalize

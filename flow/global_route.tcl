@@ -20,10 +20,13 @@ if {$corner eq "SS"} {
     estimate_parasitics -global_routing
 
     # Repair slew, setup and hold on the routed estimate
+    # Hold is repaired with scan_en free, so that the scan paths of the shift mode are repaired too.
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 10 -repair_tns 100
+    unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin 10
+    set_case_analysis 0 [get_ports scan_en]
     detailed_placement
     global_route -end_incremental -congestion_report_file $::env(RUN_DIR)/reports/9_congestion_repair.rpt
     check_placement -verbose
@@ -39,7 +42,9 @@ if {$corner eq "SS"} {
     # margin is kept small to avoid thousands of buffers.
     estimate_parasitics -global_routing
     global_route -start_incremental
+    unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin 5 -allow_setup_violations
+    set_case_analysis 0 [get_ports scan_en]
     detailed_placement
     global_route -end_incremental -congestion_report_file $::env(RUN_DIR)/reports/9_congestion_hold.rpt
     check_placement -verbose

@@ -35,7 +35,7 @@ signoff_flow:
 
 # Run the sign-off of record
 signoff_signoff:
-	signoff run signoff/crg.toml -j $(THREADS) -D run=$(RUN)
+	signoff run signoff/crg.toml -j $(THREADS) -D run=$(RUN) --record
 
 # Run the project's own checks on the routed database
 # Make is told that final.odb is up to date, so a step after a failed flow fails on the missing
