@@ -5,7 +5,9 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # Elaborate and flatten
-set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+# FSM recoding and the merging of address flops into memory read ports stay off. Both leave
+# flops that no RTL register names, and a merged address flop is a second copy of its register.
+set synth_args [concat $::env(SYNTH_ARGS) -nofsm -nordff -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -top $::env(DESIGN_NAME) -run :fine {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine:check {*}$synth_args
 chformal -remove
