@@ -17,11 +17,12 @@ foreach unit {core div2 div4} {
     lappend cluster_gates [lindex $found 0]
 }
 
-# Take the gates in the first threshold
+# Take the gates in the first threshold at four times the drive
 # The three gates and the tree below them must fit the clk_core insertion limit, so they use
-# the flavour of the clock buffers. All three keep one master, so their delays stay equal.
+# the flavour of the clock buffers. An ICGx1 took 82 ps and gave a 124 ps slew into the
+# clk_div4 tree at SS. All three keep one master, so their delays stay equal.
 set flavour [string map {LVT L RVT R SLVT SL} [lindex $::env(ASAP7_USE_VT) 0]]
-set gate_master [$db findMaster ICGx1_ASAP7_75t_$flavour]
+set gate_master [$db findMaster ICGx4_ASAP7_75t_$flavour]
 foreach inst $cluster_gates { $inst swapMaster $gate_master }
 
 # Find the channel between the quadruplet columns

@@ -54,6 +54,8 @@ set cluster_location [list [ord::dbu_to_microns [expr {$cluster_x + 2000}]] [ord
 # Move the free clk_core registers behind a root buffer at the cluster
 # The trunk from the south pin then reaches only the three gates and this buffer, so the free
 # registers start from the same point as the gated trees and can be delayed to match them.
+# The root is a BUFx16f because the tree builder skips a net whose driver is one of its own
+# buffers (CTS-0105), which left the free registers on wire buffers alone.
 set trunk [[$block findBTerm clk_core] getNet]
 set free_pins {}
 foreach iterm [$trunk getITerms] {
@@ -61,7 +63,7 @@ foreach iterm [$trunk getITerms] {
     if {[lsearch -exact $cluster_gates [$iterm getInst]] >= 0} continue
     lappend free_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
-insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net clk_core -load_pins $free_pins \
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net clk_core -load_pins $free_pins \
     -buffer_name clk_core_free_root -net_name clk_core_free_net -location $cluster_location
 set free_root [get_cells -of_objects [get_nets -of_objects [lindex $free_pins 0]] -filter "ref_name =~ BUF*"]
 puts "cts: [llength $free_pins] free clk_core sinks behind [get_full_name $free_root]"
@@ -80,7 +82,7 @@ set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
+    -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
     -balance_levels -apply_ndr none
 repair_clock_nets -max_wire_length 60
 set tree_cells {}
@@ -89,38 +91,49 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $tree_cells] tree cells"
 
-# Hang each SRAM on the register leaf of its clock's tree with the nearest sink
-# A leaf takes one SRAM at most, because each clock pin is a large load.
-set sram_leaves [dict create]
+# Hang each SRAM on a buffer of its own beside the nearest leaf of its clock's tree
+# An SRAM clock pin loads like twenty registers and can sit 100 um from the nearest leaf, which
+# broke the clock slew limit on the leaf that took it. Its buffer is fed from the net above that
+# leaf, so the SRAM has as many stages as the registers, and is placed at the pin.
 foreach entry $sram_clocks {
     lassign $entry iterm net_name
     lassign [$iterm getAvgXY] found x y
-    set best [$block findNet $net_name]
+    set best {}
     set best_distance 1e30
-    set pending [list $best]
+    set pending [list [$block findNet $net_name]]
     while {[llength $pending]} {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
         foreach load [$net getITerms] {
             if {[[$load getMTerm] getIoType] ne "INPUT"} continue
             set inst [$load getInst]
-            set master [[$inst getMaster] getName]
-            if {[dict exists $tree_cells [$inst getName]]} {
-                set output [[$inst findITerm Y] getNet]
-                if {$output ne "NULL"} { lappend pending $output }
-            } elseif {![string match ICG* $master] && ![string match BUF* $master]} {
-                lassign [$load getAvgXY] found sink_x sink_y
-                set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-                if {$distance < $best_distance && ![dict exists $sram_leaves [$net getName]]} {
-                    set best $net
-                    set best_distance $distance
-                }
+            if {![dict exists $tree_cells [$inst getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} continue
+            lappend pending $output
+            set leaf 0
+            foreach sink [$output getITerms] {
+                set sink_inst [$sink getInst]
+                if {[[$sink getMTerm] getIoType] eq "INPUT" && ![dict exists $tree_cells [$sink_inst getName]] &&
+                    ![string match ICG* [[$sink_inst getMaster] getName]]} { set leaf 1 }
+            }
+            if {!$leaf} continue
+            lassign [$inst getLocation] driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
             }
         }
     }
-    $iterm connect $best
-    dict set sram_leaves [$best getName] 1
-    puts [format "cts: %s/%s on %s, %.1f um from its nearest sink" [[$iterm getInst] getName] \
+    if {$best eq ""} { error "cts: no leaf found for [[$iterm getInst] getName]" }
+    set parent [[$best findITerm A] getNet]
+    $iterm connect $parent
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    insert_buffer -buffer_cell [[$best getMaster] getName] -net [get_nets [$parent getName]] -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clock_sram -net_name clock_sram_net
+    puts [format "cts: %s/%s beside %s, %.1f um away" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 
@@ -149,6 +162,100 @@ proc mean_insertions {free_sinks} {
     }
     return [dict map {group times} $sums {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
 }
+
+# Find the pins that can delay each register
+# A register can be delayed at the clock input of its leaf driver, and as one of a group at the
+# unit gate nearest above it or, with none, at the top of the register tree that the tree
+# builder made beside the tree of the unit gates (whose names hold "regs" or "delaybuf").
+# The free registers are left to the balance at the roots.
+set group_inputs [dict create]
+set leaf_inputs [dict create]
+foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set iterm [$inst findITerm CLK]
+    if {[string match ICG* [[$inst getMaster] getName]] || $iterm eq "NULL"} continue
+    set leaf ""
+    set group ""
+    set top ""
+    set free 0
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [dict exists $tree_cells [[$driver getInst] getName]]} {
+        set leaf [[$driver getInst] getName]/A
+    }
+    while {[set net [$iterm getNet]] ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        set name [$cell getName]
+        if {[lsearch -exact $cluster_gates $cell] >= 0} break
+        if {[string match clk_core_free_root* $name]} {
+            set free 1
+            break
+        }
+        if {[string match ICG* [[$cell getMaster] getName]]} {
+            if {$group eq ""} { set group $name/CLK }
+            set iterm [$cell findITerm CLK]
+        } else {
+            if {[string match *regs* $name] || [string match delaybuf* $name]} { set top $name/A }
+            set iterm [$cell findITerm A]
+        }
+        if {$iterm eq "NULL"} break
+    }
+    if {$free} continue
+    if {$group eq ""} { set group $top }
+    set register [get_full_name [$pin instance]]
+    if {$group ne ""} { dict set group_inputs $register $group }
+    if {$leaf ne ""} { dict set leaf_inputs $register $leaf }
+}
+
+# Measure the insertion of the registers behind each pin
+proc insertions_behind {inputs} {
+    sta::worst_slack_cmd max
+    set times [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set register [get_full_name [$pin instance]]
+        if {![dict exists $inputs $register]} continue
+        set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} continue
+            dict lappend times [list $clock [dict get $inputs $register]] [expr {1e12 * [$path arrival]}]
+        }
+        $paths finish
+    }
+    return $times
+}
+
+# Delay the pins whose registers run early against the mean of their clock
+proc delay_early {inputs margin name} {
+    for {set round 0} {$round < 6} {incr round} {
+        set times [insertions_behind $inputs]
+        set clocks [dict create]
+        dict for {key values} $times { dict lappend clocks [lindex $key 0] {*}$values }
+        set targets [dict map {clock values} $clocks {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+        set added 0
+        dict for {key values} $times {
+            lassign $key clock input
+            if {[tcl::mathop::+ {*}$values] / [llength $values] > [dict get $targets $clock] - $margin} continue
+            set pin [get_pins $input]
+            lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+            insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins $pin \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name $name -net_name ${name}_net
+            incr added
+        }
+        puts "cts: $name round $round, $added of [dict size $times] delayed"
+        if {!$added} break
+        estimate_parasitics -placement
+    }
+}
+
+# Bring the early groups, then the early leaves, up to the mean of their clock
+# The unit gates' trees differ in depth, and the tree builder balanced the register trees
+# against them only coarsely, so some groups ran 50 to 120 ps early and leaves inside a group
+# still differ by up to 60 ps. Each step puts one buffer ahead of an early group or leaf.
+delay_early $group_inputs 15.0 clock_group_balance
+delay_early $leaf_inputs 20.0 clock_leaf_trim
 
 # Balance the trees at their roots
 # The three trees and the free registers are brought to the insertion of the slowest tree, so
@@ -182,6 +289,80 @@ for {set round 0} {$round < 16} {incr round} {
 }
 
 # Legalize the tree
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Split the leaves that break the clock slew limit
+# The registers behind one REG map gate spread over up to 110 um, and the tree builder stops
+# splitting such a net at about 15 sinks, so its far sinks saw up to 78 ps, mostly from the
+# wire. A leaf over 50 ps at SS is cut in two halves along its longer side, and the second half
+# gets a copy of the driver on the same input net, so the number of stages stays the same.
+# A leaf of a few sinks, or one fed by a gate, gets the next larger driver instead, because a
+# second load far away on a gate's output gave it a 217 ps slew.
+proc leaf_slew {name} {
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"]
+    return [tcl::mathfunc::max 0 {*}[lmap load $loads {get_property $load slew_max}]]
+}
+set db [ord::get_db]
+set stronger [dict create BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL \
+    BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+    if {[string match clock_sram* [$inst getName]]} { dict set tree_cells [$inst getName] 1 }
+}
+for {set round 0} {$round < 3} {incr round} {
+    set split 0
+    set resized 0
+    foreach name [dict keys $tree_cells] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst findITerm Y] eq "NULL" || [$inst findITerm A] eq "NULL"} continue
+        set net [[$inst findITerm Y] getNet]
+        set input [[$inst findITerm A] getNet]
+        if {$net eq "NULL" || $input eq "NULL" || [leaf_slew $name] <= 50.0} continue
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm $x $y]
+        }
+        set master [[$inst getMaster] getName]
+        set feeder [$input getFirstOutput]
+        if {[llength $sinks] < 6 || $feeder eq "NULL" || ![dict exists $tree_cells [[$feeder getInst] getName]]} {
+            if {[dict exists $stronger $master]} {
+                $inst swapMaster [$db findMaster [dict get $stronger $master]]
+                incr resized
+            }
+            continue
+        }
+
+        # Cut the sinks at the median of the longer side
+        set box [$net getTermBBox]
+        set sinks [lsort -integer -index [expr {[$box dx] >= [$box dy] ? 1 : 2}] $sinks]
+        set middle [expr {[llength $sinks] / 2}]
+        set copy [odb::dbInst_create $block [$inst getMaster] ${name}_split$round]
+        set copy_net [odb::dbNet_create $block [$net getName]_split$round]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm Y] connect $copy_net
+        foreach entry [lrange $sinks $middle end] {
+            [lindex $entry 0] disconnect
+            [lindex $entry 0] connect $copy_net
+        }
+
+        # Place each driver at the centre of its half
+        foreach cell [list $inst $copy] half [list [lrange $sinks 0 [expr {$middle - 1}]] [lrange $sinks $middle end]] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap entry $half {lindex $entry 1}]] / double([llength $half]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap entry $half {lindex $entry 2}]] / double([llength $half]))}]
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+        }
+        dict set tree_cells [$copy getName] 1
+        incr split
+    }
+    puts "cts: slew round $round, $split leaves split, $resized drivers upsized"
+    if {!$split && !$resized} break
+    estimate_parasitics -placement
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
