@@ -33,6 +33,9 @@ puts "detail route: $markers markers in $drc_report"
 write_db $::env(RUN_DIR)/10_detail_route.odb
 
 # Time the routed design on extracted wires
+# The timer sees extracted parasitics only once they are read back from the SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(RUN_DIR)/10_detail_route.spef
+read_spef $::env(RUN_DIR)/10_detail_route.spef
 record_stage 10_detail_route 0 $markers

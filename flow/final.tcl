@@ -46,8 +46,11 @@ if {![info exists ::env(VIEW_CORNER)]} {
     write_abstract_lef -bloat_occupied_layers $views/crg.lef
 
     # Time the final layout on extracted wires
+    # The timer sees extracted parasitics only once they are read back from the SPEF.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $::env(RUN_DIR)/final.spef
+    read_spef $::env(RUN_DIR)/final.spef
     record_stage final
 } else {
     # Write one corner's views in a session of its own
@@ -57,6 +60,7 @@ if {![info exists ::env(VIEW_CORNER)]} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $views/crg_$corner.spef
+    read_spef $views/crg_$corner.spef
 
     # Drop the port drivers before writing the timing model
     # write_timing_model counts the clock port's driving cell into every arc, so the top would

@@ -39,6 +39,11 @@ if {$routed} {
     puts "clock tree: extracting the routed wires"
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+    # Read the wires back, because the timer sees extracted parasitics only from a SPEF
+    set spef $::env(RUN_DIR)/clock_tree_$corner.spef
+    write_spef $spef
+    read_spef $spef
 } else {
     puts "clock tree: estimating placed wires, clock wires on M5"
     set_wire_rc -clock -layer M5
