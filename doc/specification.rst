@@ -503,7 +503,7 @@ Gates and dividers
 ~~~~~~~~~~~~~~~~~~
 
 clk_core enters on the south edge and runs to one cluster of three identical
-ICGx1 cells at the core centre (``u_gate_core``, ``u_gate_div2``,
+ICGx4 cells at the core centre (``u_gate_core``, ``u_gate_div2``,
 ``u_gate_div4`` in ``crg_clock_reset``, each through ``crg_clock_gate``). A
 two-bit phase counter on the ungated clk_core drives the divider enables. The
 enables are registered on clk_core and the gate latches them while the clock is
@@ -932,3 +932,7 @@ closes a case that the plan left open.
      - Via stacks from M5 up to M8 left M6 pads wider than the rule deck
        allows, and the SRAMs were fed only along the M6 straps (5.1% drop at
        the west descriptor SRAM in run freeze2).
+   * - The three cluster gates are ICGx4 cells, not ICGx1.
+     - The layout places the same cells as the RTL's ``ICGx1`` and sizes them
+       up. An ICGx1 took 82 ps and gave a 124 ps slew into the clk_div4 tree
+       at SS, against the 60 ps clock slew limit.

@@ -65,16 +65,17 @@ awk '/^ wire / && !off { print "/*verilator tracing_off*/"; off = 1 }
 
 # Build the testbench on the netlist
 # Cells named by the synthesis start with an underscore, which Verilator leaves out of the
-# trace unless told otherwise. Verilator 5.046 stops with an internal error (V3Localize) on a
-# netlist with a clock tree and SAIF tracing unless its own optimizations are off (-O0), and
-# the C++ of that build had not compiled after 15 minutes, so the build is limited to 20.
+# trace unless told otherwise. On a netlist with a clock tree and SAIF tracing, Verilator 5.046
+# stops in its localize pass (internal error) and its gate pass (segmentation fault), so both
+# passes are off. The build took 8 minutes on the routed netlist of run freeze2, and is
+# limited to 40.
 echo "power: building the testbench on the netlist"
-timeout 1200 verilator --binary --timing --trace-saif -O0 -j "$THREADS" --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
+timeout 2400 verilator --binary --timing --trace-saif -fno-gate -fno-localize -j "$THREADS" --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps --top-module crg_power_tb -Itb --Mdir "$out/obj" -o Vcrg_power_tb \
     tests/power/crg_power_tb.vlt tests/power/crg_power_tb.sv tb/crg_tb.sv \
     "$out/netlist.v" "$out/cells.v" "$out/clock_gates.v" models/ICGx1_ASAP7_75t_R.v \
     models/fakeram7_128x64.v models/fakeram_256x64.v models/fakeregfile_128x64.v \
-    > "$out/build.log" 2>&1 || fail "the testbench did not build within 20 minutes (see $out/build.log)"
+    > "$out/build.log" 2>&1 || fail "the testbench did not build within 40 minutes (see $out/build.log)"
 bench=$out/obj/Vcrg_power_tb
 
 # Run the workload once for its window marks
