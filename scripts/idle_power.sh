@@ -37,7 +37,8 @@ EOF
 openroad -no_init -exit "$out/netlist.tcl" > "$out/netlist.log" 2>&1 || fail "the netlist was not written (see $out/netlist.log)"
 
 # Model the cells from their Liberty functions
-# Liberty gives no model of the clock gate, so the project's own is renamed for each threshold.
+# Liberty gives no model of the clock gate, so the project's own is renamed for each threshold
+# and drive.
 libs=()
 for vt in $ASAP7_USE_VT; do
     for group in AO INVBUF OA SIMPLE SEQ; do
@@ -48,7 +49,9 @@ echo "power: cell models from ${#libs[@]} Liberty files"
 yosys -q -l "$out/cells.log" -p "read_liberty -ignore_miss_func ${libs[*]}; write_verilog -noattr $out/cells_liberty.v" \
     > /dev/null 2>&1 || fail "the cell models were not written (see $out/cells.log)"
 for tag in L SL; do
-    sed "s/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_$tag/" models/ICGx1_ASAP7_75t_R.v
+    for drive in 1 2 3 4; do
+        sed "s/ICGx1_ASAP7_75t_R/ICGx${drive}_ASAP7_75t_$tag/" models/ICGx1_ASAP7_75t_R.v
+    done
 done > "$out/clock_gates.v"
 
 # Trace cell pins only

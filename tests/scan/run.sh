@@ -47,7 +47,9 @@ done
 yosys -q -l "$work/cells.log" -p "read_liberty -ignore_miss_func ${libraries[*]}; write_verilog -noattr $work/cells.v" \
     || { echo "scan: FAIL cell models not built"; exit 1; }
 for flavour in L R SL; do
-    sed "s/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_$flavour/" "$project/models/ICGx1_ASAP7_75t_R.v"
+    for drive in 1 2 3 4; do
+        sed "s/ICGx1_ASAP7_75t_R/ICGx${drive}_ASAP7_75t_$flavour/" "$project/models/ICGx1_ASAP7_75t_R.v"
+    done
 done > "$work/clock_gates.v"
 
 # List the expected chain lengths by scan port index
