@@ -47,9 +47,13 @@ $(VIEWS_DIR)/crg_%.sdc: constraints/%.sdc $(RUN_DIR)/final.odb
 	cp $< $@
 
 # Clock tree figures of the routed block at the slow and the fast corner
+# Both corners run even when the first misses, and the target fails at the end.
 clock_tree_report: $(RUN_DIR)/final.odb
-	STAGE=final CORNER=SS $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(RUN_DIR)/reports/clock_tree_SS.rpt
-	STAGE=final CORNER=FF $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(RUN_DIR)/reports/clock_tree_FF.rpt
+	status=0; \
+	for corner in SS FF; do \
+		STAGE=final CORNER=$$corner $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(RUN_DIR)/reports/clock_tree_$$corner.rpt || status=1; \
+	done; \
+	exit $$status
 
 # Pictures of the routed layout and of the global-route congestion
 pictures: $(RUN_DIR)/final.odb
