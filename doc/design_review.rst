@@ -9,9 +9,9 @@ design or the reason for none, and the testbench run or flow run that covers
 it. Bench runs are named by their plusargs, which you pass to the testbench to
 repeat a run. A bench run marked as passing passes on the RTL in the sign-off's
 bench check (``signoff run --only bench``) on the frozen RTL, and every run
-also passes on the synthesized and the routed netlist of flow run ``freeze2``
-in the sign-off's gate-level simulation (gatesim, 24 of 24 items, from three
-random starts and from all ones). A run marked planned has not been made yet,
+also passes on the synthesized and the routed netlist of flow runs ``freeze2``
+and ``signoff`` in the sign-off's gate-level simulation (gatesim, 24 of 24
+items in each, from three random starts and from all ones). A run marked planned has not been made yet,
 and its result will be entered here.
 
 
@@ -126,7 +126,7 @@ Findings of the review
        setting ``NUM_CARRIERS`` at the first synthesis. Skew is held per
        clock in ``func`` mode by a project script.
      - ``runs/`` synthesis count, and ``scripts/clock_tree_report.tcl`` on
-       run ``freeze2`` (skew misses at SS, listed in ``signoff/pending``)
+       run ``signoff`` (skew misses at SS and FF, listed in ``signoff/pending``)
 
 
 Cases found by a second reading of the plan

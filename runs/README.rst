@@ -32,12 +32,17 @@ freeze2            2         clock tree    +12.9     0         +5.9       \-   1
 freeze2            2         global route  +12.5     0         +8.8       0    14,432 cells
 freeze2            2         detail route  +52.1     0         -43.0      0    15,218 cells
 freeze2            2         sign-off      +17.0     0         -266.5     0    FAIL, see freeze2.rst
+signoff            2         clock tree    +13.4     0         +8.8       \-   14,737 cells
+signoff            2         global route  +11.7     0         +7.6       0    14,768 cells
+signoff            2         detail route  +15.9     0         +5.6       0    15,508 cells
+signoff            2         sign-off      +15.9     0         -7.1       0    FAIL, see signoff.rst
 =================  ========  ============  ========  ========  =========  ===  ====================
 
 The figure in parentheses is the global placer's overflow; from the global route on, the overflow
 column is the router's. From the clock tree on, the area is the standard-cell area of the flow's
 run table, and hold is the flow's own figure at SS, except on the sign-off line, which gives the
-sign-off's worst setup (func, SS) and worst hold (shift, SS) on extracted parasitics. The DRC column
+sign-off's worst setup (func, SS) and worst hold (shift, SS for freeze2, func, FF for signoff) on
+extracted parasitics. The DRC column
 counts the detailed router's violations.
 
 Records
@@ -52,6 +57,16 @@ Records
 - ``freeze2.rst``: the first pass to GDS and sign-off, on the frozen RTL with the reset crossing fix.
 - ``freeze2-worst-paths.txt``: the worst setup and hold path of each mode and corner of that run.
 - ``freeze2-signoff.txt``: the verdict lines of the full sign-off of that run.
-- ``layout.png`` and ``congestion.png``: its routed layout and its global-route congestion map
-  (``make pictures RUN=freeze2``).
+- ``layout.png`` and ``congestion.png``: the routed layout and the global-route congestion map,
+  first drawn for this run.
 - ``function-signoff.txt``: the sign-off of lock, design, bench, coverage and mutants on the RTL.
+- ``freeze2-fixes.rst``: the experiments on freeze2's databases behind the fixes of run ``signoff``.
+- ``signoff.rst``: ``make signoff`` from a clean checkout, with the full sign-off and the own
+  scripts.
+- ``signoff-worst-paths.txt``: the worst setup and hold path of each mode and corner of that run
+  (``scripts/worst_paths.py``).
+- ``signoff-signoff.txt``: the verdict lines of its sign-off and the summary of ``make signoff``.
+- ``signoff.csv``: the figures that the sign-off's record check compares, written by
+  ``signoff run --record`` in run ``signoff``.
+- ``layout.png`` and ``congestion.png`` are now those of run ``signoff``
+  (``make pictures RUN=signoff``).

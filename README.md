@@ -8,42 +8,51 @@ merges the control REs with the data sections that the fronthaul unpacker delive
 ASAP7 block with 14 SRAM macros, clocked at 1.125 GHz with on-block ÷2 and ÷4 clocks, and it is
 built here at `NUM_CARRIERS` = 2 (see `runs/synthesis-count.rst`).
 
-![Routed block, run freeze2](runs/layout.png)
+![Routed block, run signoff](runs/layout.png)
 
 The design is described in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, and the review findings with their fixes in `doc/design_review.rst`.
 
 ## Status
 
-The block has been taken from RTL to GDS once, in flow run `freeze2` on the frozen RTL with the
-reset crossing fix (commit 0bec672), and through the whole sign-off. It is **not signed off**: the
-sign-off fails on electrical, slack, clocks, drc, ir, rtl and record, and two of the project's
-clock-tree figures miss. Every miss stands in `signoff/pending` with its figure, and
-`runs/freeze2.rst` gives the diagnosis and the next fixes. Setup passes in both modes at every
-corner, the bench passes on the synthesized and the routed netlist, and equivalence, crossings,
-LVS, routing, grid, power, coverage and mutants pass. The structure check failed on AHB bits that
-are constant or unread by design; they are now listed, and a rerun of that check passes. The rtl
-check (routed netlist against the RTL) fails as well: in its random comparison most outputs of the
-routed netlist differ from the RTL, while the bench passes on that netlist and equivalence with the
-synthesized netlist holds. 104 registers that synthesis left unnamed are the first suspect
-(`signoff/pending`).
+`make signoff` ran from a clean checkout of commit fc29eb8 in run `signoff`: the flow to GDS (79
+minutes at 12 threads), the full `signoff run signoff/crg.toml` with `--record`, and the project's
+own scripts. The block is **not signed off**. The sign-off ended SIGNOFF FAIL with 25 checks
+passed, and every remaining miss now stands in `signoff/pending` with its figure:
 
-The figures below come from run `freeze2` unless the row names another run.
+- electrical: 46 signal pins over the 320 ps slew limit at SS (worst 391.5 ps), because the flow
+  repairs slew on global-route estimates. This was not in the pending list of that commit, which
+  is why the check failed instead of staying open.
+- slack: hold at FF misses by 7.1 ps in func and 4.8 ps in shift (58 and 57 endpoints). SS and
+  TT hold and all setup are met.
+- clocks: 13 clock pins over the 60 ps slew limit at TT (64.9 ps). Port skew passed, so its
+  stale pending row failed the check. The row has been removed since.
+- own clock tree report: skew, insertion and the launch/capture pairs miss (table below).
+
+Setup, equivalence, the rtl check, crossings, DRC, LVS, IR drop, routing, grid, power, gatesim,
+coverage and mutants pass. Two of the own steps failed inside `make signoff` and passed when
+they were rerun on the same run with the scripts of commit 4c2166d. The scan shift and power
+benches lacked a model for the ICGx4 cluster gates, and the power bench also needed Verilator
+5.046's gate and localize passes turned off. `runs/signoff.rst` gives the diagnosis, and
+`runs/freeze2-fixes.rst` covers the fixes made since run `freeze2`.
+
+The figures below come from run `signoff` unless the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Planned size (`logic_cells`) | about 50,000 | 64,151 at 2 carriers | `freeze`, synthesis |
-| Setup, both modes, SS/TT/FF, routed | no negative slack | func +17.0 / +160.2 / +226.1 ps, shift +5.5 ns and more | sign-off |
-| Hold, both modes, SS/TT/FF, routed | no negative slack | func +8.5 / -0.4 / -11.4 ps; shift -266.5 / -224.8 / -205.6 ps | sign-off, **miss** |
-| Starting utilization | 53% | 53.08% (53.0% at freeze) | floorplan |
+| Setup, both modes, SS/TT/FF, routed | no negative slack | func +15.9 / +111.2 / +146.0 ps, shift +5.5 ns and more | sign-off |
+| Hold, both modes, SS/TT/FF, routed | no negative slack | +8.2 / +1.2 / -7.1 ps (func), +8.2 / +1.2 / -4.8 ps (shift) | sign-off, **miss** |
+| Starting utilization | 53% | 52.97% | `scripts/utilization_outline.tcl` |
 | Outline | 1.6:1, long sides west and east | die 154.224 × 246.780 µm | floorplan |
-| Signal routing | M1 to M7 | M2 to M7, no DRC violation in the router, 161 deck markers in the grid's via stacks | sign-off, **miss** |
-| SLVT share | at most 28% of cells | 9.2% | `scripts/slvt_share.tcl` |
-| Skew within each clock | 80 ps | at SS 108.2 (clk_core), 51.4, 83.3, 80.1, 8.1 ps; at FF 73.7 at most | `scripts/clock_tree_report.tcl`, **miss** |
-| Insertion delay | 350 ps clk_core, 420 ps divided | 332.6, 337.8 and 309.3 ps at SS | `scripts/clock_tree_report.tcl` |
-| Launch/capture pairs in the core family | 40 ps | 81.5 ps at SS, 50.7 ps at FF | `scripts/clock_tree_report.tcl`, **miss** |
-| Idle power against full load | at most 15% | 5.2% on the detailed placement of run `freeze`, estimated parasitics and no clock tree; not measured on the routed netlist (listed) | `scripts/idle_power.sh`, **open** |
-| Static IR drop | 3% per rail | VDD 5.11%, VSS 3.92% | sign-off, **miss** |
+| Signal routing | M1 to M7 | M2 to M7, no router violation, no DRC deck marker | sign-off |
+| SLVT share | at most 28% of cells | 10.3% | `scripts/slvt_share.tcl` |
+| Skew within each clock | 80 ps | at SS 126.2 (clk_core), 81.4, 142.0, 80.6, 4.8 ps; at FF 85.6 (clk_core) and 82.4 (clk_div4) | `scripts/clock_tree_report.tcl`, **miss** |
+| Insertion delay | 350 ps clk_core, 420 ps divided | 455.8, 453.3 and 504.8 ps at SS | `scripts/clock_tree_report.tcl`, **miss** |
+| Launch/capture pairs in the core family | 40 ps | 74.9 ps at SS, 51.0 ps at FF | `scripts/clock_tree_report.tcl`, **miss** |
+| Clock pin slew | 60 ps at TT | 64.9 ps on 13 of 21,498 pins | sign-off, **miss** |
+| Idle power against full load | at most 15% | 14.5% (1.596 against 11.034 mW) | `scripts/idle_power.sh` of commit 4c2166d |
+| Static IR drop | 3% per rail | 0.96% (6.7 mV), worst rail | sign-off |
 | Coding time (`code_time_ns`) | at most 8,000 ns | 7,998.1 ns (the bench strobes at the budget, so this is an upper bound) | bench, workload |
 | Symbol strobe to first RE | at most 16 clk_core cycles | 3 | bench, workload |
 
@@ -108,8 +117,17 @@ are not counted.
   read pointer inverted in its increment (the pointer feeds only `win_count`, which nothing uses,
   and the wake request). These effects were worked out by reading the RTL, not shown by a run, and
   no port-level test has been found that tells the mutants from the design.
-- CI takes about half an hour, over its 20-minute aim: the mutant runs take about nine minutes,
-  and synthesis and placement through scan stitching about twenty.
+- CI took 25 minutes at four threads, over its 20-minute aim: the mutant runs take about nine
+  minutes, and synthesis and placement through scan stitching about twenty. It now runs at eight
+  threads, and its time at that count has not been measured yet.
+- Hold at FF and signal slew are repaired on global-route estimates only, and the routed wires
+  leave a few ps of hold and up to 71 ps of slew over the limits. A repair on the routed database
+  (an ECO stage) is not part of the flow yet.
+- The clock tree misses its insertion, skew and pair targets. The insertion adds up from the
+  trunk, the delay buffers that match the register trees to the unit-gate trees, the unit gates
+  and the balance to the slowest tree, so it needs a different structure, not tuning.
+- Idle power is 14.5% of full load against 15%. Most of the idle figure is the clock tree and the
+  domains whose clocks always run (clk_fh, hclk and the ungated clk_core registers).
 - The AHB slave's state and response registers take the raw `hresetn` level, so that a transfer
   in the first cycle after the release is taken. The crossing check takes this on its stated
   reason (scheme other) and does not verify it.
