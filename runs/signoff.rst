@@ -41,6 +41,11 @@ five are not applicable, and the verdict was SIGNOFF FAIL (``signoff-signoff.txt
 - clocks failed on its stale pending row for port skew, which passed, and stayed open on 13
   clock pins over 60 ps at TT (64.9 ps).
 
+With those two rows corrected in ``signoff/pending`` (commit e33a597), the whole sign-off was run
+again on the same layout (``signoff run signoff/crg.toml -j 6 -D run=signoff --record``, 53
+minutes). It ended SIGNOFF OPEN: 25 checks pass, and slack, clocks and electrical are open on the
+figures above. Its ``runs/signoff.csv`` equals the first one.
+
 ====================  ====================================  ==================================
 Check                 Run freeze2                           Run signoff
 ====================  ====================================  ==================================
@@ -78,6 +83,9 @@ Insertion divided      504.8 ps (limit 420)       316.6 ps
 Worst pair             74.9 ps (limit 40)         51.0 ps
 =====================  =========================  =========================
 
-Not done: a hold and slew repair on the routed database, the hand-off views (``make views``),
-and a second sign-off with the corrected pending list. The checks clocks, electrical and slack
-were run again with it on this run's results (``signoff run --only clocks,electrical,slack``).
+A hold ECO on a copy of this run's routed database (``repair_timing -hold`` at FF with a 4 ps
+margin on the extracted wires, 1,076 buffers, then incremental global and detailed routing) was
+stopped by the out-of-memory killer in detailed routing at 22.2 GB, while a sign-off run shared
+the machine. It is not part of the flow, and no figure of it counts.
+
+Not done: a hold and slew repair on the routed database, and the hand-off views (``make views``).

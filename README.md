@@ -17,16 +17,16 @@ The design is described in `doc/specification.rst`, its ports and registers in
 
 `make signoff` ran from a clean checkout of commit fc29eb8 in run `signoff`: the flow to GDS (79
 minutes at 12 threads), the full `signoff run signoff/crg.toml` with `--record`, and the project's
-own scripts. The block is **not signed off**. The sign-off ended SIGNOFF FAIL with 25 checks
-passed, and every remaining miss now stands in `signoff/pending` with its figure:
+own scripts. The block is **not signed off**. That sign-off ended SIGNOFF FAIL with 25 checks
+passed, because the pending list of the commit missed one failure and kept one fixed item. With
+the list corrected, a second full sign-off of the same layout ended SIGNOFF OPEN (25 passed, open:
+slack, clocks, electrical). Every remaining miss stands in `signoff/pending` with its figure:
 
 - electrical: 46 signal pins over the 320 ps slew limit at SS (worst 391.5 ps), because the flow
-  repairs slew on global-route estimates. This was not in the pending list of that commit, which
-  is why the check failed instead of staying open.
+  repairs slew on global-route estimates.
 - slack: hold at FF misses by 7.1 ps in func and 4.8 ps in shift (58 and 57 endpoints). SS and
   TT hold and all setup are met.
-- clocks: 13 clock pins over the 60 ps slew limit at TT (64.9 ps). Port skew passed, so its
-  stale pending row failed the check. The row has been removed since.
+- clocks: 13 clock pins over the 60 ps slew limit at TT (64.9 ps). Port skew passes.
 - own clock tree report: skew, insertion and the launch/capture pairs miss (table below).
 
 Setup, equivalence, the rtl check, crossings, DRC, LVS, IR drop, routing, grid, power, gatesim,
