@@ -117,9 +117,9 @@ are not counted.
   read pointer inverted in its increment (the pointer feeds only `win_count`, which nothing uses,
   and the wake request). These effects were worked out by reading the RTL, not shown by a run, and
   no port-level test has been found that tells the mutants from the design.
-- CI took 25 minutes at four threads, over its 20-minute aim: the mutant runs take about nine
-  minutes, and synthesis and placement through scan stitching about twenty. It now runs at eight
-  threads, and its time at that count has not been measured yet.
+- CI is just over its 20-minute aim: `.ci/run` on a fresh clone took 21 minutes at eight threads
+  (25 at four), of which the sign-off of lock, design, bench, coverage and mutants took five and
+  the flow through scan stitching most of the rest.
 - Hold at FF and signal slew are repaired on global-route estimates only, and the routed wires
   leave a few ps of hold and up to 71 ps of slew over the limits. A repair on the routed database
   (an ECO stage) is not part of the flow yet.
