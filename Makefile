@@ -98,12 +98,17 @@ lint:
 	verilator --lint-only -Wall --top-module crg $(RTL_FILES) models/fakeram7_128x64.v models/fakeram_256x64.v models/fakeregfile_128x64.v models/ICGx1_ASAP7_75t_R.v
 
 # Run every CI step even after a failure, and fail at the end
+# The sign-off of the RTL runs beside the flow, with its output held in a log until the flow
+# ends, because the two in a row took 22 minutes at eight threads.
+CI_LOG := build/ci_signoff.log
 ci:
 	status=0; \
 	echo "ci: lint of the RTL"; \
 	$(MAKE) lint || status=1; \
-	echo "ci: sign-off of lock, design, bench, coverage and mutants"; \
-	signoff run signoff/crg.toml -j $(THREADS) --only lock,design,bench,coverage,mutants || status=1; \
+	mkdir -p build; \
+	echo "ci: sign-off of lock, design, bench, coverage and mutants, beside the flow, log in $(CI_LOG)"; \
+	signoff run signoff/crg.toml -j 4 --only lock,design,bench,coverage,mutants >$(CI_LOG) 2>&1 & \
+	signoff_pid=$$!; \
 	echo "ci: flow through scan stitching"; \
 	if $(MAKE) stitch; then \
 		echo "ci: early sign-off of the placed database"; \
@@ -113,6 +118,10 @@ ci:
 	else \
 		status=1; \
 	fi; \
+	echo "ci: waiting for the sign-off of lock, design, bench, coverage and mutants"; \
+	if wait $$signoff_pid; then signoff_status=0; else signoff_status=1; status=1; fi; \
+	cat $(CI_LOG); \
+	echo "ci: sign-off of lock, design, bench, coverage and mutants exit $$signoff_status"; \
 	echo "ci: exit $$status"; \
 	exit $$status
 
