@@ -881,6 +881,21 @@ carrier at CFI 3, every CCE used, Ng 2), and the idle window follows it in the
 same run.
 
 
+Timing closure
+--------------
+
+Slew, setup and hold are first repaired on global-route estimates: slew and
+setup at SS, hold at SS with a 10 ps margin and then at FF alone with a 5 ps
+margin. The routed wires differ from the estimate by more than these margins,
+so the routed block is repaired once more on its extracted wires, in two
+sessions of one corner each. The SS session repairs slew and load with a 10%
+margin. The FF session repairs hold in both modes (with ``scan_en`` free) to an
+8 ps margin, and then the block is routed again from its updated guides,
+because the detailed router of this release cannot route a patch on a routed
+block. A changed net is estimated from its placement during the repair, since
+its extracted load no longer applies.
+
+
 Changes from the plan
 ---------------------
 

@@ -11,7 +11,7 @@ foreach vt $::env(ASAP7_USE_VT) {
 }
 
 if {![info exists ::env(VIEW_CORNER)]} {
-    load_stage 10_detail_route
+    load_stage 10_2_eco
     set block [ord::get_db_block]
 
     # Fill every row

@@ -3,12 +3,13 @@
 ROUTE_ENV = DONT_USE="$(DONT_USE)"
 CORNERS := SS TT FF
 
-.PHONY: cts global_route hold detail_route final route gds views clock_tree_report pictures
+.PHONY: cts global_route hold detail_route eco final route gds views clock_tree_report pictures
 
 cts: $(RUN_DIR)/8_cts.odb
 global_route: $(RUN_DIR)/9_global_route.odb
 hold: $(RUN_DIR)/9_1_hold.odb
 detail_route: $(RUN_DIR)/10_detail_route.odb
+eco: $(RUN_DIR)/10_2_eco.odb
 final: $(RUN_DIR)/final.odb
 gds: $(RUN_DIR)/final.gds
 route: gds
@@ -26,7 +27,15 @@ $(RUN_DIR)/9_1_hold.odb: $(RUN_DIR)/9_global_route.odb flow/global_route.tcl $(S
 $(RUN_DIR)/10_detail_route.odb: $(RUN_DIR)/9_1_hold.odb flow/detail_route.tcl $(STAGE_DEPS)
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(RUN_DIR)/logs/10_detail_route.log
 
-$(RUN_DIR)/final.odb: $(RUN_DIR)/10_detail_route.odb flow/final.tcl $(STAGE_DEPS)
+# Repair the routed block on extracted wires, slew at the slow corner and then hold at the fast
+# one, each in a session of its own
+$(RUN_DIR)/10_1_eco_design.odb: $(RUN_DIR)/10_detail_route.odb flow/eco.tcl $(STAGE_DEPS)
+	$(ROUTE_ENV) CORNER=SS $(OPENROAD) flow/eco.tcl 2>&1 | tee $(RUN_DIR)/logs/10_1_eco_design.log
+
+$(RUN_DIR)/10_2_eco.odb: $(RUN_DIR)/10_1_eco_design.odb flow/eco.tcl $(STAGE_DEPS)
+	$(ROUTE_ENV) CORNER=FF $(OPENROAD) flow/eco.tcl 2>&1 | tee $(RUN_DIR)/logs/10_2_eco.log
+
+$(RUN_DIR)/final.odb: $(RUN_DIR)/10_2_eco.odb flow/final.tcl $(STAGE_DEPS)
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(RUN_DIR)/logs/11_final.log
 
 $(RUN_DIR)/final.gds: $(RUN_DIR)/final.odb flow/gds.sh

@@ -36,6 +36,9 @@ signoff            2         clock tree    +13.4     0         +8.8       \-   1
 signoff            2         global route  +11.7     0         +7.6       0    14,768 cells
 signoff            2         detail route  +15.9     0         +5.6       0    15,508 cells
 signoff            2         sign-off      +15.9     0         -7.1       0    FAIL, see signoff.rst
+eco1               2         repair        +7.5      0         -9.9       0    15,909 cells
+eco3               2         repair        +9.3      0         +4.4       0    15,914 cells
+eco3               2         sign-off      +9.3      0         +4.4       0    FAIL, see eco.rst
 =================  ========  ============  ========  ========  =========  ===  ====================
 
 The figure in parentheses is the global placer's overflow; from the global route on, the overflow
@@ -70,3 +73,6 @@ Records
   ``signoff run --record`` in run ``signoff``.
 - ``layout.png`` and ``congestion.png`` are now those of run ``signoff``
   (``make pictures RUN=signoff``).
+- ``eco.rst``: the repair on the routed block (runs ``eco1`` to ``eco3``), and the sign-off of
+  run ``eco3``. ``signoff.csv`` now holds that run's figures.
+- ``ctsfix3.rst``: clock tree changes judged at the tree and not kept.

@@ -1,0 +1,125 @@
+# crg repair on the routed block
+
+source $::env(PROJECT_DIR)/flow/load.tcl
+set ::clock_tree_built 1
+set corner $::env(CORNER)
+load_stage [expr {$corner eq "SS" ? "10_detail_route" : "10_1_eco_design"}] $corner
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Time the routed wires at this corner
+# A placement estimate is loaded under the extracted values, so that the repair estimates every
+# net that it changes. With extracted values alone a changed net kept its old load, and a hold
+# buffer on a flop's scan branch sped up the flop's other paths unseen (9.9 ps of hold on an SRAM
+# data pin after routing). A global-route estimate stopped the repair on a net whose route missed
+# a pin (RSZ-0074). Nets that the slow session rebuffered have no wires yet and keep the estimate.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef $::env(RUN_DIR)/10_eco_$corner.spef
+write_spef $spef
+estimate_parasitics -placement
+read_spef $spef
+global_route -start_incremental
+
+# Note where every cell stands
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+if {$corner eq "SS"} {
+    # Repair slew and load at the slow corner
+    # The flow repaired them on global-route estimates, and the extracted loads are larger. The
+    # margin leaves room for the new routes.
+    repair_design -slew_margin 10 -cap_margin 10
+} else {
+    # Repair hold at the fast corner in both modes
+    # Lifting the case analysis on scan_en times the scan paths of the shift mode as well. The
+    # margin covers the change of the wires when the block is routed again.
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 8
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Legalize only the new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $before [$inst getName]]} continue
+    if {[lindex [dict get $before [$inst getName]] 1] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Count the changed cells and nets
+set touched [dict create]
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    if {[dict exists $before $name]} { incr changed } else { incr added }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+puts "eco: $corner session added $added cells and changed $changed, [dict size $touched] nets touched"
+
+# Route the changed nets globally
+global_connect
+global_route -end_incremental -congestion_report_file $::env(RUN_DIR)/reports/10_eco_${corner}_congestion.rpt
+
+if {$corner eq "SS"} {
+    # Drop the wires of the touched nets
+    # The fast session then times them without wires, and routes the block again.
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    write_db $::env(RUN_DIR)/10_1_eco_design.odb
+    record_stage 10_1_eco_design
+} else {
+    # Drop every signal wire and route the block again on its guides
+    # The detailed router of this release does not route a patch incrementally. Run on a routed
+    # block, it assigned tracks to every net again over the old wires and reported 1.5 million
+    # markers in its first pass, so it starts from the updated guides instead.
+    set dropped 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        odb::dbWire_destroy $wire
+        incr dropped
+    }
+    puts "eco: wires of $dropped nets dropped"
+
+    set drc_report $::env(RUN_DIR)/reports/10_2_eco_drc.rpt
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    if {![design_is_routed]} { error "eco: some nets are not routed" }
+
+    # Count the router's markers
+    set markers 0
+    if {[file exists $drc_report]} {
+        set channel [open $drc_report]
+        foreach line [split [read $channel] "\n"] {
+            if {[string match "violation type*" $line]} { incr markers }
+        }
+        close $channel
+    }
+    puts "eco: $markers markers in $drc_report"
+
+    write_db $::env(RUN_DIR)/10_2_eco.odb
+
+    # Time the patched block on extracted wires
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $::env(RUN_DIR)/10_2_eco_FF.spef
+    read_spef $::env(RUN_DIR)/10_2_eco_FF.spef
+    record_stage 10_2_eco 0 $markers
+}

@@ -15,44 +15,40 @@ The design is described in `doc/specification.rst`, its ports and registers in
 
 ## Status
 
-`make signoff` ran from a clean checkout of commit fc29eb8 in run `signoff`: the flow to GDS (79
-minutes at 12 threads), the full `signoff run signoff/crg.toml` with `--record`, and the project's
-own scripts. The block is **not signed off**. That sign-off ended SIGNOFF FAIL with 25 checks
-passed, because the pending list of the commit missed one failure and kept one fixed item. With
-the list corrected, a second full sign-off of the same layout ended SIGNOFF OPEN (25 passed, open:
-slack, clocks, electrical). Every remaining miss stands in `signoff/pending` with its figure:
+The block is **not signed off**. The flow now ends with a repair on the routed block
+(`flow/eco.tcl`, `make eco`): slew at SS and hold at FF on extracted wires, then the block is
+routed again. Run `eco3` took the routed database of run `signoff` (a clean `make signoff` of
+commit fc29eb8) through that stage, and the full `signoff run signoff/crg.toml --record` of it
+passed 25 checks. Hold and signal slew now pass in both modes at every corner, and that run
+ended SIGNOFF FAIL only because the pending list still held their two rows, which are now
+removed. The sign-off has not been run again with the corrected list, so SIGNOFF OPEN with
+clocks open is expected but not shown. What remains open stands in `signoff/pending` with its
+figure:
 
-- electrical: 46 signal pins over the 320 ps slew limit at SS (worst 391.5 ps), because the flow
-  repairs slew on global-route estimates.
-- slack: hold at FF misses by 7.1 ps in func and 4.8 ps in shift (58 and 57 endpoints). SS and
-  TT hold and all setup are met.
-- clocks: 13 clock pins over the 60 ps slew limit at TT (64.9 ps). Port skew passes.
+- clocks: 21 clock pins over the 60 ps slew limit at TT (65.5 ps).
 - own clock tree report: skew, insertion and the launch/capture pairs miss (table below).
 
-Setup, equivalence, the rtl check, crossings, DRC, LVS, IR drop, routing, grid, power, gatesim,
-coverage and mutants pass. Two of the own steps failed inside `make signoff` and passed when
-they were rerun on the same run with the scripts of commit 4c2166d. The scan shift and power
-benches lacked a model for the ICGx4 cluster gates, and the power bench also needed Verilator
-5.046's gate and localize passes turned off. `runs/signoff.rst` gives the diagnosis, and
-`runs/freeze2-fixes.rst` covers the fixes made since run `freeze2`.
+`runs/eco.rst` records the repair stage, `runs/ctsfix3.rst` the clock tree changes that were
+tried and not kept, and `runs/signoff.rst` the clean `make signoff` of run `signoff`. A full
+`make signoff` with the repair stage in the flow has not been run.
 
-The figures below come from run `signoff` unless the row names another run.
+The figures below come from run `eco3` unless the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Planned size (`logic_cells`) | about 50,000 | 64,151 at 2 carriers | `freeze`, synthesis |
-| Setup, both modes, SS/TT/FF, routed | no negative slack | func +15.9 / +111.2 / +146.0 ps, shift +5.5 ns and more | sign-off |
-| Hold, both modes, SS/TT/FF, routed | no negative slack | +8.2 / +1.2 / -7.1 ps (func), +8.2 / +1.2 / -4.8 ps (shift) | sign-off, **miss** |
+| Setup, both modes, SS/TT/FF, routed | no negative slack | func +9.3 ps at SS, shift +5.5 ns and more | sign-off |
+| Hold, both modes, SS/TT/FF, routed | no negative slack | worst +4.4 ps (FF), both modes | sign-off |
 | Starting utilization | 53% | 52.97% | `scripts/utilization_outline.tcl` |
 | Outline | 1.6:1, long sides west and east | die 154.224 × 246.780 µm | floorplan |
 | Signal routing | M1 to M7 | M2 to M7, no router violation, no DRC deck marker | sign-off |
-| SLVT share | at most 28% of cells | 10.3% | `scripts/slvt_share.tcl` |
-| Skew within each clock | 80 ps | at SS 126.2 (clk_core), 81.4, 142.0, 80.6, 4.8 ps; at FF 85.6 (clk_core) and 82.4 (clk_div4) | `scripts/clock_tree_report.tcl`, **miss** |
-| Insertion delay | 350 ps clk_core, 420 ps divided | 455.8, 453.3 and 504.8 ps at SS | `scripts/clock_tree_report.tcl`, **miss** |
-| Launch/capture pairs in the core family | 40 ps | 74.9 ps at SS, 51.0 ps at FF | `scripts/clock_tree_report.tcl`, **miss** |
-| Clock pin slew | 60 ps at TT | 64.9 ps on 13 of 21,498 pins | sign-off, **miss** |
-| Idle power against full load | at most 15% | 14.5% (1.596 against 11.034 mW) | `scripts/idle_power.sh` of commit 4c2166d |
-| Static IR drop | 3% per rail | 0.96% (6.7 mV), worst rail | sign-off |
+| SLVT share | at most 28% of cells | 10.3% | `scripts/slvt_share.tcl`, run `signoff` |
+| Skew within each clock | 80 ps | at SS 125.6 (clk_core), 78.9, 141.6, 81.1 ps; at FF 85.3 (clk_core) and 82.6 (clk_div4) | `scripts/clock_tree_report.tcl`, **miss** |
+| Insertion delay | 350 ps clk_core, 420 ps divided | 455.6, 450.5 and 503.7 ps at SS | `scripts/clock_tree_report.tcl`, **miss** |
+| Launch/capture pairs in the core family | 40 ps | 75.7 ps at SS, 51.7 ps at FF | `scripts/clock_tree_report.tcl`, **miss** |
+| Clock pin slew | 60 ps at TT | 65.5 ps on 21 of 21,498 pins | sign-off, **miss** |
+| Idle power against full load | at most 15% | 14.5% (1.596 against 11.034 mW) | `scripts/idle_power.sh` of commit 4c2166d, run `signoff` (not yet measured on `eco3`) |
+| Static IR drop | 3% per rail | 0.96% (6.7 mV), worst rail | sign-off, run `signoff` |
 | Coding time (`code_time_ns`) | at most 8,000 ns | 7,998.1 ns (the bench strobes at the budget, so this is an upper bound) | bench, workload |
 | Symbol strobe to first RE | at most 16 clk_core cycles | 3 | bench, workload |
 
@@ -72,6 +68,8 @@ Verilator 5, Icarus Verilog and Python 3.11. Nothing is fetched at build time.
 | `make picture` | draws `runs/placement.png` from the placed database |
 | `make lint` | Verilator lint of the RTL with every warning on |
 | `make scan_shift` | scan shift simulation through every chain of the netlist of `SCAN_ODB` (default: the stitched database) |
+| `make eco` | the repair on the routed block, up to `10_2_eco.odb` |
+| `make views` | the hand-off views in `build/flow/<run>/views`: GDS, LEF, netlist, SDC of each mode, and Liberty and SPEF of each corner, each corner in a session of its own |
 | `make route` | the flow from synthesis to `final.odb` and `final.gds` (`RUN=name` picks the folder) |
 | `make signoff` | a clean build to GDS in `build/flow/signoff`, `signoff run signoff/crg.toml`, and every own script below; fails at the end if any step failed |
 | `make clock_tree_report` | skew, insertion and the launch/capture pairs of the routed trees at SS and FF |
@@ -117,12 +115,14 @@ are not counted.
   read pointer inverted in its increment (the pointer feeds only `win_count`, which nothing uses,
   and the wake request). These effects were worked out by reading the RTL, not shown by a run, and
   no port-level test has been found that tells the mutants from the design.
-- CI is just over its 20-minute aim: `.ci/run` on a fresh clone took 21 minutes at eight threads
-  (25 at four), of which the sign-off of lock, design, bench, coverage and mutants took five and
-  the flow through scan stitching most of the rest.
-- Hold at FF and signal slew are repaired on global-route estimates only, and the routed wires
-  leave a few ps of hold and up to 71 ps of slew over the limits. A repair on the routed database
-  (an ECO stage) is not part of the flow yet.
+- CI was just over its 20-minute aim (22 minutes at eight threads). The sign-off of lock, design,
+  bench, coverage and mutants now runs beside the flow, and the time of that layout has not been
+  measured yet.
+- The repair on the routed block routes every net again, because the detailed router of this
+  release does not route a patch on a routed block. It adds about 26 minutes and 19 GB, and it
+  moves the clock wires, so the clock figures change a little with each run of the stage.
+- The scan shift simulation and the idle power have not been run on the netlist of run `eco3`,
+  which has about 5,400 more hold buffers than that of run `signoff`.
 - The clock tree misses its insertion, skew and pair targets. The insertion adds up from the
   trunk, the delay buffers that match the register trees to the unit-gate trees, the unit gates
   and the balance to the slowest tree, so it needs a different structure, not tuning.
