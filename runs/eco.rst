@@ -69,5 +69,6 @@ checks and ended SIGNOFF FAIL on two checks whose only failure was a stale pendi
 
 Both rows were removed. The clocks group stays open on the clock pin slew. The sign-off was not
 run again with the corrected list. The project's clock tree report of run ``eco3`` gives nearly
-the figures of run ``signoff`` (``signoff/pending``). The scan shift simulation and the idle
-power were started on run ``eco3`` and had not finished when this record was written.
+the figures of run ``signoff`` (``signoff/pending``). Idle power on run ``eco3`` is 1.599 mW
+against 11.058 mW at full load (14.5%, PASS). The scan shift simulation stopped at once because
+the copied run folder had no chain list (``reports/scan_chains.txt``), and was not run again.

@@ -47,7 +47,7 @@ The figures below come from run `eco3` unless the row names another run.
 | Insertion delay | 350 ps clk_core, 420 ps divided | 455.6, 450.5 and 503.7 ps at SS | `scripts/clock_tree_report.tcl`, **miss** |
 | Launch/capture pairs in the core family | 40 ps | 75.7 ps at SS, 51.7 ps at FF | `scripts/clock_tree_report.tcl`, **miss** |
 | Clock pin slew | 60 ps at TT | 65.5 ps on 21 of 21,498 pins | sign-off, **miss** |
-| Idle power against full load | at most 15% | 14.5% (1.596 against 11.034 mW) | `scripts/idle_power.sh` of commit 4c2166d, run `signoff` (not yet measured on `eco3`) |
+| Idle power against full load | at most 15% | 14.5% (1.599 against 11.058 mW) | `scripts/idle_power.sh` |
 | Static IR drop | 3% per rail | 0.96% (6.7 mV), worst rail | sign-off, run `signoff` |
 | Coding time (`code_time_ns`) | at most 8,000 ns | 7,998.1 ns (the bench strobes at the budget, so this is an upper bound) | bench, workload |
 | Symbol strobe to first RE | at most 16 clk_core cycles | 3 | bench, workload |
@@ -121,8 +121,9 @@ are not counted.
 - The repair on the routed block routes every net again, because the detailed router of this
   release does not route a patch on a routed block. It adds about 26 minutes and 19 GB, and it
   moves the clock wires, so the clock figures change a little with each run of the stage.
-- The scan shift simulation and the idle power have not been run on the netlist of run `eco3`,
-  which has about 5,400 more hold buffers than that of run `signoff`.
+- The scan shift simulation has not been run on the netlist of run `eco3`, which has about 5,400
+  more hold buffers than that of run `signoff` (where it passed). Its first attempt stopped because
+  the copied run folder had no chain list.
 - The clock tree misses its insertion, skew and pair targets. The insertion adds up from the
   trunk, the delay buffers that match the register trees to the unit-gate trees, the unit gates
   and the balance to the slowest tree, so it needs a different structure, not tuning.
