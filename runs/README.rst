@@ -39,6 +39,10 @@ signoff            2         sign-off      +15.9     0         -7.1       0    F
 eco1               2         repair        +7.5      0         -9.9       0    15,909 cells
 eco3               2         repair        +9.3      0         +4.4       0    15,914 cells
 eco3               2         sign-off      +9.3      0         +4.4       0    FAIL, see eco.rst
+signoff2           2         clock tree    +13.4     0         +8.8       \-   14,737 cells
+signoff2           2         detail route  +15.9     0         +5.6       0    15,508 cells
+signoff2           2         repair        +9.3      0         +4.4       0    15,914 cells
+signoff2           2         sign-off      +9.3      0         +4.4       0    OPEN, see signoff2.rst
 =================  ========  ============  ========  ========  =========  ===  ====================
 
 The figure in parentheses is the global placer's overflow; from the global route on, the overflow
@@ -76,3 +80,8 @@ Records
 - ``eco.rst``: the repair on the routed block (runs ``eco1`` to ``eco3``), and the sign-off of
   run ``eco3``. ``signoff.csv`` now holds that run's figures.
 - ``ctsfix3.rst``: clock tree changes judged at the tree and not kept.
+- ``signoff2.rst``: ``make signoff`` from a clean checkout with the repair stage in the flow, which
+  ended SIGNOFF OPEN on clock pin slew, with the own scripts.
+- ``signoff2-signoff.txt`` and ``signoff2-worst-paths.txt``: its verdict lines and worst paths.
+  ``layout.png`` and ``congestion.png`` are now this run's (``make pictures RUN=signoff2``), and
+  ``signoff.csv`` (written again by its ``--record``) equals that of run ``eco3``.
