@@ -22,7 +22,7 @@ foreach unit {core div2 div4} {
 # the flavour of the clock buffers. An ICGx1 took 82 ps and gave a 124 ps slew into the
 # clk_div4 tree at SS. All three keep one master, so their delays stay equal.
 set flavour [string map {LVT L RVT R SLVT SL} [lindex $::env(ASAP7_USE_VT) 0]]
-set gate_master [$db findMaster ICGx4_ASAP7_75t_$flavour]
+set gate_master [$db findMaster [expr {[info exists ::env(CLUSTER_GATE)] ? $::env(CLUSTER_GATE) : "ICGx4_ASAP7_75t_$flavour"}]]
 foreach inst $cluster_gates { $inst swapMaster $gate_master }
 
 # Find the channel between the quadruplet columns

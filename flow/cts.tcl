@@ -48,6 +48,7 @@ puts "cts: [llength $sram_clocks] SRAM clock pins taken off"
 
 # Place the clock cluster at the core centre
 source $::env(PROJECT_DIR)/flow/clock_cluster.tcl
+if {[info exists ::env(GATE_GROUP_SIZE)]} { source $::env(PROJECT_DIR)/flow/clock_gates.tcl }
 lassign [[lindex $cluster_gates 1] getLocation] cluster_x cluster_y
 set cluster_location [list [ord::dbu_to_microns [expr {$cluster_x + 2000}]] [ord::dbu_to_microns $cluster_y]]
 
@@ -72,19 +73,79 @@ puts "cts: [llength $free_pins] free clk_core sinks behind [get_full_name $free_
 # The trunk itself is left to repair_clock_nets, so the tree builder does not add the delay
 # chains that it uses to balance the gates against the free registers on one net.
 set tree_nets [list [get_full_name [get_nets -of_objects [lindex $free_pins 0]]]]
+set gate_trees [expr {[info exists ::env(GATE_TREES)] ? $::env(GATE_TREES) : 1}]
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {!$gate_trees && [lsearch -exact $cluster_gates $inst] < 0} continue
     set net [[$inst findITerm GCLK] getNet]
     if {$net ne "NULL"} { lappend tree_nets [$net getName] }
 }
 foreach port {clk_fh hclk} { lappend tree_nets [[[$block findBTerm $port] getNet] getName] }
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+
+# Options of run ctsfix4, all off by default (runs/ctsfix4.rst)
+# GATE_GROUP_SIZE and GATE_GROUP_SPAN copy each unit gate per local group (flow/clock_gates.tcl).
+# GATE_TREES=0 leaves the unit gates' nets out of the tree builder. OWN_TREE=1 builds the trees
+# of the free registers and of the three cluster gates with flow/clock_tree_build.tcl, and 2
+# those of clk_fh and hclk as well; HTREE_LEVELS makes the family trees H-trees over the core,
+# HTREE_SECOND adds a second grouped level below their taps, and TREE_ROOT_LOADS lets a root
+# drive that many top buffers. TRUNK_CELL resizes the clk_core trunk buffers, TREE_REPAIR runs
+# repair_clock_nets again on the own trees, CTS_TREE_ARGS replaces the tree builder's arguments,
+# CLUSTER_GATE the cluster gates' cell (flow/clock_cluster.tcl), and BALANCE=tree replaces the
+# delay steps below by flow/clock_balance.tcl. TREE_DB writes 8_cts_tree.odb before the balance.
+set own_tree [expr {[info exists ::env(OWN_TREE)] ? $::env(OWN_TREE) : 0}]
+if {$own_tree} {
+    set own_nets [lrange $tree_nets 0 0]
+    set own_prefixes {clock_tree_free clock_tree_core clock_tree_div2 clock_tree_div4}
+    foreach gate $cluster_gates { lappend own_nets [[[$gate findITerm GCLK] getNet] getName] }
+    if {$own_tree > 1} {
+        foreach port {clk_fh hclk} prefix {clock_tree_fh clock_tree_h} {
+            lappend own_nets [[[$block findBTerm $port] getNet] getName]
+            lappend own_prefixes $prefix
+        }
+    }
+    set tree_nets [lmap net $tree_nets {expr {$net in $own_nets ? [continue] : $net}}]
+    puts "cts: own trees on $own_nets, the tree builder on [llength $tree_nets] nets"
+}
+if {![llength $tree_nets]} {
+    puts "cts: no net left for the tree builder"
+} elseif {[info exists ::env(CTS_TREE_ARGS)]} {
+    clock_tree_synthesis -clk_nets $tree_nets {*}$::env(CTS_TREE_ARGS)
+} else {
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
     -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
     -balance_levels -apply_ndr none
+}
 repair_clock_nets -max_wire_length 60
+if {$own_tree} {
+    source $::env(PROJECT_DIR)/flow/clock_tree_build.tcl
+    set core [$block getCoreArea]
+    set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+    foreach net_name $own_nets prefix $own_prefixes {
+        if {[info exists ::env(HTREE_LEVELS)] && $prefix in {clock_tree_free clock_tree_core clock_tree_div2 clock_tree_div4}} {
+            build_htree $net_name $prefix $core_box $::env(HTREE_LEVELS)
+        } else {
+            build_clock_tree $net_name $prefix
+        }
+    }
+    if {[info exists ::env(TREE_REPAIR)]} { repair_clock_nets -max_wire_length $::env(TREE_REPAIR) }
+    if {[info exists ::env(TRUNK_CELL)]} {
+        set net [[$block findBTerm clk_core] getNet]
+        while {1} {
+            set next ""
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getIoType] eq "INPUT" && [string match wire* [$inst getName]]} { set next $inst }
+            }
+            if {$next eq ""} break
+            $next swapMaster [$db findMaster $::env(TRUNK_CELL)]
+            puts "cts: trunk buffer [$next getName] as $::env(TRUNK_CELL)"
+            set net [[$next findITerm Y] getNet]
+        }
+    }
+}
 set tree_cells {}
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} { dict set tree_cells [$inst getName] 1 }
@@ -254,6 +315,23 @@ proc delay_early {inputs margin name} {
 # The unit gates' trees differ in depth, and the tree builder balanced the register trees
 # against them only coarsely, so some groups ran 50 to 120 ps early and leaves inside a group
 # still differ by up to 60 ps. Each step puts one buffer ahead of an early group or leaf.
+set tree_balance [expr {[info exists ::env(BALANCE)] && $::env(BALANCE) eq "tree"}]
+if {$tree_balance} {
+    source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+    if {[info exists ::env(TREE_DB)]} { write_db $::env(RUN_DIR)/8_cts_tree.odb }
+    set targets {}
+    foreach ports {clk_core clk_fh hclk} clocks {{clk_core clk_div2 clk_div4} clk_fh hclk} {
+        lappend targets [balance_clock_trees $ports $clocks]
+    }
+    foreach ports {clk_core clk_fh hclk} clocks {{clk_core clk_div2 clk_div4} clk_fh hclk} target $targets {
+        balance_clock_trees $ports $clocks $target
+    }
+    set free_sinks [dict create]
+    foreach pin $free_pins { dict set free_sinks [get_full_name [$pin instance]] 1 }
+    estimate_parasitics -placement
+    set means [mean_insertions $free_sinks]
+    puts "cts: balanced, mean insertion [join [lmap {group time} $means {format "%s %.1f" $group $time}] {, }] ps"
+} else {
 delay_early $group_inputs 15.0 clock_group_balance
 delay_early $leaf_inputs 20.0 clock_leaf_trim
 
@@ -287,6 +365,7 @@ for {set round 0} {$round < 16} {incr round} {
     if {!$added} break
     estimate_parasitics -placement
 }
+}
 
 # Legalize the tree
 detailed_placement
@@ -307,6 +386,8 @@ proc leaf_slew {name} {
 set db [ord::get_db]
 set stronger [dict create BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL \
     BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL]
+# A BUFx24 took 60 to 71 ps where a BUFx16f took 37, so the own trees stop at BUFx16f.
+if {$own_tree} { dict unset stronger BUFx16f_ASAP7_75t_SL }
 foreach inst [$block getInsts] {
     if {[string match clock_sram* [$inst getName]]} { dict set tree_cells [$inst getName] 1 }
 }

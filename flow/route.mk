@@ -14,7 +14,7 @@ final: $(RUN_DIR)/final.odb
 gds: $(RUN_DIR)/final.gds
 route: gds
 
-$(RUN_DIR)/8_cts.odb: $(RUN_DIR)/7_detail_place.odb flow/cts.tcl flow/clock_cluster.tcl flow/report.tcl $(STAGE_DEPS)
+$(RUN_DIR)/8_cts.odb: $(RUN_DIR)/7_detail_place.odb flow/cts.tcl flow/clock_cluster.tcl flow/clock_gates.tcl flow/clock_tree_build.tcl flow/clock_balance.tcl flow/report.tcl $(STAGE_DEPS)
 	$(ROUTE_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(RUN_DIR)/logs/8_cts.log
 
 $(RUN_DIR)/9_global_route.odb: $(RUN_DIR)/8_cts.odb flow/global_route.tcl $(STAGE_DEPS)

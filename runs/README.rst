@@ -85,3 +85,5 @@ Records
 - ``signoff2-signoff.txt`` and ``signoff2-worst-paths.txt``: its verdict lines and worst paths.
   ``layout.png`` and ``congestion.png`` are now this run's (``make pictures RUN=signoff2``), and
   ``signoff.csv`` (written again by its ``--record``) equals that of run ``eco3``.
+- ``ctsfix4.rst``: copied unit gates, own trees and a branch balance, judged at the tree; the
+  options stay off by default.

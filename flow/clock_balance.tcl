@@ -1,0 +1,133 @@
+# crg clock tree balance: delay each branch by what its latest sink lacks against a target
+#
+# Every sink of a clock, and of the three family clocks together, is to reach the clock pin at
+# the arrival of the latest one. Walking each tree from its port, a branch is delayed at its
+# input by the target less the latest arrival below it, less what was already added above.
+# A branch whose latest sink is early is then delayed once, high in the tree, instead of once
+# for every group below it. Registers are not delayed one by one; an SRAM clock pin is.
+
+set balance_cell BUFx12_ASAP7_75t_SL
+set balance_step 19.0
+set balance_least 12.0
+
+# Arrival of the rising edge at every register and SRAM clock pin, for the given clocks
+proc clock_pin_arrivals {clocks} {
+    sta::worst_slack_cmd max
+    set arrivals [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[string match ICG* [[$inst getMaster] getName]]} continue
+        set key [$inst getName]/[lindex [split [get_full_name $pin] /] end]
+        set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} continue
+            if {$clock ni $clocks} continue
+            set time [expr {1e12 * [$path arrival]}]
+            if {![dict exists $arrivals $key] || $time > [dict get $arrivals $key]} { dict set arrivals $key $time }
+        }
+        $paths finish
+    }
+    return $arrivals
+}
+
+proc clock_output {inst} {
+    foreach name {Y GCLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+# Latest arrival below each tree cell, kept in ::branch_latest by instance name
+proc branch_latest {net arrivals} {
+    set latest -1e30
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set key [$inst getName]/[[$iterm getMTerm] getName]
+        if {[dict exists $arrivals $key]} {
+            set latest [expr {max($latest, [dict get $arrivals $key])}]
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match ICG* $master]} continue
+        set output [clock_output $inst]
+        if {$output eq "NULL"} continue
+        set below [branch_latest $output $arrivals]
+        dict set ::branch_latest [$inst getName] $below
+        set latest [expr {max($latest, $below)}]
+    }
+    return $latest
+}
+
+# Put count balance cells ahead of one input pin
+proc delay_pin {iterm count} {
+    global balance_cell
+    set inst [$iterm getInst]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    lassign [$inst getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell $balance_cell -load_pins $pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clock_balance -net_name clock_balance_net
+    }
+}
+
+proc push_delays {net target added arrivals} {
+    global balance_step balance_least
+    set inserted 0
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT"} { lappend loads $iterm }
+    }
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        set key [$inst getName]/[[$iterm getMTerm] getName]
+        if {[dict exists $arrivals $key]} {
+            # Only an SRAM is delayed at its own pin
+            if {![[$inst getMaster] isBlock]} continue
+            set lack [expr {$target - [dict get $arrivals $key] - $added}]
+            if {$lack < $balance_least} continue
+            set count [expr {int(($lack + $balance_step / 3.0) / $balance_step)}]
+            delay_pin $iterm $count
+            incr inserted $count
+            continue
+        }
+        if {![dict exists $::branch_latest [$inst getName]]} continue
+        set latest [dict get $::branch_latest [$inst getName]]
+        if {$latest < -1e29} continue
+        set lack [expr {$target - $latest - $added}]
+        set count 0
+        if {$lack >= $balance_least} {
+            set count [expr {int(($lack + $balance_step / 3.0) / $balance_step)}]
+            delay_pin $iterm $count
+            incr inserted $count
+        }
+        incr inserted [push_delays [clock_output $inst] $target [expr {$added + $count * $balance_step}] $arrivals]
+    }
+    return $inserted
+}
+
+# Balance the trees of some ports to the latest sink of the given clocks
+# A second pass gives the first pass's target, so that it only fills what the first one left.
+proc balance_clock_trees {ports clocks {target {}}} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set arrivals [clock_pin_arrivals $clocks]
+    set ::branch_latest [dict create]
+    set latest -1e30
+    foreach port $ports {
+        set latest [expr {max($latest, [branch_latest [[$block findBTerm $port] getNet] $arrivals])}]
+    }
+    if {$target eq ""} { set target $latest }
+    set times [dict values $arrivals]
+    puts [format "clock balance: %s, %d sinks from %.1f to %.1f ps, target %.1f ps" $clocks \
+        [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $target]
+    set inserted 0
+    foreach port $ports {
+        incr inserted [push_delays [[$block findBTerm $port] getNet] $target 0.0 $arrivals]
+    }
+    puts "clock balance: $clocks, $inserted cells added"
+    return $target
+}

@@ -1,0 +1,90 @@
+Run ctsfix4: copied unit gates, own trees and branch balance
+=============================================================
+
+Run ``signoff2`` misses every clock tree target of the core family (``signoff2.rst``). The runs
+below took its placed database (``7_detail_place.odb`` of run ``signoff``, which is the same
+placement) through ``make cts`` with new options of ``flow/cts.tcl``, two at a time at two
+threads each, and were judged at the tree on estimated wires (clock wires on M5) with
+``scripts/clock_tree_report.tcl`` at SS and FF. The options are off by default, so the flow still
+builds the tree of run ``signoff2``; a run of the default at two threads (``ctsdefault``) gave
+that run's ``8_cts`` figures exactly.
+
+What sets the insertion
+-----------------------
+
+The latest clk_div4 register of the run ``signoff`` tree (report of ``u_mapper``'s interleaver at
+SS, capture side) reached the cluster gate output at 107 ps (port 20 ps, two trunk buffers 50 ps,
+ICGx4 37 ps), then passed eight buffers below the gate (227 ps: six levels of the tree builder's
+H-tree, each driving two loads, a wire buffer and a leaf), and its unit gate (44 ps). Most unit
+gates clock registers spread over the core: 254 of the 370 gates have a clock net over 80 µm in
+half-perimeter, for instance 21 output FIFO gates of 135 registers over 20 × 190 µm and 210 REG
+map row gates of about 53 registers. The delay steps that followed added one buffer per early
+group and round against a mean that rose each round, and the root balance then raised every tree
+to the slowest one.
+
+Options
+-------
+
+- ``GATE_GROUP_SIZE=16``: each unit gate is copied for each group of at most 16 of its registers
+  within 40 µm (``flow/clock_gates.tcl``), as ICGx4 LVT, placed at the group's centre. A copy has
+  the gate's inputs, so each register keeps its enable. 367 gates became 3,706 (3,339 copies).
+- ``GATE_TREES=0``: the gates drive their groups directly, without a tree of their own.
+- ``OWN_TREE``: the trees of the free registers and of the three cluster gates (and with 2 those
+  of clk_fh and hclk) are built by ``flow/clock_tree_build.tcl``: grouped levels from the sinks up
+  (16 loads within 40 µm under a BUFx12f, then 6 within 80 µm under a BUFx16f, and so on), or with
+  ``HTREE_LEVELS`` an H-tree over the core whose taps take the grouped levels.
+- ``BALANCE=tree``: ``flow/clock_balance.tcl`` walks each tree from its port and delays a branch
+  at its input by the latest arrival of the family clocks less the latest arrival below it, less
+  what was added above, in BUFx12 steps of 19 ps; registers are not delayed one by one, SRAM clock
+  pins are. A second pass fills what the first left against the same target.
+- ``CLUSTER_GATE``, ``TRUNK_CELL``: the cluster gates as ICGx4 SLVT, the trunk buffers as BUFx16f.
+
+Results at the tree
+-------------------
+
+Insertion is the script's figure: the late arrival with the SDC's 5% late derate on cell delays.
+Area is the standard-cell area of the flow's run table after the stage.
+
+==========  ===================================  ===================  ===============  =========  =============
+Run         Tree                                 Insertion at SS,     Skew at SS       Worst      Area (µm²),
+                                                 core / div2 / div4   core / div2 /    pair SS /  setup / hold
+                                                 (ps)                 div4 / fh (ps)   FF (ps)    (ps)
+==========  ===================================  ===================  ===============  =========  =============
+signoff2    flow default                         460.2 / 472.5 /      116.5 / 84.5 /   77.7 /     14,737,
+                                                 500.3                123.9 / 81.2     51.1       +13.4 / +8.8
+clone16d    copies, tree builder, old balance    446.1 / 439.5 /      140.9 / < 80 /   79.3 /     15,047,
+                                                 440.1                87.0 / < 80      56.1       +10.4 / +9.4
+clone16t    as clone16d, clusters of 24 within   421.4 / 424.5 /      145.7 / 82.0 /   126.5 /    15,300,
+            60 µm, BUFx16f tree buffers          443.1                102.9 / < 80     not run    +9.9 / +5.4
+clone16b    copies, own grouped trees, branch    436.2 / 435.4 /      < 80 / < 80 /    26.0 /     15,493,
+            balance                              436.9                < 80 / 82.6      29.3       +10.6 / +9.3
+htree4s     copies, H-tree of 4 levels with a    403.2 / 407.9 /      28.5 / 32.7 /    24.8 /     15,455,
+            second grouped level, branch         407.8                49.9 / 37.5      21.8       +11.6 / +9.2
+            balance, SLVT cluster gates and
+            BUFx16f trunk
+==========  ===================================  ===================  ===============  =========  =============
+
+The first row gives run ``signoff``'s tree at ``8_cts`` from ``ctsfix3.rst``, which run
+``signoff2`` repeated. In run ``htree4s`` every figure at FF is within its limit (insertion 275.7,
+280.9 and 274.9 ps), and at SS only clk_core insertion misses (403.2 against 350 ps); the divided
+clocks meet 420 ps. Without the derate, the latest family sink before the balance arrives at
+370.8 ps in that run.
+
+Runs that were worse and not carried on: gate trees below each copy (``clone16``, 17,807 µm²),
+the own trees with the old delay steps (``clone16o``: 3,500 delay buffers, mean 385 ps), groups
+of 24 within 50 µm (``clone24f``, latest 408 ps before the balance against 405), repair_clock_nets
+run again on the own trees (``tree_g``, 512 ps: it added stages on some branches only), H-trees of
+5 and 6 levels without the second level (415 and 412 ps, up to 29 loads on one tap), and unit
+gates hung on the second level in place of first-level buffers (``htree4g``, ``htree5g``, 479
+and 431 ps). All latest arrivals are before the balance, at SS.
+
+Where htree4s spends its insertion
+----------------------------------
+
+The latest clk_div4 sink of ``htree4s`` (a REG map row register, capture side, early delays)
+reaches the cluster gate output at 101 ps, passes the root buffer and four H levels (129 ps),
+the second and first grouped levels (61 ps) and its copied unit gate (35 ps). The trunk and the
+two gate stages take 136 ps of the 350 ps, so the tree below the cluster has about 210 ps for
+200 µm of wire, and at 20 to 35 ps a stage that leaves little room. The next steps with the most
+in them: a trunk and root on wider wires, fewer but stronger top levels, and copies sized to
+their load so that the first level can be left out under the unit gates.

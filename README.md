@@ -25,8 +25,10 @@ figure:
 - clocks: 21 clock pins over the 60 ps slew limit at TT (65.5 ps).
 - own clock tree report: skew, insertion and the launch/capture pairs miss (table below).
 
-`runs/eco.rst` records the repair stage and `runs/ctsfix3.rst` the clock tree changes that were
-tried and not kept.
+`runs/eco.rst` records the repair stage, and `runs/ctsfix3.rst` and `runs/ctsfix4.rst` the clock
+tree changes tried since. The copied unit gates, H-trees and branch balance of `runs/ctsfix4.rst`
+are options of `flow/cts.tcl` that are off by default, so the flow still builds the tree of run
+`signoff2`.
 
 The figures below come from run `signoff2` unless the row names another run.
 
@@ -117,6 +119,9 @@ are not counted.
 - The clock tree of the flow misses its insertion, skew and pair targets. The insertion adds up
   from the trunk, the delay buffers that match the register trees to the unit-gate trees, the
   unit gates and the balance to the slowest tree, so it needs a different structure, not tuning.
+  The options of `runs/ctsfix4.rst` meet skew and pairs at the tree on estimated wires, but
+  clk_core insertion still misses there (403.2 ps at SS), and no sign-off has judged them yet;
+  in particular the equivalence of a netlist with copied unit gates has not been checked.
 - The own clock tree report takes insertion as the late arrival with the 5% OCV derate of the
   SDC on cell delays, so its insertion and skew figures are that much above the nominal delays.
 - Idle power is 14.5% of full load against 15%. Most of the idle figure is the clock tree and the
