@@ -48,7 +48,18 @@ puts "cts: [llength $sram_clocks] SRAM clock pins taken off"
 
 # Place the clock cluster at the core centre
 source $::env(PROJECT_DIR)/flow/clock_cluster.tcl
-if {[info exists ::env(GATE_GROUP_SIZE)]} { source $::env(PROJECT_DIR)/flow/clock_gates.tcl }
+if {[info exists ::env(GATE_GROUP_SIZE)]} {
+    source $::env(PROJECT_DIR)/flow/clock_gates.tcl
+
+    # Repair the nets that the copies load
+    # Each copy loads its gate's enable and test-enable nets. The test-enable nets are held by
+    # case analysis in this mode, so repair_design skipped them, and in run htree4s the copies'
+    # SE pins saw a 3.7 ns slew.
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    estimate_parasitics -placement
+    repair_design
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
 lassign [[lindex $cluster_gates 1] getLocation] cluster_x cluster_y
 set cluster_location [list [ord::dbu_to_microns [expr {$cluster_x + 2000}]] [ord::dbu_to_microns $cluster_y]]
 

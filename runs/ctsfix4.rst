@@ -88,3 +88,56 @@ two gate stages take 136 ps of the 350 ps, so the tree below the cluster has abo
 200 µm of wire, and at 20 to 35 ps a stage that leaves little room. The next steps with the most
 in them: a trunk and root on wider wires, fewer but stronger top levels, and copies sized to
 their load so that the first level can be left out under the unit gates.
+
+Routed run htree4s
+------------------
+
+Run ``htree4s`` went on through global route, hold repair, detailed route, the repair on the
+routed block and the final stage (``make final RUN=htree4s``, the stages after the tree at four
+and eight threads), with no GDS. Its figures against run ``signoff2``:
+
+===================================  ======================  ======================
+Figure                               signoff2                htree4s
+===================================  ======================  ======================
+Skew at SS, core/div2/div4/fh (ps)   125.6/78.9/141.6/81.1   35.5/42.6/56.2/38.8
+Skew at FF, core/div2/div4/fh (ps)   85.3/57.7/82.6/56.3     31.8/34.5/46.3/30.7
+Insertion SS, core/div2/div4 (ps)    455.6/450.5/503.7       398.3/407.8/403.1
+Insertion FF, core/div2/div4 (ps)    297.5/295.0/316.4       275.3/282.8/278.7
+Worst pair, SS / FF (ps)             75.7 / 51.7             31.7 / 27.0
+Clock pin slew over 60 ps at TT      21 pins (65.5 ps)       none
+Setup, func SS, routed (ps)          +9.3                    -5.2 (1 endpoint)
+Hold, FF, routed (ps)                +4.4                    +5.0
+Signal slew (electrical)             pass                    3,256 pins over at SS
+Standard-cell area (µm²)             15,914                  16,152
+Router markers                       0                       0
+===================================  ======================  ======================
+
+The clock figures are those of ``scripts/clock_tree_report.tcl`` on the extracted routed wires
+(``make clock_tree_report RUN=htree4s``); only clk_core insertion at SS misses. The last five
+rows come from ``signoff run signoff/crg.toml --only equiv,clocks,electrical,slack -D
+run=htree4s`` with its own output folder, which is not a sign-off of record. In it clocks passed
+every item and failed only on the pending row for clock pin slew, which would then have to go;
+equiv passed once the run folder held the synthesized netlist (a copy of run ``signoff2``'s,
+which is the same synthesis), so the copied gates are equivalent to the synthesized netlist with
+scan_en at 0. Slack missed setup at SS by 5.2 ps on one endpoint, a ``clk_core`` path from
+``u_mapper.u_window_read.data_read[1]`` through a select of 88 loads to
+``u_mapper.u_merge.merge_data[127]``; the launch register's branch runs 20 ps later than the
+capture register's at the early corner, and the flow repairs no setup after routing.
+Electrical failed on the copies' SE pins (3.7 ns): the copies load the test-enable nets, which the
+functional mode holds by case analysis, so no repair saw them. ``flow/cts.tcl`` now repairs
+those nets with the case analysis lifted after copying (run ``htree4t``, below).
+
+Run ``htree4t`` is ``htree4s`` again with that repair, at eight threads, judged at the tree with
+the case analysis on ``scan_en`` and ``test_mode`` lifted: the worst SE pin slew at SS fell from
+1,922.6 to 314.0 ps (limit 320 ps) and ``report_check_types -max_slew`` lists no violator, against
+3,046 report lines for ``htree4s``. Its clock figures match ``htree4s`` (mean insertion 384 to
+392 ps), setup +10.9 ps and hold +10.0 ps after the stage, 15,478 µm². It was not routed; the
+314 ps leaves 6 ps to the limit on estimated wires.
+
+What follows
+------------
+
+Before these options become the flow's default, a full ``make signoff`` has to judge them, with
+the setup miss above repaired (a setup repair on the routed block, or the launch branch of
+``u_mapper.u_window_read`` moved up in the balance). clk_core insertion still needs about 50 ps:
+the trunk, the two gate stages and the top of the H-tree are where it can come from.

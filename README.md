@@ -119,9 +119,10 @@ are not counted.
 - The clock tree of the flow misses its insertion, skew and pair targets. The insertion adds up
   from the trunk, the delay buffers that match the register trees to the unit-gate trees, the
   unit gates and the balance to the slowest tree, so it needs a different structure, not tuning.
-  The options of `runs/ctsfix4.rst` meet skew and pairs at the tree on estimated wires, but
-  clk_core insertion still misses there (403.2 ps at SS), and no sign-off has judged them yet;
-  in particular the equivalence of a netlist with copied unit gates has not been checked.
+  With the options of `runs/ctsfix4.rst`, routed run `htree4s` meets skew, the pairs, divided
+  insertion and clock pin slew, but clk_core insertion still misses (398.3 ps at SS), setup
+  missed by 5.2 ps on one endpoint, and signal slew failed at the copies' test-enable pins (since
+  repaired in the flow, and checked at the tree only). No full sign-off has judged the options.
 - The own clock tree report takes insertion as the late arrival with the 5% OCV derate of the
   SDC on cell delays, so its insertion and skew figures are that much above the nominal delays.
 - Idle power is 14.5% of full load against 15%. Most of the idle figure is the clock tree and the
