@@ -95,7 +95,8 @@ foreach port {clk_fh hclk} { lappend tree_nets [[[$block findBTerm $port] getNet
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 
-# Options of run ctsfix4, all off by default (runs/ctsfix4.rst)
+# Options of run ctsfix4 (runs/ctsfix4.rst)
+# Each is off when its variable is not set; flow/route.mk sets those of run htree4s.
 # GATE_GROUP_SIZE and GATE_GROUP_SPAN copy each unit gate per local group (flow/clock_gates.tcl).
 # GATE_TREES=0 leaves the unit gates' nets out of the tree builder. OWN_TREE=1 builds the trees
 # of the free registers and of the three cluster gates with flow/clock_tree_build.tcl, and 2

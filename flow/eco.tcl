@@ -30,10 +30,15 @@ foreach inst [$block getInsts] {
 }
 
 if {$corner eq "SS"} {
-    # Repair slew and load at the slow corner
+    # Repair slew, load and setup at the slow corner
     # The flow repaired them on global-route estimates, and the extracted loads are larger. The
     # margin leaves room for the new routes.
     repair_design -slew_margin 10 -cap_margin 10
+
+    # Detailed routing took 20 ps of setup from the global-route estimate in run htree4s (-10.8 ps
+    # at SS on the routed wires). The margin leaves room for the hold buffers of the fast session,
+    # which does not time the slow corner, and for the new routes.
+    repair_timing -setup -setup_margin 10
 } else {
     # Repair hold at the fast corner in both modes
     # Lifting the case analysis on scan_en times the scan paths of the shift mode as well. The
