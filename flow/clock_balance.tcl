@@ -6,9 +6,13 @@
 # A branch whose latest sink is early is then delayed once, high in the tree, instead of once
 # for every group below it. Registers are not delayed one by one; an SRAM clock pin is.
 
-set balance_cell BUFx12_ASAP7_75t_SL
-set balance_step 19.0
-set balance_least 12.0
+# The balance cell is a BUFx2 LVT: at a load of one clock input it delays about as much as the
+# BUFx12 SLVT used before (about 20 ps at SS) for an eighth of its internal energy a transition.
+# The 3,185 BUFx12 SLVT balance cells of run htree4s took 11.5 of the 19.6 mW of clock tree power
+# at full load at TT. BALANCE_CELL and BALANCE_STEP replace the cell and its delay in ps.
+set balance_cell [expr {[info exists ::env(BALANCE_CELL)] ? $::env(BALANCE_CELL) : "BUFx2_ASAP7_75t_L"}]
+set balance_step [expr {[info exists ::env(BALANCE_STEP)] ? $::env(BALANCE_STEP) : 20.0}]
+set balance_least [expr {0.6 * $balance_step}]
 
 # Arrival of the rising edge at every register and SRAM clock pin, for the given clocks
 proc clock_pin_arrivals {clocks} {
