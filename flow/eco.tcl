@@ -32,8 +32,13 @@ foreach inst [$block getInsts] {
 if {$corner eq "SS"} {
     # Repair slew, load and setup at the slow corner
     # The flow repaired them on global-route estimates, and the extracted loads are larger. The
-    # margin leaves room for the new routes.
+    # margin leaves room for the new routes. The case analysis on scan_en and test_mode is lifted
+    # for the slew repair, because their nets switch in shift: in run signoff3 the copied unit
+    # gates' SE pins on the test_mode tree saw 582 ps on the routed wires (limit 320 ps), which
+    # this session did not see while the case analysis held them.
+    unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
 
     # Detailed routing took 20 ps of setup from the global-route estimate in run htree4s (-10.8 ps
     # at SS on the routed wires). The margin leaves room for the hold buffers of the fast session,
