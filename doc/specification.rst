@@ -542,6 +542,21 @@ The crossing registers (merge, quadruplet bus, select and credit registers) are
 placed together east of the cluster. Skew, insertion and the 40 ps pairs are
 measured by a project script in ``func`` mode at SS and FF.
 
+The flow builds the trees in this way. Each unit gate is copied once for each
+group of at most 16 of its registers within 40 µm, as an ICGx4 with the gate's
+enable and test enable, placed at the group's centre, so that no unit gate
+drives a clock net across the core; the gating of every register is unchanged.
+Below each cluster gate, and below one root buffer beside the cluster for the
+ungated clk_core registers, an H-tree of four levels of BUFx16f cells spans the
+core. Its 16 taps drive grouped buffers, BUFx16f over at most 6 loads within
+80 µm and BUFx12f over at most 16 loads within 40 µm, which reach the copied
+gates and the registers. The trim is done per branch: walking each tree from
+its port, a branch is delayed at its input, with BUFx2 LVT cells of about 20 ps
+each at SS, by what its latest sink lacks against the latest sink of the three
+family clocks together. An SRAM clock pin has a buffer of its own and is trimmed
+at the pin. clk_fh and hclk get grouped trees of the same buffers, each trimmed
+to its own latest sink.
+
 Crossings
 ~~~~~~~~~
 

@@ -43,6 +43,10 @@ signoff2           2         clock tree    +13.4     0         +8.8       \-   1
 signoff2           2         detail route  +15.9     0         +5.6       0    15,508 cells
 signoff2           2         repair        +9.3      0         +4.4       0    15,914 cells
 signoff2           2         sign-off      +9.3      0         +4.4       0    OPEN, see signoff2.rst
+signoff3           2         clock tree    +13.6     0         +8.6       \-   15,047 cells
+signoff3           2         detail route  +6.2      0         -1.3       0    15,423 cells
+signoff3           2         repair        +2.5      0         +5.4       0    15,713 cells
+signoff3           2         sign-off      +2.5      0         +1.7       0    FAIL, see signoff3.rst
 =================  ========  ============  ========  ========  =========  ===  ====================
 
 The figure in parentheses is the global placer's overflow; from the global route on, the overflow
@@ -85,5 +89,11 @@ Records
 - ``signoff2-signoff.txt`` and ``signoff2-worst-paths.txt``: its verdict lines and worst paths.
   ``layout.png`` and ``congestion.png`` are now this run's (``make pictures RUN=signoff2``), and
   ``signoff.csv`` (written again by its ``--record``) equals that of run ``eco3``.
-- ``ctsfix4.rst``: copied unit gates, own trees and a branch balance, judged at the tree; the
-  options stay off by default.
+- ``ctsfix4.rst``: copied unit gates, own trees and a branch balance, judged at the tree, with
+  the routed run ``htree4s``, the clock tree power that it showed, and run ``htree4p`` with the
+  BUFx2 LVT balance cells, whose settings became the flow's default.
+- ``signoff3.rst``: ``make signoff`` from a clean checkout with that clock tree and the setup
+  repair on the routed block, which ended SIGNOFF FAIL on the copied gates' test-enable slew,
+  with the own scripts. ``signoff3-signoff.txt`` and ``signoff3-worst-paths.txt`` are its
+  verdict lines and worst paths, ``layout.png`` and ``congestion.png`` are now this run's
+  (``make pictures RUN=signoff3``), and ``signoff.csv`` is written by its ``--record``.

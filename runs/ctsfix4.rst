@@ -141,3 +141,41 @@ Before these options become the flow's default, a full ``make signoff`` has to j
 the setup miss above repaired (a setup repair on the routed block, or the launch branch of
 ``u_mapper.u_window_read`` moved up in the balance). clk_core insertion still needs about 50 ps:
 the trunk, the two gate stages and the top of the H-tree are where it can come from.
+
+Clock tree power and the balance cell (runs htree4p, x1)
+--------------------------------------------------------
+
+``scripts/idle_power.sh`` on the routed database of run ``htree4s`` gave 9.2% (2.310 against
+25.033 mW), against 14.5% (1.599 against 11.058 mW) in run ``signoff2``: the ratio passed
+because full load had more than doubled. The clock group took 19.6 mW at full load, against
+5.6 mW in run ``signoff2``. Summed per cell with OpenSTA's instance power on the same SAIF and
+extracted wires (TT), the 3,185 BUFx12 SLVT balance cells drew 11.5 mW, the 691 BUFx12f tree
+cells of the first level 4.9 mW, the 246 BUFx16f tree cells 2.4 mW and the 3,339 copied gates
+0.8 mW. A balance cell drives one clock input beside it, where a BUFx2 LVT delays about as much
+at SS (20.6 against 21.3 ps in Liberty at 10 ps input slew and a light load) for an eighth of the
+internal energy of a transition (0.18 against 1.49 at TT).
+
+``flow/clock_balance.tcl`` now balances with BUFx2 LVT cells in 20 ps steps, and ``flow/route.mk``
+sets the options of run ``htree4s`` by default. Run ``htree4p`` is ``make cts`` of this flow on
+the placement of run ``htree4s``, at eight threads, judged at the tree like the runs above:
+
+==============================  =========================  =========================
+Figure                          SS                         FF
+==============================  =========================  =========================
+Skew core/div2/div4/fh/h (ps)   33.8/38.8/60.5/47.2/6.2    23.4/23.6/35.6/21.1/3.1
+Insertion core/div2/div4 (ps)   405.1/411.8/411.9          266.0/265.9/269.2
+Worst pair (ps)                 32.4                       17.9
+==============================  =========================  =========================
+
+Only clk_core insertion misses (405.1 against 350 ps). The balance added 3,446 BUFx2 cells in
+its two passes (3,185 BUFx12 in ``htree4s``), setup after the stage is +13.6 ps and hold
++8.6 ps, and the standard-cell area 15,047 against 15,455 µm². The worst clock pin slew at TT on estimated wires is 48.2 ps
+(limit 60).
+
+Run ``x1`` tried to take a stage off the top: ICGx8DC SLVT cluster gates driving the first
+H level without the root buffer (``HTREE_NO_TOP``, not committed). The latest family sink before
+the balance moved from 389.3 to 389.8 ps, because the gate's 5.9 fF clock pin slowed the trunk by
+what the buffer had cost, and the run was stopped at the balance. Most of the insertion is in the
+distribution itself: in ``htree4s`` the root buffer and four H levels take 142 ps for about
+150 µm from the centre to a tap, a stage of 25 to 39 ps for each split, so a spine with fewer
+and longer stages is where the next 50 ps can come from; it was not tried.

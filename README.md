@@ -8,45 +8,49 @@ merges the control REs with the data sections that the fronthaul unpacker delive
 ASAP7 block with 14 SRAM macros, clocked at 1.125 GHz with on-block ÷2 and ÷4 clocks, and it is
 built here at `NUM_CARRIERS` = 2 (see `runs/synthesis-count.rst`).
 
-![Routed block, run signoff2](runs/layout.png)
+![Routed block, run signoff3](runs/layout.png)
 
 The design is described in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, and the review findings with their fixes in `doc/design_review.rst`.
 
 ## Status
 
-The block is **not signed off**. `make signoff` ran from a clean checkout of commit aebc48d
-(run `signoff2`, `runs/signoff2.rst`): synthesis to GDS with the repair on the routed block
-(`flow/eco.tcl`), `signoff run signoff/crg.toml --record`, and every own script. The sign-off
-ended **SIGNOFF OPEN**: 27 checks pass and only clocks is open. Of the own scripts, the clock
-tree report fails and the others pass. What remains open stands in `signoff/pending` with its
-figure:
+The block is **not signed off**. `make signoff` ran from a clean checkout of commit 53006c0
+(run `signoff3`, `runs/signoff3.rst`): synthesis to GDS with the clock tree of
+`runs/ctsfix4.rst` (unit gates copied per local group, H-trees below the cluster gates, a branch
+balance) and the repair on the routed block, `signoff run signoff/crg.toml --record`, and every
+own script. The sign-off ended **SIGNOFF FAIL** on electrical alone: the test-enable pins of the
+copied unit gates reached 582 ps of slew against 320 ps, because the repair on the routed block
+held `scan_en` and `test_mode` by case analysis. The flow now lifts it there (commit 568d579).
+No sign-off has judged that change yet, so the electrical miss has no pending row.
 
-- clocks: 21 clock pins over the 60 ps slew limit at TT (65.5 ps).
-- own clock tree report: skew, insertion and the launch/capture pairs miss (table below).
+Of the own scripts, the clock tree report fails on two figures and the others pass. What remains
+open stands in `signoff/pending` with its figure:
 
-`runs/eco.rst` records the repair stage, and `runs/ctsfix3.rst` and `runs/ctsfix4.rst` the clock
-tree changes tried since. The copied unit gates, H-trees and branch balance of `runs/ctsfix4.rst`
-are options of `flow/cts.tcl` that are off by default, so the flow still builds the tree of run
-`signoff2`.
+- own clock tree report: clk_core insertion 401.9 ps at SS (limit 350 ps), and one register pair
+  at 45.3 ps at SS (limit 40 ps).
 
-The figures below come from run `signoff2` unless the row names another run.
+`runs/signoff2.rst` is the previous release run, with the old clock tree, and `runs/eco.rst` records
+the repair stage.
+
+The figures below come from run `signoff3` unless the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Planned size (`logic_cells`) | about 50,000 | 64,151 at 2 carriers | `freeze`, synthesis |
-| Setup, both modes, SS/TT/FF, routed | no negative slack | func +9.3 ps at SS, shift +5.5 ns and more | sign-off |
-| Hold, both modes, SS/TT/FF, routed | no negative slack | worst +4.4 ps (FF), both modes | sign-off |
+| Setup, both modes, SS/TT/FF, routed | no negative slack | func +2.5 ps at SS, shift +5.5 ns and more | sign-off |
+| Hold, both modes, SS/TT/FF, routed | no negative slack | worst +1.7 ps (shift, FF), func +2.8 ps (FF) | sign-off |
 | Starting utilization | 53% | 52.97% | `scripts/utilization_outline.tcl` |
 | Outline | 1.6:1, long sides west and east | die 154.224 × 246.780 µm | floorplan |
 | Signal routing | M1 to M7 | M2 to M7, no router violation, no DRC deck marker | sign-off |
-| SLVT share | at most 28% of cells | 9.8% | `scripts/slvt_share.tcl` |
-| Skew within each clock | 80 ps | at SS 125.6 (clk_core), 78.9 (clk_div2), 141.6 (clk_div4), 81.1 ps (clk_fh); at FF 85.3 (clk_core) and 82.6 (clk_div4) | `scripts/clock_tree_report.tcl`, **miss** |
-| Insertion delay | 350 ps clk_core, 420 ps divided | 455.6, 450.5 and 503.7 ps at SS | `scripts/clock_tree_report.tcl`, **miss** |
-| Launch/capture pairs in the core family | 40 ps | 75.7 ps at SS, 51.7 ps at FF | `scripts/clock_tree_report.tcl`, **miss** |
-| Clock pin slew | 60 ps at TT | 65.5 ps on 21 of 21,498 pins | sign-off, **miss** |
-| Idle power against full load | at most 15% | 14.5% (1.599 against 11.058 mW) | `scripts/idle_power.sh` |
-| Static IR drop | 3% per rail | 0.96% (6.7 mV, VDD), 0.78% (VSS) | sign-off |
+| Signal slew | 320 ps | 582.4 ps at SS on 1,173 test-enable pins of copied unit gates | sign-off, **miss** |
+| SLVT share | at most 28% of cells | 6.1% | `scripts/slvt_share.tcl` |
+| Skew within each clock | 80 ps | at SS 45.3 (clk_core), 48.7 (clk_div2), 69.8 (clk_div4), 60.6 (clk_fh), 6.5 ps (hclk); at FF at most 50.8 ps | `scripts/clock_tree_report.tcl` |
+| Insertion delay | 350 ps clk_core, 420 ps divided | 401.9, 404.7 and 414.8 ps at SS | `scripts/clock_tree_report.tcl`, **miss** on clk_core |
+| Launch/capture pairs in the core family | 40 ps | 45.3 ps at SS on one class (clk_core to clk_div2), 32.2 ps on the others; 29.7 ps at FF | `scripts/clock_tree_report.tcl`, **miss** |
+| Clock pin slew | 60 ps at TT | 50.9 ps | sign-off |
+| Idle power against full load | at most 15% | 11.0% (1.755 against 15.914 mW) | `scripts/idle_power.sh` |
+| Static IR drop | 3% per rail | 1.10% (7.7 mV, VDD), 1.22% (8.5 mV, VSS) | sign-off |
 | Coding time (`code_time_ns`) | at most 8,000 ns | 7,998.1 ns (the bench strobes at the budget, so this is an upper bound) | bench, workload |
 | Symbol strobe to first RE | at most 16 clk_core cycles | 3 | bench, workload |
 
@@ -116,17 +120,18 @@ are not counted.
 - The repair on the routed block routes every net again, because the detailed router of this
   release does not route a patch on a routed block. It adds about 26 minutes and 19 GB, and it
   moves the clock wires, so the clock figures change a little with each run of the stage.
-- The clock tree of the flow misses its insertion, skew and pair targets. The insertion adds up
-  from the trunk, the delay buffers that match the register trees to the unit-gate trees, the
-  unit gates and the balance to the slowest tree, so it needs a different structure, not tuning.
-  With the options of `runs/ctsfix4.rst`, routed run `htree4s` meets skew, the pairs, divided
-  insertion and clock pin slew, but clk_core insertion still misses (398.3 ps at SS), setup
-  missed by 5.2 ps on one endpoint, and signal slew failed at the copies' test-enable pins (since
-  repaired in the flow, and checked at the tree only). No full sign-off has judged the options.
+- The clock tree misses clk_core insertion by 52 ps at SS (401.9 against 350 ps). The trunk and
+  cluster gate take about 120 ps and the root buffer and four H-tree levels about 140 ps for
+  150 µm from the centre to a tap, so the distribution needs fewer, longer stages; a cluster gate
+  that drives the first level itself gained nothing (run `x1`, `runs/ctsfix4.rst`).
+- One launch/capture pair class misses at SS on the routed wires (45.3 ps, clk_core reset
+  synchronizer to clk_div2 parser registers) while it met at the tree on estimated wires
+  (28.4 ps); the branch balance works from estimated wires only.
 - The own clock tree report takes insertion as the late arrival with the 5% OCV derate of the
   SDC on cell delays, so its insertion and skew figures are that much above the nominal delays.
-- Idle power is 14.5% of full load against 15%. Most of the idle figure is the clock tree and the
-  domains whose clocks always run (clk_fh, hclk and the ungated clk_core registers).
+- The clock tree of run `signoff3` draws 10.4 mW at full load against 5.6 mW for the tree of run
+  `signoff2`, and idle standard-cell power rose from 1.60 to 1.76 mW; the ratio (11.0%) passes
+  because full load rose more. The worst IR drop sits at the H-tree's first level.
 - The AHB slave's state and response registers take the raw `hresetn` level, so that a transfer
   in the first cycle after the release is taken. The crossing check takes this on its stated
   reason (scheme other) and does not verify it.
