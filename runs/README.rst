@@ -47,6 +47,7 @@ signoff3           2         clock tree    +13.6     0         +8.6       \-   1
 signoff3           2         detail route  +6.2      0         -1.3       0    15,423 cells
 signoff3           2         repair        +2.5      0         +5.4       0    15,713 cells
 signoff3           2         sign-off      +2.5      0         +1.7       0    FAIL, see signoff3.rst
+signoff3e          2         repair        -1.7      -1.7      +3.7       0    15,726 cells
 =================  ========  ============  ========  ========  =========  ===  ====================
 
 The figure in parentheses is the global placer's overflow; from the global route on, the overflow
@@ -97,3 +98,5 @@ Records
   with the own scripts. ``signoff3-signoff.txt`` and ``signoff3-worst-paths.txt`` are its
   verdict lines and worst paths, ``layout.png`` and ``congestion.png`` are now this run's
   (``make pictures RUN=signoff3``), and ``signoff.csv`` is written by its ``--record``.
+  The same record holds run ``signoff3e``, the repair on ``signoff3``'s routed database again
+  with the test-enable nets in the slow session's slew repair.

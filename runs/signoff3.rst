@@ -86,3 +86,24 @@ Idle power passes at 11.0%, but against run ``signoff2`` full-load standard-cell
 against 5.592 mW, for the H-tree buffers, the first-level buffers and the copied gates
 (``ctsfix4.rst`` gives the split for run ``htree4s``). The ``clock tree`` figures were read
 from the report that ``make signoff`` ran; the hand-off views were not built for this run.
+
+Run signoff3e: the repair with the test-enable nets
+---------------------------------------------------
+
+Run ``signoff3e`` took run ``signoff3``'s ``10_detail_route.odb`` and ``1_2_yosys.v`` into a
+folder of its own and ran the flow from the repair on (``make gds RUN=signoff3e THREADS=8``)
+with commit 568d579, which lifts the case analysis on ``scan_en`` and ``test_mode`` for the slow
+session's slew repair. That session repaired 95 nets with 112 buffers (49 nets and 75 buffers in
+``signoff3``), the fast session added 3,787 hold buffers, and the second route ended with no
+marker (15,726 µm² of cells). ``signoff run signoff/crg.toml --only electrical,slack -j 14 -D
+run=signoff3e`` with its own output folder, which is not a sign-off of record, then gave:
+
+- electrical: still failing, 657 pins over 320 ps at SS (1,173 in ``signoff3``), worst 609.3 ps
+  at ``_117240__copy3/SE``, whose net has 85 loads over 36 × 49 µm behind a BUFx24. Why the
+  repair left these nets was not found in this run.
+- slack: setup in ``func`` at SS -1.7 ps on one endpoint (``u_mapper.u_merge.merge_data[7]``,
+  from ``u_mapper.u_window_read.data_read[0]``), which the slow session had left at +11.1 ps; the
+  hold buffers and the second route took 12.8 ps from it. Every other slack item passes.
+
+Both stand in ``signoff/pending`` with these figures, because the flow on ``main`` repeats this
+run. The other checks were not run on ``signoff3e``.

@@ -21,12 +21,18 @@ The block is **not signed off**. `make signoff` ran from a clean checkout of com
 balance) and the repair on the routed block, `signoff run signoff/crg.toml --record`, and every
 own script. The sign-off ended **SIGNOFF FAIL** on electrical alone: the test-enable pins of the
 copied unit gates reached 582 ps of slew against 320 ps, because the repair on the routed block
-held `scan_en` and `test_mode` by case analysis. The flow now lifts it there (commit 568d579).
-No sign-off has judged that change yet, so the electrical miss has no pending row.
+held `scan_en` and `test_mode` by case analysis. The flow now lifts it there (commit 568d579),
+and run `signoff3e` repeated the repair with that change on `signoff3`'s routed database: the
+slew misses fell to 657 pins but remain (609.3 ps), and setup at SS fell to -1.7 ps on one
+endpoint (`signoff run --only electrical,slack`, the other checks not run; `runs/signoff3.rst`).
 
 Of the own scripts, the clock tree report fails on two figures and the others pass. What remains
 open stands in `signoff/pending` with its figure:
 
+- electrical: signal slew at the copied unit gates' test-enable pins, 609.3 ps at SS on 657 pins
+  against 320 ps (run `signoff3e`).
+- slack: setup in `func` at SS, -1.7 ps on one endpoint (run `signoff3e`; run `signoff3` met
+  it with +2.5 ps).
 - own clock tree report: clk_core insertion 401.9 ps at SS (limit 350 ps), and one register pair
   at 45.3 ps at SS (limit 40 ps).
 
@@ -38,12 +44,12 @@ The figures below come from run `signoff3` unless the row names another run.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Planned size (`logic_cells`) | about 50,000 | 64,151 at 2 carriers | `freeze`, synthesis |
-| Setup, both modes, SS/TT/FF, routed | no negative slack | func +2.5 ps at SS, shift +5.5 ns and more | sign-off |
+| Setup, both modes, SS/TT/FF, routed | no negative slack | func +2.5 ps at SS, shift +5.5 ns and more; func -1.7 ps at SS in `signoff3e` | sign-off, **miss** in `signoff3e` |
 | Hold, both modes, SS/TT/FF, routed | no negative slack | worst +1.7 ps (shift, FF), func +2.8 ps (FF) | sign-off |
 | Starting utilization | 53% | 52.97% | `scripts/utilization_outline.tcl` |
 | Outline | 1.6:1, long sides west and east | die 154.224 × 246.780 µm | floorplan |
 | Signal routing | M1 to M7 | M2 to M7, no router violation, no DRC deck marker | sign-off |
-| Signal slew | 320 ps | 582.4 ps at SS on 1,173 test-enable pins of copied unit gates | sign-off, **miss** |
+| Signal slew | 320 ps | 582.4 ps at SS on 1,173 test-enable pins of copied unit gates; 609.3 ps on 657 pins in `signoff3e` | sign-off, **miss** |
 | SLVT share | at most 28% of cells | 6.1% | `scripts/slvt_share.tcl` |
 | Skew within each clock | 80 ps | at SS 45.3 (clk_core), 48.7 (clk_div2), 69.8 (clk_div4), 60.6 (clk_fh), 6.5 ps (hclk); at FF at most 50.8 ps | `scripts/clock_tree_report.tcl` |
 | Insertion delay | 350 ps clk_core, 420 ps divided | 401.9, 404.7 and 414.8 ps at SS | `scripts/clock_tree_report.tcl`, **miss** on clk_core |
