@@ -94,3 +94,9 @@ max = 8000
 [[goal]]
 figure = "bench_max_symbol_latency_cycles"
 max = 16
+
+# Outline fixed at RTL freeze: 53% starting utilization, 1.6:1, die 154.224 x 246.780 um
+[[goal]]
+figure = "die_area_um2"
+min = 38059.3
+max = 38059.5
