@@ -457,6 +457,48 @@ The window read side has a 16-entry data FIFO. The loop from claiming a beat
 in the window to using it holds up to about 16 beats, so 8 entries cannot keep
 the full rate in data-only symbols.
 
+Data FIFO head
+~~~~~~~~~~~~~~
+
+The head word of the data FIFO goes straight to the merge registers, where it
+meets the quadruplet bus in the same clk_core cycle. Its read multiplexer (16
+words of 128 bits, in flops) is therefore part of the merge path. The read
+pointer ``data_read`` keeps the FIFO level against ``data_write``, and 16
+copies of its low four bits select the head word, each for one byte slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Reset
+     - Function
+   * - ``data_read``
+     - 5
+     - 0
+     - read pointer, FIFO level
+   * - ``head_read``
+     - 16 × 4
+     - 0
+     - copy k of ``data_read[3:0]`` selects bits 8k + 7 to 8k of the head
+
+Every copy is reset and advanced together with ``data_read``, so each equals
+its low four bits in every cycle, and the head word is the one a single pointer
+would select. The copies are plain registers with the synchronous reset of
+``data_read`` and become scan flops like every other register. Synthesis keeps
+them apart, because each copy's next state comes from its own value, and the
+synthesized netlist holds all 64 flops (``head_read[0]`` to ``head_read[63]``).
+The mapper's unit testbench compares every copy with ``data_read`` in every
+cycle.
+
+The copies answer the worst setup path of run signoff3 in ``func`` at SS
+(+2.5 ps, and −1.7 ps after the routed-block repair of run signoff3e). It
+started at ``data_read[0]`` and crossed placement buffers of 20, 54 and 42
+loads, about 230 ps of the 888.9 ps period, before the merge logic of
+``merge_data[7]``. With one pointer, bit 0 selected 1,028 gate inputs and bit 1
+2,054. With the copies, a select bit drives at most 130 gate inputs, all within
+its own byte slice.
+
 
 Clocking
 --------

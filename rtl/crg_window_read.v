@@ -77,7 +77,21 @@ module crg_window_read (
     wire [4:0] data_count = data_write - data_read;
     wire       data_room = (data_count < 5'd16);
 
-    assign data_head = data_fifo[data_read[3:0]];
+    // Read the head through one pointer copy per byte slice
+    // Each copy selects only its own slice, so that no select bit fans out across the whole FIFO
+    // on the way to the merge registers. Every copy counts exactly as data_read[3:0] does.
+    localparam SLICE_BITS = 8;
+    localparam SLICES = 128 / SLICE_BITS;
+
+    reg [4*SLICES-1:0] head_read;
+
+    genvar slice;
+    generate
+        for (slice = 0; slice < SLICES; slice = slice + 1) begin : g_head
+            assign data_head[SLICE_BITS*slice +: SLICE_BITS] =
+                data_fifo[head_read[4*slice +: 4]][SLICE_BITS*slice +: SLICE_BITS];
+        end
+    endgenerate
 
     // Section state
     reg [2:0]  state;
@@ -292,6 +306,18 @@ module crg_window_read (
     end
 
     wire [4:0] available = pushed - claimed_seen;
+
+    // Advance every head pointer copy with data_read
+    integer copy;
+
+    always @(posedge clk_core) begin
+        if (reset) begin
+            head_read <= {4*SLICES{1'b0}};
+        end else if (data_pop) begin
+            for (copy = 0; copy < SLICES; copy = copy + 1)
+                head_read[4*copy +: 4] <= head_read[4*copy +: 4] + 4'd1;
+        end
+    end
 
     always @(posedge clk_core) begin
         if (reset) begin

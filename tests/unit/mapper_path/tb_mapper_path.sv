@@ -435,6 +435,25 @@ module tb_mapper_path;
         end
     end
 
+    // Checker: every head pointer copy of the window read side equals data_read
+    integer head_copies = 0;
+    integer copy_errors = 0;
+
+    always @(posedge clk_core) begin : copy_check
+        integer copy;
+        head_copies = $bits(u_mapper.u_window_read.head_read) / 4;
+        if (!reset) begin
+            for (copy = 0; copy < head_copies; copy = copy + 1) begin
+                if (u_mapper.u_window_read.head_read[4*copy +: 4] !== u_mapper.u_window_read.data_read[3:0]) begin
+                    copy_errors = copy_errors + 1;
+                    if (copy_errors < 5)
+                        $display("error: cycle %0d head pointer copy %0d is %0d, data_read is %0d", cycle, copy,
+                                 u_mapper.u_window_read.head_read[4*copy +: 4], u_mapper.u_window_read.data_read[3:0]);
+                end
+            end
+        end
+    end
+
     integer sect_errors = 0;
     reg [31:0] sect_error_seen = 32'd0;
     integer status_errors = 0;
@@ -503,7 +522,8 @@ module tb_mapper_path;
         end
         $display("beats %0d, worst strobe to first RE %0d cycles, gaps %0d, SECT_ERROR pulses %0d", expected_position,
                  worst_latency, gaps, sect_errors);
-        if (errors == 0 && gaps == 0 && status_errors == 0 && (stall || worst_latency <= 16))
+        $display("head pointer copies %0d, mismatches %0d", head_copies, copy_errors);
+        if (errors == 0 && gaps == 0 && status_errors == 0 && copy_errors == 0 && (stall || worst_latency <= 16))
             $display("PASS mapper_path");
         else
             $display("FAIL mapper_path: %0d errors, %0d of them REs whose port pairs are exchanged", errors,
