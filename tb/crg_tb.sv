@@ -22,7 +22,7 @@ module crg_tb;
   localparam int LATENCY_LIMIT = 16;
   localparam int DATA_AGE_CYCLES = 64;
   localparam int DATA_LOOKAHEAD = 16;
-  localparam real CODE_TIME_NS = 8000.0;
+  localparam real CODE_STEP_NS = 25.0;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -135,6 +135,7 @@ module crg_tb;
   real fh_offset_ns = 0.0;
   real ahb_offset_ns = 0.0;
   int unsigned random_state = 32'h1234_5678;
+  real code_budget_ns = 8000.0;
 
   int errors = 0;
   int checks = 0;
@@ -175,6 +176,7 @@ module crg_tb;
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($value$plusargs("code_budget_ns=%f", code_budget_ns));
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0)
       random_state = 1;
@@ -437,6 +439,7 @@ module crg_tb;
   int block_sub [0:MAX_BLOCKS-1];
   int block_symbol [0:MAX_BLOCKS-1];
   longint block_strobe_cycle [0:MAX_BLOCKS-1];
+  longint block_first_cycle [0:MAX_BLOCKS-1];
   int block_expected [0:MAX_BLOCKS-1];
   int block_packet_start [0:MAX_BLOCKS-1][0:5];
   int block_packet_count [0:MAX_BLOCKS-1][0:5];
@@ -462,6 +465,7 @@ module crg_tb;
     block_beats[b] = 0;
     block_mismatches[b] = 0;
     block_measure[b] = measure;
+    block_first_cycle[b] = 0;
     if (sub >= 0 && mode != MODE_NONE)
       for (int carrier = 0; carrier < case_carriers; carrier++)
         if (out_count[sub][symbol][carrier] > 0) begin
@@ -583,6 +587,7 @@ module crg_tb;
     end
     if (packet_index == 0 && block_seen[b] == 1) begin
       int latency;
+      block_first_cycle[b] = core_cycle;
       latency = int'(core_cycle - block_strobe_cycle[b]);
       if (block_measure[b] && ready_high_since_strobe && block_mode[b] == MODE_CHECK && data_available(b, 0, 0)) begin
         latency_measured++;

@@ -17,7 +17,13 @@
     if (latency_measured > 0)
       $display("FIGURE symbol_latency_cycles %0d", latency_worst);
     if (code_time_subframes > 0)
-      $display("FIGURE code_time_ns %0.1f", code_time_worst);
+      note($sformatf("%0d first strobes at most %0.1f ns after the last descriptor beat, budget %0.1f ns",
+                     code_time_subframes, code_time_worst, code_budget_ns));
+    if (search_trials > 0 && search_pass_ns < code_budget_ns) begin
+      note($sformatf("coding time: output in full %0.1f ns after the last descriptor beat, missed at %0.1f ns, %0d trials",
+                     search_pass_ns, search_miss_ns, search_trials));
+      $display("FIGURE code_time_ns %0.1f", search_pass_ns);
+    end
     $display("FIGURE cycles %0d", core_cycle);
     note($sformatf("%0d subframes compared, %0d checks, %0d output beats, %0d section beats, %0d descriptor beats",
                    subframes_checked, checks, output_beats, section_beats_sent, desc_beats_sent));
@@ -117,22 +123,133 @@
     join_none
   endtask
 
+  // Start the coding-time trials on subframe 1, whose predecessor carries the configuration and no set
+  task automatic start_search();
+    search_sub = 1;
+    if (case_subframes < 2 || has_sets(0, 1'b0) || has_sets(0, 1'b1) || !has_sets(1, 1'b0) ||
+        sub_output_mask[1] == 0) begin
+      fail("the case has no subframe for the coding-time trials");
+      return;
+    end
+    search_pass_ns = code_budget_ns;
+    search_miss_ns = 0.0;
+    overlap_sets = 1'b0;
+    trial_running = 1'b1;
+    note($sformatf("coding-time trials on subframe %0d, first at the budget, then in halves down to %0.0f ns",
+                   search_sub, CODE_STEP_NS));
+  endtask
+
+  // Send the trial's set and sections again, and strobe it halfway into the interval still open.
+  task automatic rewind_trial();
+    int last;
+    while (!section_sender_idle)
+      fh_step();
+    last = -1;
+    for (int i = 0; i < case_sections; i++)
+      if (section_sub[i] == search_sub)
+        last = i;
+    if (section_next <= last)
+      fail($sformatf("trial: section %0d of subframe %0d was never taken", section_next, search_sub));
+    section_release = -1;
+    for (int i = 0; i < case_sections; i++)
+      if (section_sub[i] == search_sub) begin
+        for (int b = 0; b < section_beats[i]; b++)
+          beat_accept_cycle[section_first[i] + b] = 0;
+        if (section_next > i)
+          section_next = i;
+      end
+    for (int sub = search_sub - 1; sub <= search_sub; sub++) begin
+      sub_sets_sent[sub] = 1'b0;
+      sub_reset_done[sub] = 1'b0;
+      sub_disturbed[sub] = 1'b0;
+      sub_status_skip[sub] = 1'b0;
+    end
+    // The first trial checks the budget itself.
+    trial_spacing_ns = search_trials == 0 ? code_budget_ns : (search_pass_ns + search_miss_ns) / 2.0;
+    note($sformatf("trial %0d: first strobe %0.1f ns after the last descriptor beat", search_trials + 1,
+                   trial_spacing_ns));
+  endtask
+
+  // A trial passes with every carrier-symbol output and compared and MISSED_SUBFRAME clear, and misses
+  // with no beat and MISSED_SUBFRAME set. Anything in between is an error.
+  task automatic judge_trial();
+    bit full;
+    longint beats;
+    full = 1'b1;
+    for (int b = sub_first_block[search_sub]; b <= sub_last_block[search_sub]; b++)
+      if (block_current < b || block_seen[b] != block_expected[b] || block_mismatches[b] != 0)
+        full = 1'b0;
+    beats = subframe_beats(search_sub);
+    search_trials++;
+    checks++;
+    if (full && !trial_missed) begin
+      int first;
+      first = sub_first_block[search_sub];
+      search_pass_ns = trial_measured_ns;
+      subframes_checked++;
+      note($sformatf("trial %0d: output in full at %0.1f ns, first RE %0d cycles after the strobe", search_trials,
+                     trial_measured_ns, int'(block_first_cycle[first] - block_strobe_cycle[first])));
+    end else if (beats == 0 && trial_missed) begin
+      search_miss_ns = trial_measured_ns;
+      note($sformatf("trial %0d: missed at %0.1f ns", search_trials, trial_measured_ns));
+      if (search_trials == 1) begin
+        fail($sformatf("subframe %0d is not coded within the budget of %0.1f ns", search_sub, code_budget_ns));
+        trial_running = 1'b0;
+      end
+      if (!trial_sections_started)
+        fail("trial: the first section of symbol 0 had not started at the strobe");
+    end else begin
+      fail($sformatf("trial %0d at %0.1f ns: %0d beats output, MISSED_SUBFRAME %0d", search_trials,
+                     trial_measured_ns, beats, trial_missed));
+      trial_running = 1'b0;
+    end
+  endtask
+
+  // Pick the subframe to play next: the case in order, then the idle window, then the trials.
+  task automatic next_subframe(inout int sub);
+    if (is_trial(sub))
+      judge_trial();
+    else if (trial_running) begin
+      sub = search_sub;
+      return;
+    end else if (sub + 1 < case_subframes) begin
+      sub++;
+      return;
+    end else begin
+      full_load_end_ns = $realtime;
+      late_sections = 0;
+      stall_percent = 0;
+      if (test_name == "workload")
+        idle_window();
+      if (code_search)
+        start_search();
+    end
+    if (trial_running && search_pass_ns - search_miss_ns > CODE_STEP_NS && search_trials < 16) begin
+      rewind_trial();
+      sub = search_sub - 1;
+    end else begin
+      trial_running = 1'b0;
+      sub = -1;
+    end
+  endtask
+
   // Play every subframe of the case with the run's own disturbances.
   // Every run goes through this one loop, because Verilator inlines each call of play_subframe
-  // and one copy per run made the bench take a quarter of an hour to compile.
+  // and one copy per run made the bench take a quarter of an hour to compile. The coding-time
+  // trials replay two subframes of the case through the same call.
   task automatic play_subframes();
-    for (int sub = 0; sub < case_subframes; sub++) begin
+    int sub;
+    sub = 0;
+    while (sub >= 0) begin
       if (test_name == "stalls" && sub > 0 && sub_output_mask[sub] != 0)
         strobe_stall(sub % 4);
       if (test_name == "window")
         late_sections = (sub % 2 == 1 && sub_output_mask[sub] != 0) ? 1 : 0;
       play_subframe(sub);
-      if (sub == 0)
+      if (sub == 0 && full_load_start_ns == 0.0)
         full_load_start_ns = $realtime;
+      next_subframe(sub);
     end
-    full_load_end_ns = $realtime;
-    late_sections = 0;
-    stall_percent = 0;
   endtask
 
   // Hold the clocks running with no traffic after the workload, and mark both windows for power.
@@ -161,8 +278,10 @@
 
     // set up the run
     case (test_name)
-      "workload":
+      "workload": begin
         overlap_sets = 1'b1;
+        code_search = 1'b1;
+      end
       "stalls": begin
         stall_percent = 20;
         stall_length = 24;
@@ -186,8 +305,6 @@
 
     // check what the run itself must have seen
     case (test_name)
-      "workload":
-        idle_window();
       "window": begin
         checks++;
         if (window_full_cycles == 0)

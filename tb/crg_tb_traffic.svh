@@ -134,14 +134,24 @@
     end
   end
 
+  function automatic int first_section(int sub, int symbol);
+    for (int i = 0; i < case_sections; i++)
+      if (section_sub[i] == sub && section_symbol[i] == symbol)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic bit section_started(int sub, int symbol);
+    int index;
+    index = first_section(sub, symbol);
+    return index < 0 || beat_accept_cycle[section_first[index]] != 0;
+  endfunction
+
   // Wait until the first beat of the first section of a subframe and symbol is in the window.
   task automatic wait_section_start(input int sub, input int symbol);
     int index;
     int timeout;
-    index = -1;
-    for (int i = 0; i < case_sections; i++)
-      if (index < 0 && section_sub[i] == sub && section_symbol[i] == symbol)
-        index = i;
+    index = first_section(sub, symbol);
     if (index < 0)
       return;
     timeout = 40000;
@@ -266,6 +276,14 @@
         fail($sformatf("descriptor beat held through%s was lost (STATUS 0x%02h)", reset_names(kinds), status));
       reg_write(REG_STATUS, status);
     end
+
+    // start a subframe without a TIMER write, which must count on from 0 and not replay the last one
+    if (kinds & RESET_CORE) begin
+      strobe(1'b1, MODE_NONE, -1, 0, 1'b0);
+      wait_core_cycles(200);
+      reg_expect(REG_TIMER, 32'd1, 32'h0000_000F);
+      note("subframe 1 after the reset without a TIMER write");
+    end
   endtask
 
   // Sweep a reset over consecutive clk_core cycles of a transfer between clocks, and its release over
@@ -342,6 +360,7 @@
   // ------------------------------------------------------------------
 
   bit overlap_sets = 1'b0;
+  bit sets_waiting = 1'b0;
   int stall_percent = 0;
   int stall_length = 0;
   int mid_reset_every = 0;
@@ -359,6 +378,18 @@
   real code_time_worst = 0.0;
   int code_time_subframes = 0;
   int subframes_checked = 0;
+
+  // coding-time search, replaying one subframe after its predecessor
+  bit code_search = 1'b0;
+  bit trial_running = 1'b0;
+  int search_sub = 1;
+  int search_trials = 0;
+  real search_pass_ns = 0.0;
+  real search_miss_ns = 0.0;
+  real trial_spacing_ns = 0.0;
+  real trial_measured_ns = 0.0;
+  bit trial_sections_started = 1'b0;
+  bit trial_missed = 1'b0;
 
   function automatic int popcount6(int value);
     int count;
@@ -417,7 +448,13 @@
     return 1'b0;
   endfunction
 
+  function automatic bit is_trial(int sub);
+    return trial_running && sub == search_sub;
+  endfunction
+
   function automatic int block_mode_for(int sub);
+    if (is_trial(sub))
+      return MODE_MAYBE;
     return sub_disturbed[sub] ? sub_disturb_mode[sub] : MODE_CHECK;
   endfunction
 
@@ -473,7 +510,10 @@
     waited = 0;
     while (waited < timeout) begin
       if (block_current >= b && block_seen[b] >= block_expected[b] && beat_in_packet == 0 &&
-          (block_mode[b] == MODE_CHECK || block_mode[b] == MODE_NONE))
+          (block_mode[b] == MODE_CHECK || block_mode[b] == MODE_NONE || is_trial(sub)))
+        break;
+      // A missed trial shows no beat from its first strobe to the end of symbol 2.
+      if (is_trial(sub) && block_current >= b && waited >= 200 && subframe_beats(sub) == 0)
         break;
       core_step();
       waited++;
@@ -482,10 +522,20 @@
       fail($sformatf("subframe %0d: output incomplete %0d cycles after the symbol 2 strobe", sub, timeout));
   endtask
 
+  function automatic longint subframe_beats(int sub);
+    longint beats;
+    beats = 0;
+    for (int b = sub_first_block[sub]; b <= sub_last_block[sub]; b++)
+      beats += block_beats[b];
+    return beats;
+  endfunction
+
   task automatic check_status(input int sub);
     logic [31:0] status;
     int mask;
     mask = sub_status_mask[sub] & ~sub_extra_status_mask[sub];
+    if (is_trial(sub))
+      mask &= ~(1 << ST_MISSED);
 
     // clear the events of a disturbed subframe unchecked, so that they do not reach the next one
     reg_read(REG_STATUS, status);
@@ -495,6 +545,7 @@
       return;
     end
     checks++;
+    trial_missed = status[ST_MISSED];
     if ((int'(status[7:0]) & mask) != (sub_status_value[sub] & mask))
       fail($sformatf("subframe %0d: STATUS 0x%02h, expected 0x%02h under mask 0x%02h", sub, status[7:0],
                      sub_status_value[sub], mask));
@@ -589,14 +640,16 @@
       if (section_release < sub * 3 && !(output_expected && late_sections != 0))
         section_release = sub * 3;
       sets_on_time = has_sets(sub, 1'b0);
+      if (is_trial(sub))
+        wait_until_cycle(last_strobe_cycle + spacing);
       send_sets(sub, 1'b0);
       sub_sets_sent[sub] = 1'b1;
     end else begin
       sets_on_time = has_sets(sub, 1'b0);
-      wait (!desc_busy);
+      wait (!desc_busy && !sets_waiting);
     end
 
-    // first strobe exactly at the coding budget after the last descriptor beat
+    // first strobe exactly at the coding budget after the last descriptor beat, or at the trial's spacing
     if (sub > 0)
       wait_block_done(sub_last_block[sub - 1], 20000);
     target = last_strobe_cycle + spacing;
@@ -606,7 +659,8 @@
     if (sets_on_time) begin
       longint budget_cycle;
       budget_bound = 1'b1;
-      budget_cycle = core_cycle + longint'($floor((last_desc_beat_ns + CODE_TIME_NS - $realtime + STEP) / core_period_ns)) - 2;
+      budget_cycle = core_cycle + longint'($floor((last_desc_beat_ns + (is_trial(sub) ? trial_spacing_ns : code_budget_ns) -
+                                                   $realtime + STEP) / core_period_ns)) - 2;
       if (budget_cycle >= target)
         target = budget_cycle;
       else
@@ -627,7 +681,13 @@
     wait_until_cycle(target);
     sub_first_block[sub] = blocks_queued;
     strobe(1'b1, block_mode_for(sub), sub, 0);
-    if (budget_bound && output_expected && !sub_disturbed[sub]) begin
+    if (is_trial(sub)) begin
+      trial_measured_ns = last_strobe_ns - last_desc_beat_ns;
+      trial_sections_started = section_started(sub, 0);
+      if (!budget_bound)
+        fail($sformatf("trial strobe %0.1f ns after the last descriptor beat, %0.1f ns asked",
+                       trial_measured_ns, trial_spacing_ns));
+    end else if (budget_bound && output_expected && !sub_disturbed[sub]) begin
       real spacing_ns;
       spacing_ns = last_strobe_ns - last_desc_beat_ns;
       code_time_subframes++;
@@ -660,16 +720,20 @@
         sub_reset_done[sub + 1] = 1'b1;
       end
       if (next_overlaps && symbol == 2) begin
-        // Start the next set so that it ends about 8 us before the next subframe's first strobe.
+        // Start the next set late enough that the next subframe's first strobe falls at the budget.
         longint next_start;
-        next_start = last_strobe_cycle + 2 * spacing - longint'((CODE_TIME_NS + 400.0) / core_period_ns);
-        if (next_start > core_cycle)
-          wait_until_cycle(next_start);
+        next_start = last_strobe_cycle + 2 * spacing - longint'((code_budget_ns - 200.0) / core_period_ns);
         do_cfg_writes(sub + 1);
         if (section_release < (sub + 1) * 3)
           section_release = (sub + 1) * 3;
+        sets_waiting = 1'b1;
         fork
-          send_sets(sub + 1, 1'b0);
+          begin
+            if (next_start > core_cycle)
+              wait_until_cycle(next_start);
+            send_sets(sub + 1, 1'b0);
+            sets_waiting = 1'b0;
+          end
         join_none
         sub_sets_sent[sub + 1] = 1'b1;
       end
@@ -678,7 +742,7 @@
       if (core_cycle + 2 > target)
         target = core_cycle + 2;
       target = phased_cycle(target);
-      if (!output_expected)
+      if (!output_expected || is_trial(sub))
         wait_section_start(sub, symbol);
       if (core_cycle + 2 > target)
         target = core_cycle + 2;
@@ -697,7 +761,7 @@
     if (!next_overlaps)
       wait (desc_tvalid == 1'b0);
     check_status(sub);
-    if (!sub_disturbed[sub] && output_expected)
+    if (!sub_disturbed[sub] && output_expected && !is_trial(sub))
       subframes_checked++;
   endtask
 
