@@ -942,15 +942,38 @@ Timing closure
 --------------
 
 Slew, setup and hold are first repaired on global-route estimates: slew and
-setup at SS, hold at SS with a 10 ps margin and then at FF alone with a 5 ps
-margin. The routed wires differ from the estimate by more than these margins,
-so the routed block is repaired once more on its extracted wires, in two
-sessions of one corner each. The SS session repairs slew and load with a 10%
-margin. The FF session repairs hold in both modes (with ``scan_en`` free) to an
-8 ps margin, and then the block is routed again from its updated guides,
-because the detailed router of this release cannot route a patch on a routed
-block. A changed net is estimated from its placement during the repair, since
-its extracted load no longer applies.
+setup at SS, hold at SS with a 10 ps margin and then at FF alone with a 10 ps
+margin. The routed wires differ from the estimate, so the routed block is
+repaired once more on its extracted wires, in two sessions of one corner each.
+The SS session first trims the clock tree (below), then repairs slew and load
+with a 10% margin and setup with a 20 ps margin. The FF session repairs hold in
+both modes (with ``scan_en`` free) to an 8 ps margin, and then the block is
+routed again from its updated guides, because the detailed router of this
+release cannot route a patch on a routed block. A changed net is estimated from
+its placement during the repair, since its extracted load no longer applies.
+
+The hold margin before routing is above the routed one by what routing moves
+most endpoints, so that the repair on the routed block stays small. Most hold
+endpoints are scan inputs, whose chains join neighbouring flops. With a 5 ps
+margin before routing, the routed repair of run signoff3 added 3,778 buffers at
+endpoints between 0 and 8 ps, and only 34 endpoints were below zero. Each
+picosecond of margin before routing costs about 1,300 buffers.
+
+The clock trim measures the launch and capture insertion of every register pair
+across clk_core, clk_div2 and clk_div4 on the extracted wires. Where a pair
+differs by more than 34 ps, a balance cell on the late side is swapped to the
+SLVT cell of the same footprint (about 6 ps faster), or, with none left there,
+one on the early side to the RVT cell. A swap moves no cell and no wire. The
+branch balance of the tree works on estimated wires, and the first route moved
+one pair from 28.4 ps to 45.8 ps in run signoff3.
+
+``scan_en`` and ``test_mode`` are held by case analysis in every mode, but
+switch between modes, so their slew is checked. Each gets its own buffer tree
+once the unit gates are copied: groups of at most 16 loads within 30 µm on a
+BUFx4f, then groups of 10 within 80 µm and 200 µm, and one buffer at the pin.
+A repair that chained buffers across the core left 84 SE pins behind one
+BUFx24 over 36 × 49 µm in run signoff3e, which saw 605 ps of slew at SS from the
+routed wire alone (limit 320 ps).
 
 
 Changes from the plan

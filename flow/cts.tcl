@@ -12,23 +12,9 @@ set flavour [string map {LVT L RVT R SLVT SL} [lindex $::env(ASAP7_USE_VT) 0]]
 set_wire_rc -clock -layer M5
 
 # Buffer the ports
-# test_mode and scan_en are held by case analysis in this mode, so buffer_ports skips them.
-# scan_en already drives the buffer tree of repair_design, and test_mode gets its own buffer.
+# test_mode and scan_en are held by case analysis in this mode, so buffer_ports skips them. They
+# get trees of their own once the unit gates are copied.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$flavour
-set test_net [[$block findBTerm test_mode] getNet]
-set test_loads [lmap iterm [$test_net getITerms] {
-    string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}]
-insert_buffer -buffer_cell BUFx2_ASAP7_75t_$flavour -net test_mode -load_pins [get_pins $test_loads] \
-    -buffer_name test_mode_input -net_name test_mode_buffered_net
-
-# Buffer scan_en
-# This mode holds scan_en by case analysis, so the repair after placement left its 22,000 loads
-# on the port. It switches in shift, so it is repaired here with the case analysis lifted.
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports scan_en]
 
 # Take the SRAM clock pins off the nets
 # The tree builder would give the 14 SRAMs a tree of their own, clocked well ahead of the
@@ -51,10 +37,13 @@ source $::env(PROJECT_DIR)/flow/clock_cluster.tcl
 if {[info exists ::env(GATE_GROUP_SIZE)]} {
     source $::env(PROJECT_DIR)/flow/clock_gates.tcl
 
-    # Repair the nets that the copies load
-    # Each copy loads its gate's enable and test-enable nets. The test-enable nets are held by
-    # case analysis in this mode, so repair_design skipped them, and in run htree4s the copies'
-    # SE pins saw a 3.7 ns slew.
+    # Build the test-enable trees and repair the enable nets that the copies load
+    source $::env(PROJECT_DIR)/flow/test_tree.tcl
+    estimate_parasitics -placement
+    repair_design
+} else {
+    # Buffer scan_en and test_mode
+    # Both are held by case analysis in this mode, so repair_design sees them only with it lifted.
     unset_case_analysis [get_ports {scan_en test_mode}]
     estimate_parasitics -placement
     repair_design

@@ -21,6 +21,9 @@ set spef $::env(RUN_DIR)/10_eco_$corner.spef
 write_spef $spef
 estimate_parasitics -placement
 read_spef $spef
+
+# Trim the clock tree on the extracted wires
+if {$corner eq "SS"} { source $::env(PROJECT_DIR)/flow/clock_trim.tcl }
 global_route -start_incremental
 
 # Note where every cell stands
@@ -40,14 +43,16 @@ if {$corner eq "SS"} {
     repair_design -slew_margin 10 -cap_margin 10
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-    # Detailed routing took 20 ps of setup from the global-route estimate in run htree4s (-10.8 ps
-    # at SS on the routed wires). The margin leaves room for the hold buffers of the fast session,
-    # which does not time the slow corner, and for the new routes.
-    repair_timing -setup -setup_margin 10
+    # The margin leaves room for the hold buffers of the fast session, which does not time the
+    # slow corner, and for the second route. Those took 12.8 ps from this session's 11.1 ps in
+    # run signoff3e (-1.7 ps at SS on one endpoint).
+    repair_timing -setup -setup_margin 20
 } else {
     # Repair hold at the fast corner in both modes
     # Lifting the case analysis on scan_en times the scan paths of the shift mode as well. The
-    # margin covers the change of the wires when the block is routed again.
+    # margin covers the change of the wires when the block is routed again (signoff3: 8 ps here
+    # left 1.7 ps at sign-off). The repair before routing leaves more than this margin, so that
+    # only the endpoints that routing moved most are repaired here.
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin 8
     set_case_analysis 0 [get_ports scan_en]
@@ -97,9 +102,11 @@ if {$corner eq "SS"} {
     record_stage 10_1_eco_design
 } else {
     # Drop every signal wire and route the block again on its guides
-    # The detailed router of this release does not route a patch incrementally. Run on a routed
-    # block, it assigned tracks to every net again over the old wires and reported 1.5 million
-    # markers in its first pass, so it starts from the updated guides instead.
+    # The detailed router of this release does not route a patch on a routed block. Given the
+    # touched nets alone without wires (run ecotest, 217 hold buffers on run signoff3), it
+    # assigned tracks to every guide again over the old wires, counted 3.4 million markers in
+    # its first pass, and stopped on a connectivity check of an untouched net. It therefore
+    # starts from the updated guides with no signal wires.
     set dropped 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue

@@ -38,12 +38,15 @@ if {$corner eq "SS"} {
 } else {
     # Repair hold at the fast corner
     # This session loads the fast corner alone, so the divided clocks get their own latency
-    # up to the cluster gates. Most endpoints sit a few ps above zero at this corner, so the
-    # margin is kept small to avoid thousands of buffers.
+    # up to the cluster gates. The margin is above that of the repair on the routed block (8 ps)
+    # by what routing moves most endpoints. With 5 ps here, the routed block of run signoff3 had
+    # 3,811 endpoints under 8 ps, nearly all scan inputs, and that repair added 3,778 buffers,
+    # while about 220 had moved down by more than 2 ps. Each ps of margin here costs about 1,300
+    # buffers (4,990 endpoints under 5 ps and 14,381 under 12 ps in run setree).
     estimate_parasitics -global_routing
     global_route -start_incremental
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 5 -allow_setup_violations
+    repair_timing -hold -hold_margin 10 -allow_setup_violations
     set_case_analysis 0 [get_ports scan_en]
     detailed_placement
     global_route -end_incremental -congestion_report_file $::env(RUN_DIR)/reports/9_congestion_hold.rpt

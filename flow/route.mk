@@ -21,7 +21,7 @@ CTS_OPTIONS ?= GATE_GROUP_SIZE=16 GATE_TREES=0 OWN_TREE=2 BALANCE=tree \
 	CLUSTER_GATE=ICGx4_ASAP7_75t_SL TREE_ROOT_LOADS=3 TRUNK_CELL=BUFx16f_ASAP7_75t_SL \
 	HTREE_SECOND=1 HTREE_LEVELS=4
 
-$(RUN_DIR)/8_cts.odb: $(RUN_DIR)/7_detail_place.odb flow/cts.tcl flow/clock_cluster.tcl flow/clock_gates.tcl flow/clock_tree_build.tcl flow/clock_balance.tcl flow/report.tcl flow/route.mk $(STAGE_DEPS)
+$(RUN_DIR)/8_cts.odb: $(RUN_DIR)/7_detail_place.odb flow/cts.tcl flow/clock_cluster.tcl flow/clock_gates.tcl flow/clock_tree_build.tcl flow/clock_balance.tcl flow/test_tree.tcl flow/report.tcl flow/route.mk $(STAGE_DEPS)
 	$(ROUTE_ENV) $(CTS_OPTIONS) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(RUN_DIR)/logs/8_cts.log
 
 $(RUN_DIR)/9_global_route.odb: $(RUN_DIR)/8_cts.odb flow/global_route.tcl $(STAGE_DEPS)
@@ -34,9 +34,9 @@ $(RUN_DIR)/9_1_hold.odb: $(RUN_DIR)/9_global_route.odb flow/global_route.tcl $(S
 $(RUN_DIR)/10_detail_route.odb: $(RUN_DIR)/9_1_hold.odb flow/detail_route.tcl $(STAGE_DEPS)
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(RUN_DIR)/logs/10_detail_route.log
 
-# Repair the routed block on extracted wires, slew at the slow corner and then hold at the fast
-# one, each in a session of its own
-$(RUN_DIR)/10_1_eco_design.odb: $(RUN_DIR)/10_detail_route.odb flow/eco.tcl $(STAGE_DEPS)
+# Repair the routed block on extracted wires, the clock trim, slew and setup at the slow corner
+# and then hold at the fast one, each in a session of its own
+$(RUN_DIR)/10_1_eco_design.odb: $(RUN_DIR)/10_detail_route.odb flow/eco.tcl flow/clock_trim.tcl $(STAGE_DEPS)
 	$(ROUTE_ENV) CORNER=SS $(OPENROAD) flow/eco.tcl 2>&1 | tee $(RUN_DIR)/logs/10_1_eco_design.log
 
 $(RUN_DIR)/10_2_eco.odb: $(RUN_DIR)/10_1_eco_design.odb flow/eco.tcl $(STAGE_DEPS)

@@ -1,0 +1,136 @@
+# crg clock trim on the routed wires
+
+# The branch balance of flow/clock_balance.tcl works on estimated wires. In run signoff3 the
+# clk_core reset synchronizer u_fifo_reset_core.reset came out 45.3 ps after the clk_div2
+# registers that it feeds on the routed wires (28.4 ps at the tree, limit 40 ps), and the first
+# route, not the repair after it, made the difference (45.8 ps on 10_detail_route).
+#
+# Here the pairs of registers across the family clocks are measured on the extracted wires,
+# and a balance cell on the late side of each pair over the target is swapped to the faster
+# threshold of the same footprint, or, with none left there, one on the early side to the
+# slower one. A swap changes no placement and no wire.
+#
+# Expects the extracted wires of the slow corner to be loaded. TRIM_TARGET_PS replaces the
+# target, which leaves 6 ps of the limit to the route after the repair.
+
+set trim_target [expr {[info exists ::env(TRIM_TARGET_PS)] ? $::env(TRIM_TARGET_PS) : 34.0}]
+set trim_family {clk_core clk_div2 clk_div4}
+set trim_faster [dict create BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L]
+set trim_slower [dict create BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L]
+
+# Late arrival of the rising edge at each register clock pin, by clock and register
+proc trim_insertions {} {
+    sta::worst_slack_cmd max
+    set insertion [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set inst [$pin instance]
+        if {[string match ICG* [get_name [$inst cell]]]} continue
+        set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} continue
+            set time [expr {1e12 * ([$path arrival] - [[sta::find_clock $clock] time rise])}]
+            set key [list $clock [get_full_name $inst]]
+            if {![dict exists $insertion {*}$key] || $time > [dict get $insertion {*}$key]} {
+                dict set insertion {*}$key $time
+            }
+        }
+        $paths finish
+    }
+    return $insertion
+}
+
+# Register pairs across the family whose insertions differ by more than the target
+# Each entry is {difference late_register early_register}.
+proc trim_pairs {insertion target} {
+    global trim_family
+    set pairs {}
+    foreach from $trim_family {
+        foreach to $trim_family {
+            if {$from eq $to} continue
+            set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                -group_path_count 1000000 -endpoint_path_count 1]
+            foreach end $ends {
+                set capture [get_full_name [[get_property $end endpoint] instance]]
+                if {![dict exists $insertion $to $capture]} continue
+                set capture_time [dict get $insertion $to $capture]
+                foreach start [get_fanin -to [get_property $end endpoint] -flat -startpoints_only] {
+                    set launch [get_full_name [$start instance]]
+                    if {![dict exists $insertion $from $launch]} continue
+                    set difference [expr {[dict get $insertion $from $launch] - $capture_time}]
+                    if {abs($difference) <= $target} continue
+                    if {$difference > 0} {
+                        lappend pairs [list $difference $launch $capture]
+                    } else {
+                        lappend pairs [list [expr {-$difference}] $capture $launch]
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -real -decreasing -index 0 $pairs]
+}
+
+# Balance cells on the clock path of a register, from the register up
+proc trim_balance_cells {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    set cells {}
+    set input [$inst findITerm CLK]
+    for {set depth 0} {$depth < 40 && $input ne "NULL"} {incr depth} {
+        set net [$input getNet]
+        if {$net eq "NULL"} break
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[string match clock_balance* [$inst getName]]} { lappend cells $inst }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+    }
+    return $cells
+}
+
+# Swap the deepest balance cell on a path that the table can still move
+proc trim_swap {cells table swapped} {
+    set db [ord::get_db]
+    foreach inst $cells {
+        if {[dict exists $swapped [$inst getName]]} continue
+        set master [[$inst getMaster] getName]
+        if {![dict exists $table $master]} continue
+        $inst swapMaster [$db findMaster [dict get $table $master]]
+        return $inst
+    }
+    return ""
+}
+
+set trim_swapped [dict create]
+for {set round 0} {$round < 6} {incr round} {
+    set insertion [trim_insertions]
+    set pairs [trim_pairs $insertion $trim_target]
+    if {![llength $pairs]} {
+        puts "clock trim: round $round, every pair within $trim_target ps"
+        break
+    }
+    puts [format "clock trim: round %d, %d pairs over %.1f ps, worst %.1f ps (%s after %s)" $round \
+        [llength $pairs] $trim_target {*}[lindex $pairs 0]]
+
+    # One swap for each register that is late in some pair, the worst first
+    set done [dict create]
+    set moved 0
+    foreach pair $pairs {
+        lassign $pair difference late early
+        if {[dict exists $done $late]} continue
+        dict set done $late 1
+        set inst [trim_swap [trim_balance_cells $late] $trim_faster $trim_swapped]
+        if {$inst eq "" && ![dict exists $done $early]} {
+            dict set done $early 1
+            set inst [trim_swap [trim_balance_cells $early] $trim_slower $trim_swapped]
+        }
+        if {$inst eq ""} continue
+        dict set trim_swapped [$inst getName] 1
+        incr moved
+    }
+    puts "clock trim: round $round, $moved balance cells swapped"
+    if {!$moved} break
+}
+puts "clock trim: [dict size $trim_swapped] balance cells swapped in all"
