@@ -1,9 +1,9 @@
-# crg clock tree, routing and views
+# crg clock tree and routing
 
 ROUTE_ENV = DONT_USE="$(DONT_USE)"
 CORNERS := SS TT FF
 
-.PHONY: cts global_route hold detail_route eco final route gds views clock_tree_report pictures
+.PHONY: cts global_route hold detail_route eco final route gds clock_tree_report pictures
 
 cts: $(RUN_DIR)/8_cts.odb
 global_route: $(RUN_DIR)/9_global_route.odb
@@ -47,20 +47,6 @@ $(RUN_DIR)/final.odb: $(RUN_DIR)/10_2_eco.odb flow/final.tcl $(STAGE_DEPS)
 
 $(RUN_DIR)/final.gds: $(RUN_DIR)/final.odb flow/gds.sh
 	flow/gds.sh $(RUN_DIR) 2>&1 | tee $(RUN_DIR)/logs/12_gds.log
-
-# Hand-off views
-# Each corner's Liberty and SPEF come from a session that loads that corner alone.
-VIEWS_DIR := $(RUN_DIR)/views
-views: $(foreach corner,$(CORNERS),$(VIEWS_DIR)/crg_$(corner).lib) $(VIEWS_DIR)/crg.gds $(VIEWS_DIR)/crg_func.sdc $(VIEWS_DIR)/crg_shift.sdc
-
-$(VIEWS_DIR)/crg_%.lib: $(RUN_DIR)/final.odb flow/final.tcl
-	VIEW_CORNER=$* $(OPENROAD) flow/final.tcl 2>&1 | tee $(RUN_DIR)/logs/views_$*.log
-
-$(VIEWS_DIR)/crg.gds: $(RUN_DIR)/final.gds
-	cp $< $@
-
-$(VIEWS_DIR)/crg_%.sdc: constraints/%.sdc $(RUN_DIR)/final.odb
-	cp $< $@
 
 # Clock tree figures of the routed block at the slow and the fast corner
 # Both corners run even when the first misses, and the target fails at the end.

@@ -1,0 +1,478 @@
+crg integration
+===============
+
+``crg`` is a hard block of 154.224 × 246.780 µm in ASAP7, with its signals routed on M2 to M7 and
+its supply mesh on M8 and M9. It takes three clocks at its ports (``clk_core``, ``clk_fh``,
+``hclk``) and makes ``clk_div2`` and ``clk_div4`` inside. This guide gives what you need to place,
+connect, power and time the block in the chip. The ports, registers and port behaviour are
+specified in the interface description, and the design in the specification.
+
+Every figure below names the run that made it. They come from run ``signoff3``, whose database is
+not signed off, and will be replaced by those of the release run. The views quoted were built from
+a copy of that run's database, as the run record Hand-off views describes.
+
+
+Outline and pins
+----------------
+
+The outline is fixed from RTL freeze on. Each pin is a rectangle of 0.084 × 0.024 µm at the
+edge, and pins of one group stand 0.144 µm apart with bit 0 at the lower coordinate. The
+coordinates are the pin centres from the block's lower left corner, read from the abstract of
+run ``signoff3``.
+
+.. list-table:: Pins on the west edge, M4, by y (µm)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - From
+     - To
+   * - ``sect_tdata[127:0]``
+     - clk_fh
+     - 96.492
+     - 114.780
+   * - ``sect_tuser[4:0]``, ``sect_tvalid``, ``sect_tlast``, ``sect_tready``
+     - clk_fh
+     - 114.924
+     - 115.932
+   * - ``clk_fh``, ``rst_fh_n``
+     -
+     - 123.132
+     - 123.276
+   * - ``desc_tdata[63:0]``
+     - clk_fh
+     - 144.444
+     - 153.516
+   * - ``desc_tvalid``, ``desc_tlast``, ``desc_tready``
+     - clk_fh
+     - 153.660
+     - 153.948
+
+.. list-table:: Pins on the east edge, M4, by y (µm)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - From
+     - To
+   * - ``out_tdata[127:0]``
+     - clk_core
+     - 107.004
+     - 125.292
+   * - ``out_tuser[4:0]``, ``out_tvalid``, ``out_tlast``, ``out_tready``
+     - clk_core
+     - 125.436
+     - 126.444
+
+.. list-table:: Pins on the south edge, M5, by x (µm)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - From
+     - To
+   * - ``hclk``, ``hresetn``
+     -
+     - 47.820
+     - 47.964
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,
+       ``ahb_hsize[2:0]``, ``ahb_hready``, ``ahb_hwdata[31:0]``
+     - hclk
+     - 48.108
+     - 55.452
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``, ``irq``
+     - hclk
+     - 55.596
+     - 60.492
+   * - ``clk_core``, ``rst_core_n``
+     -
+     - 77.340
+     - 77.484
+   * - ``tmr_symbol``, ``tmr_subframe``
+     - clk_core
+     - 77.628
+     - 77.772
+
+.. list-table:: Pins on the north edge, M5, by x (µm)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - From
+     - To
+   * - ``test_mode``, ``scan_en``
+     - static, shift
+     - 71.724
+     - 71.868
+   * - ``scan_in[31:0]``
+     - shift
+     - 72.012
+     - 76.476
+   * - ``scan_out[31:0]``
+     - shift
+     - 76.620
+     - 81.084
+
+That is 205 pins on the west edge, 136 on the east, 93 on the south and 66 on the north. Within
+each group the ports follow the order of the tables. The pin placement (``flow/pins.tcl``) keeps
+each interface in a fixed stretch of its edge, so a later run can move a group within that
+stretch but not to another edge or layer.
+
+
+Keep-outs
+---------
+
+The abstract obstructs every layer that the block draws on, M1 to M9 and the threshold
+implants, over the whole outline. You can therefore route nothing across the block and drop no
+strap or via onto it except on its supply pins. The block's cells and supply shapes stay about
+2.15 µm inside the outline (the core margin is 2.16 µm), so your cells and straps may abut the
+outline. Inside, each SRAM has a 2 µm halo that no cell enters.
+
+The block asks for no placement halo of its own. Size yours for the escape of the pin groups:
+the densest are the 136 pins of ``sect_*`` in 19.4 µm on the west edge and the 136 pins of
+``out_*`` in 19.4 µm on the east edge, on M4 at three tracks a pin.
+
+
+Clocks
+------
+
+You supply ``clk_core``, ``clk_fh`` and ``hclk``. Each port drives one clock tree of the block.
+``clk_core`` enters on the south edge and reaches a cluster of three clock gates at the centre
+of the core. Two of them make ``clk_div2`` and ``clk_div4``, which pulse on every second and
+fourth ``clk_core`` edge and are used only inside the block. No port is timed against a divided
+clock, so you see them only as part of ``clk_core``'s internal timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Edge
+     - Period (ps)
+     - Relation
+   * - ``clk_core``
+     - south
+     - 888.889
+     - chip PLL
+   * - ``clk_fh``
+     - west
+     - 2,560
+     - asynchronous to ``clk_core``
+   * - ``hclk``
+     - south
+     - 4,000
+     - asynchronous to ``clk_core``
+
+The timing models give each port clock a clock tree path, the least and the largest arrival of
+its rising edge at the block's registers, from the port with an ideal edge. Your tree builder
+reads these to balance the block against your registers.
+
+.. list-table:: Clock tree paths in the timing models, rising edge, run ``signoff3`` (ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS min
+     - SS max
+     - TT min
+     - TT max
+     - FF min
+     - FF max
+   * - ``clk_core``
+     - 304.7
+     - 364.1
+     - 241.0
+     - 286.6
+     - 207.0
+     - 244.2
+   * - ``clk_fh``
+     - 153.4
+     - 219.3
+     - 119.6
+     - 165.0
+     - 101.7
+     - 134.7
+   * - ``hclk``
+     - 72.7
+     - 82.9
+     - 56.5
+     - 63.7
+     - 48.1
+     - 53.6
+
+The project's clock tree report (``scripts/clock_tree_report.tcl``) measures every clock at its
+registers, the divided ones included. The flow runs it at SS and FF, and the TT column comes from
+the same script on the same database. It counts from the port with the SDC's ``BUFx4_ASAP7_75t_R``
+driver and takes the late arrival with the 5% OCV derate, so its figures are higher than the
+models'.
+
+.. list-table:: Late insertion from the clock tree report, run ``signoff3`` (ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 356.6 to 401.9
+     - 277.0 to 312.6
+     - 235.4 to 264.4
+   * - ``clk_div2``
+     - 356.0 to 404.7
+     - 274.8 to 312.7
+     - 229.8 to 264.0
+   * - ``clk_div4``
+     - 345.0 to 414.8
+     - 268.1 to 324.9
+     - 228.1 to 278.9
+   * - ``clk_fh``
+     - 198.9 to 259.6
+     - 149.0 to 190.5
+     - 122.7 to 152.4
+   * - ``hclk``
+     - 96.2 to 102.7
+     - 72.0 to 76.6
+     - 59.4 to 63.0
+
+Run ``signoff3`` misses the specification's 350 ps insertion limit on ``clk_core`` at SS
+(401.9 ps), so plan for that latency until the release run replaces it.
+
+
+Port budgets
+------------
+
+The block's constraints count every port budget from the mean arrival of the port's clock at the
+block's registers. An input budget of 1,150 ps means that data may reach the port up to 1,150 ps
+after that mean clock arrival. Your side of the path therefore has 1,150 ps plus the time by which
+your launching register's clock leads the block's mean arrival. An output budget of 1,150 ps
+likewise leaves your capture 1,150 ps plus the time by which its clock lags that mean. The models
+already hold the block's side, so at the chip you time the ports with the models and your own
+constraints. Inputs are budgeted with a ``BUFx2_ASAP7_75t_R`` driver (``BUFx4_ASAP7_75t_R`` on the
+clocks) and outputs with a 5 fF load.
+
+.. list-table:: ``func`` mode
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input (ps)
+     - Output (ps)
+   * - West streams
+     - ``desc_*``, ``sect_*``
+     - clk_fh
+     - 1,150
+     - 1,150 (readies)
+   * - East stream
+     - ``out_*``
+     - clk_core
+     - 400 (``out_tready``)
+     - 400
+   * - Radio timer
+     - ``tmr_symbol``, ``tmr_subframe``
+     - clk_core
+     - 490
+     -
+   * - AHB-Lite and interrupt
+     - ``ahb_*``, ``irq``
+     - hclk
+     - 2,000
+     - 2,000
+   * - Scan ports, unused
+     - ``scan_in``, ``scan_out`` bits 0 to 28, 29 and 30, 31
+     - clk_core, clk_fh, hclk
+     - 400
+     - 400
+
+Every minimum delay is 0. Setup uncertainty is 3% of each period and hold uncertainty 8 ps, with
+5% OCV derates on cells and nets and 10% on the SRAMs. ``test_mode`` and ``scan_en`` must be held
+at 0 in this mode. The resets are asynchronous. Each path from a reset port is bounded to one
+period of the clock that samples it (888.889 ps into the core family, 2,560 ps into clk_fh, 4,000
+ps into hclk), without a hold check.
+
+.. list-table:: ``shift`` mode, all three clocks at 10,000 ps
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (ps)
+     - Output (ps)
+   * - ``scan_in``, ``scan_out`` bits 0 to 28, functional ports of clk_core
+     - clk_core
+     - 3,000
+     - 3,000
+   * - ``scan_in``, ``scan_out`` bits 29 and 30, functional ports of clk_fh
+     - clk_fh
+     - 3,000
+     - 3,000
+   * - ``scan_in``, ``scan_out`` bit 31, functional ports of hclk
+     - hclk
+     - 3,000
+     - 3,000
+
+The setup uncertainty of the shift mode is 300 ps, the reset ports are bounded to one shift
+period, and ``test_mode`` and ``scan_en`` are held at 1.
+
+
+Resets
+------
+
+``rst_core_n``, ``rst_fh_n`` and ``hresetn`` are active low and asynchronous at the ports. They
+may be asserted and released in any order and may overlap. Registers reset synchronously, so the
+clocks must run while a reset is held, for at least its minimum length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - ns
+   * - ``rst_core_n``
+     - 64 clk_core cycles
+     - 56.9
+   * - ``rst_fh_n``
+     - 32 clk_fh cycles
+     - 81.9
+   * - ``hresetn``
+     - 16 hclk cycles
+     - 64.0
+
+.. list-table:: What each reset does alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_core_n``
+     - clears the coding, mapping and output logic and both asynchronous FIFOs. ``out_tvalid``
+       is low, and ``desc_tready`` and ``sect_tready`` stay low until the FIFO reset is released
+       on clk_fh. Strobes are ignored until four clk_core edges after the release, and the
+       configuration comes back by itself. You must write TIMER again.
+   * - ``rst_fh_n``
+     - clears the descriptor FIFO and the window. ``desc_tready`` and ``sect_tready`` are low.
+       A cut descriptor set and a cut section are reported in STATUS, and the DU starts again
+       with a new set and the next section. Output and configuration go on.
+   * - ``hresetn``
+     - returns the registers to their reset values, so every carrier is disabled from the next
+       subframe boundary. ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY. The streams go on.
+
+After the last of ``rst_fh_n`` and ``rst_core_n`` rises, the readies stay low for about five
+clk_fh cycles. The raw reset levels reach ``desc_tready``, ``sect_tready``, ``out_tvalid``,
+``ahb_hreadyout`` and ``ahb_hresp`` through logic only, and the timing models carry these as
+combinational arcs.
+
+
+Test
+----
+
+For scan you hold ``test_mode`` and ``scan_en`` at 1 and drive all three clock ports with the
+100 MHz shift clock. ``test_mode`` bypasses the dividers, so every core-family chain shifts on
+``clk_core``. The 32 chains of run ``signoff3`` (its scan stitching report) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan port bits
+     - Functional clock
+     - Shift clock port
+     - Chains
+     - Flops a chain
+   * - 0, 2 to 4, 6 to 18, 22
+     - clk_div4
+     - ``clk_core``
+     - 18
+     - 698 or 699
+   * - 1, 5, 20
+     - clk_div2
+     - ``clk_core``
+     - 3
+     - 673 or 674
+   * - 19, 21, 23 to 28
+     - clk_core
+     - ``clk_core``
+     - 8
+     - 727 or 728
+   * - 29, 30
+     - clk_fh
+     - ``clk_fh``
+     - 2
+     - 455
+   * - 31
+     - hclk
+     - ``hclk``
+     - 1
+     - 165
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold 21,486 flops, every register
+but the first two flops of each reset synchronizer (12 flops). A load takes 728 shift cycles,
+7.28 µs at 100 MHz. The scan flops drive their inverted output, so a chain of odd length returns
+its pattern inverted. Hold the resets inactive while the chains shift.
+
+
+Power
+-----
+
+.. list-table:: Supply pins, run ``signoff3``
+   :header-rows: 1
+
+   * - Pin
+     - Layer
+     - Shapes
+   * - VDD
+     - M9
+     - 7 straps of 1.6 µm, x = 9.96 + 21.6 k µm, y = 2.151 to 244.629 µm
+   * - VSS
+     - M9
+     - 7 straps of 1.6 µm, x = 6.76 + 21.6 k µm, y = 2.151 to 244.629 µm
+
+The block owns its whole grid: M1 and M2 rails, M5, M6 and M7 straps, and the M8 and M9 mesh,
+with M5 and M7 straps over each SRAM. What is left to you is the supply of the M9 straps from
+above (V9 and the Pad layer, or your bumps) along their length.
+
+The block's own static IR drop at TT, with the M9 straps held at the supply along their whole
+length and each SRAM counted at 1.5 mW, is 7.71 mV (1.10%) on VDD and 8.52 mV (1.22%) on VSS
+(run ``signoff3``, sign-off). Your drop up to the straps adds to it. If the chip holds 3% per
+rail from its bumps to the cells, 1.90% on VDD and 1.78% on VSS remain for your grid.
+
+
+SRAM figures
+------------
+
+The 14 SRAMs are modelled by the platform's abstract and typical-only views. Every timing figure
+of a path through an SRAM, in the models at each corner too, and the SRAM part of every power and
+IR figure rest on those views and are estimates. The layout holds the SRAMs as empty cells, so
+the GDS needs the real macros merged in before it is complete.
+
+
+Views and rebuilding
+--------------------
+
+``make views RUN=<run>`` writes the views of a routed run into ``build/flow/<run>/views``, and
+``make views_check RUN=<run>`` reads each timing model back against the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Use
+   * - ``crg.lef``
+     - abstract for placement and routing
+   * - ``crg.gds``
+     - layout for the chip's stream-out
+   * - ``crg.v``
+     - netlist for simulation and flat timing
+   * - ``crg_lvs.v``
+     - netlist with supplies and physical cells for LVS
+   * - ``crg_SS.lib``, ``crg_TT.lib``, ``crg_FF.lib``
+     - timing models of the ``func`` mode, one a corner
+   * - ``crg_SS.spef``, ``crg_TT.spef``, ``crg_FF.spef``
+     - extracted wires for flat timing with ``crg.v``
+   * - ``crg_func.sdc``, ``crg_shift.sdc``
+     - the block's constraints of each mode as the timer holds them after the tree
+
+The models write VDD and VSS as plain inputs. Leave them unconnected in your signal netlist. The
+models cover the ``func`` mode only, so time the ``shift`` mode flat with ``crg.v``, the SPEF and
+``crg_shift.sdc``.
+
+To rebuild the database from the repository, run ``make route RUN=<run>`` (synthesis to
+``final.odb`` and ``final.gds``, about two hours at ten threads in run ``signoff3``), then
+``make views RUN=<run>``, which took 9 min 21 s at two threads for the test build. To write the
+views of an existing run folder without remaking its stages, give make the absolute paths of
+its ``final.odb`` and ``final.gds`` with ``-o``.

@@ -12,6 +12,8 @@ built here at `NUM_CARRIERS` = 2 (see `runs/synthesis-count.rst`).
 
 The design is described in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, and the review findings with their fixes in `doc/design_review.rst`.
+`doc/integration.rst` is the guide for placing the block in a chip, and `runs/views.rst` lists
+what each hand-off view holds.
 
 ## Status
 
@@ -78,6 +80,7 @@ Verilator 5, Icarus Verilog and Python 3.11. Nothing is fetched at build time.
 | `make scan_shift` | scan shift simulation through every chain of the netlist of `SCAN_ODB` (default: the stitched database) |
 | `make eco` | the repair on the routed block, up to `10_2_eco.odb` |
 | `make views` | the hand-off views in `build/flow/<run>/views`: GDS, LEF, netlist, SDC of each mode, and Liberty and SPEF of each corner, each corner in a session of its own |
+| `make views_check` | reads each corner's Liberty model back in OpenSTA against the netlist |
 | `make route` | the flow from synthesis to `final.odb` and `final.gds` (`RUN=name` picks the folder) |
 | `make signoff` | a clean build to GDS in `build/flow/signoff` (`SIGNOFF_RUN=name` picks another folder), `signoff run signoff/crg.toml`, and every own script below; fails at the end if any step failed |
 | `make clock_tree_report` | skew, insertion and the launch/capture pairs of the routed trees at SS and FF |
