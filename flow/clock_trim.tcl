@@ -41,7 +41,7 @@ proc trim_insertions {} {
 }
 
 # Register pairs across the family whose insertions differ by more than the target
-# Each entry is {difference late_register early_register}.
+# Each entry is {difference late_register early_register}, the registers as database instances.
 proc trim_pairs {insertion target} {
     global trim_family
     set pairs {}
@@ -59,10 +59,12 @@ proc trim_pairs {insertion target} {
                     if {![dict exists $insertion $from $launch]} continue
                     set difference [expr {[dict get $insertion $from $launch] - $capture_time}]
                     if {abs($difference) <= $target} continue
+                    set launch_inst [sta::sta_to_db_inst [$start instance]]
+                    set capture_inst [sta::sta_to_db_inst [[get_property $end endpoint] instance]]
                     if {$difference > 0} {
-                        lappend pairs [list $difference $launch $capture]
+                        lappend pairs [list $difference $launch_inst $capture_inst]
                     } else {
-                        lappend pairs [list [expr {-$difference}] $capture $launch]
+                        lappend pairs [list [expr {-$difference}] $capture_inst $launch_inst]
                     }
                 }
             }
@@ -71,12 +73,14 @@ proc trim_pairs {insertion target} {
     return [lsort -real -decreasing -index 0 $pairs]
 }
 
-# Balance cells on the clock path of a register, from the register up
-proc trim_balance_cells {name} {
-    set block [ord::get_db_block]
-    set inst [$block findInst $name]
+# Balance cells on the clock path of a register or SRAM, from its clock pin up
+proc trim_balance_cells {inst} {
     set cells {}
-    set input [$inst findITerm CLK]
+    set input NULL
+    foreach pin {CLK clk rclk} {
+        set input [$inst findITerm $pin]
+        if {$input ne "NULL"} break
+    }
     for {set depth 0} {$depth < 40 && $input ne "NULL"} {incr depth} {
         set net [$input getNet]
         if {$net eq "NULL"} break
@@ -111,19 +115,20 @@ for {set round 0} {$round < 6} {incr round} {
         puts "clock trim: round $round, every pair within $trim_target ps"
         break
     }
+    lassign [lindex $pairs 0] difference late early
     puts [format "clock trim: round %d, %d pairs over %.1f ps, worst %.1f ps (%s after %s)" $round \
-        [llength $pairs] $trim_target {*}[lindex $pairs 0]]
+        [llength $pairs] $trim_target $difference [$late getName] [$early getName]]
 
     # One swap for each register that is late in some pair, the worst first
     set done [dict create]
     set moved 0
     foreach pair $pairs {
         lassign $pair difference late early
-        if {[dict exists $done $late]} continue
-        dict set done $late 1
+        if {[dict exists $done [$late getName]]} continue
+        dict set done [$late getName] 1
         set inst [trim_swap [trim_balance_cells $late] $trim_faster $trim_swapped]
-        if {$inst eq "" && ![dict exists $done $early]} {
-            dict set done $early 1
+        if {$inst eq "" && ![dict exists $done [$early getName]]} {
+            dict set done [$early getName] 1
             set inst [trim_swap [trim_balance_cells $early] $trim_slower $trim_swapped]
         }
         if {$inst eq ""} continue
