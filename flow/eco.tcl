@@ -19,11 +19,17 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef $::env(RUN_DIR)/10_eco_$corner.spef
 write_spef $spef
-estimate_parasitics -placement
-read_spef $spef
 
 # Trim the clock tree on the extracted wires
-if {$corner eq "SS"} { source $::env(PROJECT_DIR)/flow/clock_trim.tcl }
+# The trim swaps cells before the placement estimate is loaded, because the repair stopped on
+# an inconsistent parasitics state (EST-0104) after swaps made on top of it. A swap changes no
+# wire, so the extracted values stay valid.
+if {$corner eq "SS"} {
+    read_spef $spef
+    source $::env(PROJECT_DIR)/flow/clock_trim.tcl
+}
+estimate_parasitics -placement
+read_spef $spef
 global_route -start_incremental
 
 # Note where every cell stands
