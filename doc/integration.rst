@@ -7,9 +7,10 @@ its supply mesh on M8 and M9. It takes three clocks at its ports (``clk_core``, 
 connect, power and time the block in the chip. The ports, registers and port behaviour are
 specified in the interface description, and the design in the specification.
 
-Every figure below names the run that made it. They come from run ``signoff3``, whose database is
-not signed off, and will be replaced by those of the release run. The views quoted were built from
-a copy of that run's database, as the run record Hand-off views describes.
+Every figure below names the run that made it. They come from the release run ``signoff4``
+(commit 815e080 to the detailed route, 7790722 from the repair on), and the views quoted were
+built from its database, as the run record Hand-off views describes. Its clock tree misses the
+``clk_core`` insertion limit at SS (see Clocks).
 
 
 Outline and pins
@@ -18,7 +19,7 @@ Outline and pins
 The outline is fixed from RTL freeze on. Each pin is a rectangle of 0.084 × 0.024 µm at the
 edge, and pins of one group stand 0.144 µm apart with bit 0 at the lower coordinate. The
 coordinates are the pin centres from the block's lower left corner, read from the abstract of
-run ``signoff3``.
+run ``signoff4``.
 
 .. list-table:: Pins on the west edge, M4, by y (µm)
    :header-rows: 1
@@ -124,13 +125,14 @@ Keep-outs
 
 The abstract obstructs every layer that the block draws on, M1 to M9 and the threshold
 implants, over the whole outline. You can therefore route nothing across the block and drop no
-strap or via onto it except on its supply pins. The block's cells and supply shapes stay about
-2.15 µm inside the outline (the core margin is 2.16 µm), so your cells and straps may abut the
-outline. Inside, each SRAM has a 2 µm halo that no cell enters.
+strap or via onto it except on its supply pins. In run ``signoff4`` the block's cells and
+supply shapes stay about 2.15 µm inside the outline (the core margin is 2.16 µm), so your cells
+and straps may abut the outline. Inside, each SRAM has a 2 µm halo that no cell enters.
 
 The block asks for no placement halo of its own. Size yours for the escape of the pin groups:
-the densest are the 136 pins of ``sect_*`` in 19.4 µm on the west edge and the 136 pins of
-``out_*`` in 19.4 µm on the east edge, on M4 at three tracks a pin.
+in the abstract of run ``signoff4`` the densest are the 136 pins of ``sect_*`` in 19.4 µm on
+the west edge and the 136 pins of ``out_*`` in 19.4 µm on the east edge, on M4 at three tracks
+a pin.
 
 
 Clocks
@@ -166,7 +168,7 @@ The timing models give each port clock a clock tree path, the least and the larg
 its rising edge at the block's registers, from the port with an ideal edge. Your tree builder
 reads these to balance the block against your registers.
 
-.. list-table:: Clock tree paths in the timing models, rising edge, run ``signoff3`` (ps)
+.. list-table:: Clock tree paths in the timing models, rising edge, run ``signoff4`` (ps)
    :header-rows: 1
 
    * - Clock
@@ -177,26 +179,26 @@ reads these to balance the block against your registers.
      - FF min
      - FF max
    * - ``clk_core``
-     - 304.7
-     - 364.1
-     - 241.0
-     - 286.6
-     - 207.0
-     - 244.2
+     - 301.5
+     - 366.6
+     - 239.1
+     - 287.3
+     - 205.7
+     - 246.8
    * - ``clk_fh``
-     - 153.4
-     - 219.3
-     - 119.6
-     - 165.0
-     - 101.7
-     - 134.7
+     - 161.1
+     - 222.7
+     - 127.1
+     - 171.1
+     - 106.8
+     - 143.1
    * - ``hclk``
      - 72.7
-     - 82.9
-     - 56.5
-     - 63.7
-     - 48.1
-     - 53.6
+     - 82.8
+     - 56.3
+     - 63.5
+     - 47.6
+     - 53.3
 
 The project's clock tree report (``scripts/clock_tree_report.tcl``) measures every clock at its
 registers, the divided ones included. The flow runs it at SS and FF, and the TT column comes from
@@ -204,7 +206,7 @@ the same script on the same database. It counts from the port with the SDC's ``B
 driver and takes the late arrival with the 5% OCV derate, so its figures are higher than the
 models'.
 
-.. list-table:: Late insertion from the clock tree report, run ``signoff3`` (ps)
+.. list-table:: Late insertion from the clock tree report, run ``signoff4`` (ps)
    :header-rows: 1
 
    * - Clock
@@ -212,28 +214,28 @@ models'.
      - TT
      - FF
    * - ``clk_core``
-     - 356.6 to 401.9
-     - 277.0 to 312.6
-     - 235.4 to 264.4
+     - 353.9 to 405.5
+     - 276.0 to 313.8
+     - 235.0 to 267.4
    * - ``clk_div2``
-     - 356.0 to 404.7
-     - 274.8 to 312.7
-     - 229.8 to 264.0
+     - 352.7 to 403.3
+     - 274.7 to 311.6
+     - 233.5 to 263.1
    * - ``clk_div4``
-     - 345.0 to 414.8
-     - 268.1 to 324.9
-     - 228.1 to 278.9
+     - 354.5 to 401.1
+     - 277.4 to 311.7
+     - 235.8 to 267.1
    * - ``clk_fh``
-     - 198.9 to 259.6
-     - 149.0 to 190.5
-     - 122.7 to 152.4
+     - 207.7 to 261.9
+     - 155.3 to 195.3
+     - 126.8 to 160.2
    * - ``hclk``
-     - 96.2 to 102.7
-     - 72.0 to 76.6
-     - 59.4 to 63.0
+     - 95.8 to 102.4
+     - 71.4 to 76.3
+     - 58.8 to 62.7
 
-Run ``signoff3`` misses the specification's 350 ps insertion limit on ``clk_core`` at SS
-(401.9 ps), so plan for that latency until the release run replaces it.
+Run ``signoff4`` misses the specification's 350 ps insertion limit on ``clk_core`` at SS
+(405.5 ps), so plan for that latency.
 
 
 Port budgets
@@ -364,7 +366,7 @@ Test
 
 For scan you hold ``test_mode`` and ``scan_en`` at 1 and drive all three clock ports with the
 100 MHz shift clock. ``test_mode`` bypasses the dividers, so every core-family chain shifts on
-``clk_core``. The 32 chains of run ``signoff3`` (its scan stitching report) are:
+``clk_core``. The 32 chains of run ``signoff4`` (its scan stitching report) are:
 
 .. list-table::
    :header-rows: 1
@@ -374,21 +376,21 @@ For scan you hold ``test_mode`` and ``scan_en`` at 1 and drive all three clock p
      - Shift clock port
      - Chains
      - Flops a chain
-   * - 0, 2 to 4, 6 to 18, 22
+   * - 0, 4, 17
+     - clk_div2
+     - ``clk_core``
+     - 3
+     - 674
+   * - 1 to 3, 5 to 16, 18 to 20
      - clk_div4
      - ``clk_core``
      - 18
      - 698 or 699
-   * - 1, 5, 20
-     - clk_div2
-     - ``clk_core``
-     - 3
-     - 673 or 674
-   * - 19, 21, 23 to 28
+   * - 21 to 28
      - clk_core
      - ``clk_core``
      - 8
-     - 727 or 728
+     - 735 or 736
    * - 29, 30
      - clk_fh
      - ``clk_fh``
@@ -400,16 +402,16 @@ For scan you hold ``test_mode`` and ``scan_en`` at 1 and drive all three clock p
      - 1
      - 165
 
-Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold 21,486 flops, every register
-but the first two flops of each reset synchronizer (12 flops). A load takes 728 shift cycles,
-7.28 µs at 100 MHz. The scan flops drive their inverted output, so a chain of odd length returns
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold 21,554 flops, every register
+but the first two flops of each reset synchronizer (12 flops). A load takes 736 shift cycles,
+7.36 µs at 100 MHz. The scan flops drive their inverted output, so a chain of odd length returns
 its pattern inverted. Hold the resets inactive while the chains shift.
 
 
 Power
 -----
 
-.. list-table:: Supply pins, run ``signoff3``
+.. list-table:: Supply pins, run ``signoff4``
    :header-rows: 1
 
    * - Pin
@@ -427,9 +429,9 @@ with M5 and M7 straps over each SRAM. What is left to you is the supply of the M
 above (V9 and the Pad layer, or your bumps) along their length.
 
 The block's own static IR drop at TT, with the M9 straps held at the supply along their whole
-length and each SRAM counted at 1.5 mW, is 7.71 mV (1.10%) on VDD and 8.52 mV (1.22%) on VSS
-(run ``signoff3``, sign-off). Your drop up to the straps adds to it. If the chip holds 3% per
-rail from its bumps to the cells, 1.90% on VDD and 1.78% on VSS remain for your grid.
+length and each SRAM counted at 1.5 mW, is 7.92 mV (1.13%) on VDD and 8.03 mV (1.15%) on VSS
+(run ``signoff4``, sign-off). Your drop up to the straps adds to it. If the chip holds 3% per
+rail from its bumps to the cells, 1.87% on VDD and 1.85% on VSS remain for your grid.
 
 
 SRAM figures
@@ -472,7 +474,8 @@ models cover the ``func`` mode only, so time the ``shift`` mode flat with ``crg.
 ``crg_shift.sdc``.
 
 To rebuild the database from the repository, run ``make route RUN=<run>`` (synthesis to
-``final.odb`` and ``final.gds``, about two hours at ten threads in run ``signoff3``), then
-``make views RUN=<run>``, which took 9 min 21 s at two threads for the test build. To write the
+``final.odb`` and ``final.gds``, 2 h 11 min at ten threads in run ``signoff4``), then
+``make views RUN=<run>``, which took 2 min 43 s for run ``signoff4`` with up to three sessions at a
+time (``-j3``) and two threads each. To write the
 views of an existing run folder without remaking its stages, give make the absolute paths of
 its ``final.odb`` and ``final.gds`` with ``-o``.

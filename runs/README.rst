@@ -48,6 +48,13 @@ signoff3           2         detail route  +6.2      0         -1.3       0    1
 signoff3           2         repair        +2.5      0         +5.4       0    15,713 cells
 signoff3           2         sign-off      +2.5      0         +1.7       0    FAIL, see signoff3.rst
 signoff3e          2         repair        -1.7      -1.7      +3.7       0    15,726 cells
+setree             2         clock tree    +12.0     0         +6.9       \-   14,863 cells
+setree             2         detail route  +9.7      0         +7.3       0    15,670 cells
+setree             2         repair, SS    +20.7     0         +4.2       \-   15,686 cells
+signoff4           2         clock tree    +10.8     0         +8.7       \-   14,639 cells
+signoff4           2         detail route  +20.5     0         -13.0      0    15,446 cells
+signoff4           2         repair        +21.4     0         +13.9      0    15,472 cells
+signoff4           2         sign-off      +29.1     0         +3.9       0    PASS, see signoff4.rst
 =================  ========  ============  ========  ========  =========  ===  ====================
 
 The figure in parentheses is the global placer's overflow; from the global route on, the overflow
@@ -100,3 +107,11 @@ Records
   (``make pictures RUN=signoff3``), and ``signoff.csv`` is written by its ``--record``.
   The same record holds run ``signoff3e``, the repair on ``signoff3``'s routed database again
   with the test-enable nets in the slow session's slew repair.
+- ``closure.rst``: the runs after ``signoff3`` behind the test-enable trees, the hold margins, the
+  clock trim and the insertion attempts (``setree``, ``ecotest``, ``ctsdiag``, ``quad``, ``tt``).
+- ``signoff4.rst``: ``make signoff`` of release 1.0, with the sign-off, the own scripts and the
+  setup classes at the tree; ``signoff4-signoff.txt`` and ``signoff4-worst-paths.txt`` hold its
+  verdict lines and worst paths, and ``layout.png`` and ``congestion.png`` are now drawn from it.
+- ``views.rst``: what each hand-off view of run ``signoff4`` holds.
+- ``release-1.0.rst``: the release record.
+

@@ -8,7 +8,9 @@ merges the control REs with the data sections that the fronthaul unpacker delive
 ASAP7 block with 14 SRAM macros, clocked at 1.125 GHz with on-block ÷2 and ÷4 clocks, and it is
 built here at `NUM_CARRIERS` = 2 (see `runs/synthesis-count.rst`).
 
-![Routed block, run signoff3](runs/layout.png)
+![Routed block, run signoff4](runs/layout.png)
+
+Release **1.0** (tag `v1.0`) is this block as built by run `signoff4` (`runs/release-1.0.rst`).
 
 The design is described in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, and the review findings with their fixes in `doc/design_review.rst`.
@@ -17,49 +19,42 @@ what each hand-off view holds.
 
 ## Status
 
-The block is **not signed off**. `make signoff` ran from a clean checkout of commit 53006c0
-(run `signoff3`, `runs/signoff3.rst`): synthesis to GDS with the clock tree of
-`runs/ctsfix4.rst` (unit gates copied per local group, H-trees below the cluster gates, a branch
-balance) and the repair on the routed block, `signoff run signoff/crg.toml --record`, and every
-own script. The sign-off ended **SIGNOFF FAIL** on electrical alone: the test-enable pins of the
-copied unit gates reached 582 ps of slew against 320 ps, because the repair on the routed block
-held `scan_en` and `test_mode` by case analysis. The flow now lifts it there (commit 568d579),
-and run `signoff3e` repeated the repair with that change on `signoff3`'s routed database: the
-slew misses fell to 657 pins but remain (609.3 ps), and setup at SS fell to -1.7 ps on one
-endpoint (`signoff run --only electrical,slack`, the other checks not run; `runs/signoff3.rst`).
+The block is **not signed off**, because one target of the project's own scripts is missed.
+`make signoff` ran from a clean checkout (run `signoff4`, `runs/signoff4.rst`): commit 815e080
+to the detailed route, and commit 7790722, which changes only the repair script on the routed
+block, from the repair on. The sign-off command ended **SIGNOFF PASS** (28 checks passed, none
+pending). Of the own scripts, scan shift, four-state, SLVT share, outline and idle power pass,
+and the clock tree report fails on one figure:
 
-Of the own scripts, the clock tree report fails on two figures and the others pass. What remains
-open stands in `signoff/pending` with its figure:
+- clk_core insertion is 405.5 ps at SS against 350 ps. The branch balance brings clk_core to the
+  latest arrival of the core family, and the trunk from the south pin, two gate stages and five
+  H-tree stages take about 335 ps before any balance (`runs/closure.rst`). Two attempts did not
+  close it (runs `x1` and `quad`). It stands in `signoff/pending`.
 
-- electrical: signal slew at the copied unit gates' test-enable pins, 609.3 ps at SS on 657 pins
-  against 320 ps (run `signoff3e`).
-- slack: setup in `func` at SS, -1.7 ps on one endpoint (run `signoff3e`; run `signoff3` met
-  it with +2.5 ps).
-- own clock tree report: clk_core insertion 401.9 ps at SS (limit 350 ps), and one register pair
-  at 45.3 ps at SS (limit 40 ps).
+What is closed since run `signoff3`: signal slew at the test-enable pins (now buffer trees of
+their own), setup at SS (+29.1 ps, with the pointer copies of the data FIFO head), the
+launch/capture pairs (32.5 ps at SS, with a clock trim on the routed wires), and the routed
+repair's hold buffers (242, against 3,778). `runs/closure.rst` records the runs behind each fix.
 
-`runs/signoff2.rst` is the previous release run, with the old clock tree, and `runs/eco.rst` records
-the repair stage.
-
-The figures below come from run `signoff3` unless the row names another run.
+The figures below come from run `signoff4` unless the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Planned size (`logic_cells`) | about 50,000 | 64,151 at 2 carriers | `freeze`, synthesis |
-| Setup, both modes, SS/TT/FF, routed | no negative slack | func +2.5 ps at SS, shift +5.5 ns and more; func -1.7 ps at SS in `signoff3e` | sign-off, **miss** in `signoff3e` |
-| Hold, both modes, SS/TT/FF, routed | no negative slack | worst +1.7 ps (shift, FF), func +2.8 ps (FF) | sign-off |
-| Starting utilization | 53% | 52.97% | `scripts/utilization_outline.tcl` |
-| Outline | 1.6:1, long sides west and east | die 154.224 × 246.780 µm | floorplan |
-| Signal routing | M1 to M7 | M2 to M7, no router violation, no DRC deck marker | sign-off |
-| Signal slew | 320 ps | 582.4 ps at SS on 1,173 test-enable pins of copied unit gates; 609.3 ps on 657 pins in `signoff3e` | sign-off, **miss** |
-| SLVT share | at most 28% of cells | 6.1% | `scripts/slvt_share.tcl` |
-| Skew within each clock | 80 ps | at SS 45.3 (clk_core), 48.7 (clk_div2), 69.8 (clk_div4), 60.6 (clk_fh), 6.5 ps (hclk); at FF at most 50.8 ps | `scripts/clock_tree_report.tcl` |
-| Insertion delay | 350 ps clk_core, 420 ps divided | 401.9, 404.7 and 414.8 ps at SS | `scripts/clock_tree_report.tcl`, **miss** on clk_core |
-| Launch/capture pairs in the core family | 40 ps | 45.3 ps at SS on one class (clk_core to clk_div2), 32.2 ps on the others; 29.7 ps at FF | `scripts/clock_tree_report.tcl`, **miss** |
-| Clock pin slew | 60 ps at TT | 50.9 ps | sign-off |
-| Idle power against full load | at most 15% | 11.0% (1.755 against 15.914 mW) | `scripts/idle_power.sh` |
-| Static IR drop | 3% per rail | 1.10% (7.7 mV, VDD), 1.22% (8.5 mV, VSS) | sign-off |
-| Coding time (`code_time_ns`) | at most 8,000 ns | 7,998.1 ns (the bench strobes at the budget, so this is an upper bound) | bench, workload |
+| Planned size (`logic_cells`) | about 50,000 | 64,571 at 2 carriers | `signoff4`, synthesis |
+| Setup, both modes, SS/TT/FF, routed | no negative slack | func +29.1 ps at SS, +147.6 ps at TT, +215.9 ps at FF; shift +5.8 ns and more | sign-off |
+| Hold, both modes, SS/TT/FF, routed | no negative slack | worst +3.9 ps (FF, both modes), +18.0 ps at SS | sign-off |
+| Starting utilization | 53% | 53.15% | `scripts/utilization_outline.tcl` |
+| Outline | 1.6:1, long sides west and east | die 154.224 × 246.780 µm (1.6001) | floorplan |
+| Signal routing | M1 to M7 | M2 to M7, no router marker, no judged DRC deck marker | sign-off |
+| Signal slew | 320 ps | 297.9 ps at SS | sign-off |
+| SLVT share | at most 28% of cells | 6.5% | `scripts/slvt_share.tcl` |
+| Skew within each clock | 80 ps | at SS 51.5 (clk_core), 50.6 (clk_div2), 46.7 (clk_div4), 54.2 (clk_fh), 6.6 ps (hclk); at FF at most 33.4 ps | `scripts/clock_tree_report.tcl` |
+| Insertion delay | 350 ps clk_core, 420 ps divided | 405.5, 403.3 and 401.1 ps at SS; 267.4, 263.1 and 267.1 ps at FF | `scripts/clock_tree_report.tcl`, **miss** on clk_core at SS |
+| Launch/capture pairs in the core family | 40 ps | 32.5 ps at SS, 21.6 ps at FF | `scripts/clock_tree_report.tcl` |
+| Clock pin slew | 60 ps at TT | 54.9 ps | sign-off |
+| Idle power against full load | at most 15% | 12.2% (1.857 against 15.274 mW) | `scripts/idle_power.sh` |
+| Static IR drop | 3% per rail | 1.13% (7.92 mV, VDD), 1.15% (8.03 mV, VSS) | sign-off |
+| Coding time (`code_time_ns`) | at most 8,000 ns | 2,442.7 ns at 2 carriers, full load (missed at 2,429.4 ns) | bench, workload |
 | Symbol strobe to first RE | at most 16 clk_core cycles | 3 | bench, workload |
 
 ## Tools
@@ -91,6 +86,10 @@ Verilator 5, Icarus Verilog and Python 3.11. Nothing is fetched at build time.
 
 `build/` holds every result and is not committed.
 
+CI (`.ci/run`, which calls `make ci`) took 1,088 s on its last measured landing (commit e60e400),
+within the 20-minute aim, with the sign-off of the RTL running beside the flow. The coding-time
+trials added about 1 s to each run of the workload in the bench and its mutants.
+
 ## Targets checked by the project
 
 The command `signoff` does not measure some targets of the specification, so the project checks
@@ -119,28 +118,51 @@ are not counted.
   every figure through an SRAM is an estimate.
 - `u_sync_subframe` carries the binary subframe number through a plain two-flop synchronizer, so a
   TIMER read in the cycle of a subframe change can return a mixed value.
-- Three mutants survive the bench (`signoff --only mutants`, 2 of 2 items passed):
-  the reset value of the configuration request synchronizer inverted (the core side then takes one
-  extra snapshot of an unchanged register set after rst_core_n), no reset of the strobe's
-  `strobe_subframe` (it is written at every strobe before it is read), and bit 9 of the window
-  read pointer inverted in its increment (the pointer feeds only `win_count`, which nothing uses,
-  and the wake request). These effects were worked out by reading the RTL, not shown by a run, and
-  no port-level test has been found that tells the mutants from the design.
+- Three mutants survive the bench (`signoff run --only mutants`, 47 of 50 caught), and runs show
+  that none of them can be told from the design at the ports.
+  - With the reset value of the configuration request synchronizer's first stage inverted, the
+    core side takes an extra snapshot only when `hresetn` ends after `rst_core_n` or without it,
+    in one clk_div4 phase in four. The bus side is still in reset then, so the snapshot holds the
+    reset values, 18 ns before the handshake delivers them (run `reset_h`). After `rst_core_n`
+    alone no extra snapshot is taken: in run `reset_core` a `tmr_subframe` without a TIMER write
+    starts subframe 1 with and without the mutant. A difference would appear only at a
+    `tmr_subframe` within those 18 ns, where the interface description leaves open which boundary
+    applies the reset values. That case was not run.
+  - `strobe_subframe` without a reset is written at the same edge at which the strobe toggle first
+    differs from its copy, so its reset value is never read. Every run passes with it from an
+    all-ones start, and `reset_sweep` from a random start.
+  - With bit 9 of the window read pointer inverted in its increment, the pointer feeds only
+    `win_count`, which nothing uses, and the wake request. The clk_core gate then no longer stays
+    closed at idle: a development build counted 10,286 gated edges in the workload's 20,000-cycle
+    idle window, against none. This raises idle power but changes no port, and only
+    `scripts/idle_power.sh` on the netlist measures it.
 - The repair on the routed block routes every net again, because the detailed router of this
-  release does not route a patch on a routed block. It adds about 26 minutes and 19 GB, and it
-  moves the clock wires, so the clock figures change a little with each run of the stage.
-- The clock tree misses clk_core insertion by 52 ps at SS (401.9 against 350 ps). The trunk and
-  cluster gate take about 120 ps and the root buffer and four H-tree levels about 140 ps for
-  150 µm from the centre to a tap, so the distribution needs fewer, longer stages; a cluster gate
-  that drives the first level itself gained nothing (run `x1`, `runs/ctsfix4.rst`).
-- One launch/capture pair class misses at SS on the routed wires (45.3 ps, clk_core reset
-  synchronizer to clk_div2 parser registers) while it met at the tree on estimated wires
-  (28.4 ps); the branch balance works from estimated wires only.
+  release does not route a patch on a routed block: given only the touched nets (run `ecotest`,
+  `runs/closure.rst`), it counted 3.4 million markers in its first pass and stopped on an
+  untouched net. The second route takes about 30 minutes and 20 GB. The clock wires move with
+  it, but on run `signoff3` the worst pair changed by 0.5 ps from the first route to the final
+  database.
+- The clock tree misses clk_core insertion by 55.5 ps at SS (405.5 against 350 ps). The trunk
+  from the south pin takes about 75 ps, the cluster gate 45 ps, the H-tree root and four levels
+  137 ps, the grouped level and leaf 48 ps and the unit gate 30 ps, and the balance then brings
+  every branch to the latest arrival of the family. Fewer H-tree stages with four branches each
+  made the divided clocks later (run `quad`), and a cluster gate that drives the first level
+  itself gained nothing (run `x1`, `runs/ctsfix4.rst`). A clk_core pin at the midpoint of the
+  west or east edge would shorten the trunk from 123 to 77 µm; it was not built.
+- At the tree, the worst setup class ends at the clock-gating checks of the copied unit gates:
+  one enable net reaches up to ten copies of a gate across the core (245 ps of slew on the tree
+  estimate), and each copy is clocked about 125 ps before its registers. It had +7.9 ps at the
+  tree in run `signoff4`, against an aim of +30 ps, and the routed block meets setup with
+  +29.1 ps.
+- Hold is repaired before routing with a 10 ps margin, which added 10,892 buffers in run
+  `signoff4`, nearly all on scan inputs, so that the routed repair stays small (242 buffers).
+- `scan_en` and `test_mode` have buffer trees of their own with 2,674 buffers and 15 repeaters;
+  they switch only between modes.
 - The own clock tree report takes insertion as the late arrival with the 5% OCV derate of the
   SDC on cell delays, so its insertion and skew figures are that much above the nominal delays.
-- The clock tree of run `signoff3` draws 10.4 mW at full load against 5.6 mW for the tree of run
-  `signoff2`, and idle standard-cell power rose from 1.60 to 1.76 mW; the ratio (11.0%) passes
-  because full load rose more. The worst IR drop sits at the H-tree's first level.
+- The clock tree of run `signoff4` draws 9.8 mW at full load against 5.6 mW for the tree of run
+  `signoff2`, and idle standard-cell power is 1.86 mW against 1.60 mW; the ratio (12.2%) passes
+  because full load rose too. The worst IR drop sits at the H-tree's first level.
 - The AHB slave's state and response registers take the raw `hresetn` level, so that a transfer
   in the first cycle after the release is taken. The crossing check takes this on its stated
   reason (scheme other) and does not verify it.
