@@ -24,7 +24,7 @@ Ports
    * - ``clk_core``
      - in
      - 
-     - south
+     - east
      - core clock, 1.125 GHz
    * - ``rst_core_n``
      - in

@@ -544,7 +544,8 @@ SRAMs because their views are typical-only.
 Gates and dividers
 ~~~~~~~~~~~~~~~~~~
 
-clk_core enters on the south edge and runs to one cluster of three identical
+clk_core enters at the middle of the east edge, the point of the die edge
+nearest the cluster, and runs to one cluster of three identical
 ICGx4 cells at the core centre (``u_gate_core``, ``u_gate_div2``,
 ``u_gate_div4`` in ``crg_clock_reset``, each through ``crg_clock_gate``). A
 two-bit phase counter on the ungated clk_core drives the divider enables. The
@@ -585,19 +586,64 @@ placed together east of the cluster. Skew, insertion and the 40 ps pairs are
 measured by a project script in ``func`` mode at SS and FF.
 
 The flow builds the trees in this way. Each unit gate is copied once for each
-group of at most 16 of its registers within 40 µm, as an ICGx4 with the gate's
-enable and test enable, placed at the group's centre, so that no unit gate
-drives a clock net across the core; the gating of every register is unchanged.
-Below each cluster gate, and below one root buffer beside the cluster for the
-ungated clk_core registers, an H-tree of four levels of BUFx16f cells spans the
-core. Its 16 taps drive grouped buffers, BUFx16f over at most 6 loads within
-80 µm and BUFx12f over at most 16 loads within 40 µm, which reach the copied
-gates and the registers. The trim is done per branch: walking each tree from
-its port, a branch is delayed at its input, with BUFx2 LVT cells of about 20 ps
-each at SS, by what its latest sink lacks against the latest sink of the three
-family clocks together. An SRAM clock pin has a buffer of its own and is trimmed
-at the pin. clk_fh and hclk get grouped trees of the same buffers, each trimmed
-to its own latest sink.
+group of at most 16 of its registers within 40 µm, as an ICGx4 SLVT cell with
+the gate's enable and test enable, placed at the group's centre, so that no unit
+gate drives a clock net across the core; the gating of every register is
+unchanged. Below each cluster gate, and below one root buffer beside the
+cluster for the ungated clk_core registers, an H-tree of four levels of BUFx16f
+cells spans the core. Its 16 taps drive grouped buffers, BUFx16f over at most 6
+loads within 80 µm and BUFx12f over at most 16 loads within 40 µm, which reach
+the copied gates and the registers. Once the tree is legalized and its
+overloaded leaves are split, each branch is delayed at its input, with BUFx2
+LVT cells of 20 to 30 ps each at SS, by what its latest sink lacks against the
+latest sink of the three family clocks together. A branch is everything below
+one input of a tree buffer, a cluster gate or a unit gate copy, and a leaf
+drives either registers or unit gate copies, never both. The balance never adds
+more than the lack, so the latest sink keeps the arrival that the distribution
+gives it, and the latest sink of every other branch ends at most 22 ps below
+it. Sinks inside one branch keep the spread that the distribution gives them. An SRAM clock pin has a
+buffer of its own and is delayed at the pin. clk_fh and hclk get grouped trees
+of the same buffers, each balanced to its own latest sink.
+
+The insertion limit on clk_core therefore binds the latest sink of the whole
+family, which is a clk_div4 register behind a unit gate far from the centre.
+The distribution is built to this budget for that sink, at SS with the
+derates of the SDC, on estimated wires with the tree on M5, as the project
+script measures it:
+
+.. list-table:: clk_core family insertion budget at SS
+   :header-rows: 1
+
+   * - Segment
+     - Cells
+     - Budget (ps)
+   * - Port to the cluster gates, about 74 µm
+     - port driver, one BUFx16f
+     - 65
+   * - Cluster gate
+     - ICGx4 SLVT
+     - 25
+   * - H-tree root and four levels, to the tap output
+     - five BUFx16f
+     - 145
+   * - Grouped buffer and leaf
+     - BUFx16f, BUFx12f
+     - 55
+   * - Unit gate copy and register wire
+     - ICGx4 SLVT
+     - 40
+   * - Balance cells and legalization on the latest branch
+     -
+     - 5
+   * - Routed wires against the estimate
+     -
+     - 10
+   * - Total, against the 350 ps limit
+     -
+     - 345
+
+The trunk from the middle of the south edge (123 µm) took two BUFx16f stages
+and 75 ps, and a unit gate copy in LVT took 7 to 9 ps more than in SLVT.
 
 Crossings
 ~~~~~~~~~
@@ -909,9 +955,11 @@ and the lane x ranges scale with the core width set at RTL freeze.
      - 13%
 
 Pins follow the port table of the interface description, with bus bits in
-order: 205 on the west edge, 136 on the east, 93 on the south and 66 on the
-north. Macro placement, halos, pin placement and the power grid are scripts
-that find their objects by name pattern and derive coordinates from the core.
+order: 205 on the west edge, 137 on the east, 92 on the south and 66 on the
+north. clk_core stands at the middle of the east edge, between the two halves
+of the output stream, because the west edge abuts the fronthaul unpacker. Macro
+placement, halos, pin placement and the power grid are scripts that find their
+objects by name pattern and derive coordinates from the core.
 
 
 Power
@@ -931,9 +979,9 @@ Standard-cell power at idle (clocks running, no descriptors) must be at most
 15% of full load. At idle the root gates are closed, and what remains is the
 ungated root clock nets, the phase counter, strobe and activity registers,
 synchronizers and leakage. Leakage is the larger part, so SLVT cells (at most
-28% of cells) go only where timing needs them. The clock tree and the cluster
-gates use LVT or SLVT cells, because two gate stages and the tree must fit
-350 ps on clk_core. Full load is the workload run of the testbench (every
+28% of cells) go only where timing needs them. The clock tree, the cluster
+gates and the unit gate copies use SLVT cells, and the balance cells LVT,
+because two gate stages and the tree must fit 350 ps on clk_core. Full load is the workload run of the testbench (every
 carrier at CFI 3, every CCE used, Ng 2), and the idle window follows it in the
 same run.
 
@@ -1031,3 +1079,9 @@ closes a case that the plan left open.
      - The layout places the same cells as the RTL's ``ICGx1`` and sizes them
        up. An ICGx1 took 82 ps and gave a 124 ps slew into the clk_div4 tree
        at SS, against the 60 ps clock slew limit.
+   * - clk_core enters at the middle of the east edge, not the south edge.
+     - From the middle of the south edge the trunk to the cluster is 123 µm
+       and took two BUFx16f stages and 75 ps at SS, which with the gates and
+       the tree left the family's latest sink over the 350 ps limit. From the
+       east edge it is about 74 µm and one stage. The west edge is as near,
+       but it abuts the fronthaul unpacker, which runs on clk_fh.

@@ -14,6 +14,18 @@ set balance_cell [expr {[info exists ::env(BALANCE_CELL)] ? $::env(BALANCE_CELL)
 set balance_step [expr {[info exists ::env(BALANCE_STEP)] ? $::env(BALANCE_STEP) : 20.0}]
 set balance_least [expr {0.6 * $balance_step}]
 
+# Passes that do not overshoot the target
+# A balance cell delays 20 to 30 ps at SS, the more where it drives a tree buffer or follows
+# another balance cell. Rounded to a 20 ps step, the first pass of run signoff4 took the family
+# from 288.1 to 387.1 ps up to 411.9 ps, 24.8 ps over its target, and its routed latest sink
+# was 405.5 ps. In the "floor" passes a branch gets as many cells as its lack holds whole at
+# BALANCE_MAX (30 ps), and the timer measures again before the next pass. The last pass, "fill",
+# gives one more cell where the lack is at least BALANCE_FILL (22 ps). The latest sink then
+# keeps its own arrival.
+set balance_max [expr {[info exists ::env(BALANCE_MAX)] ? $::env(BALANCE_MAX) : 30.0}]
+set balance_fill [expr {[info exists ::env(BALANCE_FILL)] ? $::env(BALANCE_FILL) : 22.0}]
+set balance_mode round
+
 # Arrival of the rising edge at every register and SRAM clock pin, for the given clocks
 proc clock_pin_arrivals {clocks} {
     sta::worst_slack_cmd max
@@ -78,8 +90,19 @@ proc delay_pin {iterm count} {
     }
 }
 
+# Cells for a lack of delay in the mode of the pass
+proc balance_count {lack} {
+    global balance_step balance_least balance_max balance_fill balance_mode
+    switch $balance_mode {
+        floor { return [expr {$lack > 0 ? int($lack / $balance_max) : 0}] }
+        fill { return [expr {$lack >= $balance_fill ? 1 : 0}] }
+        default { return [expr {$lack >= $balance_least ? int(($lack + $balance_step / 3.0) / $balance_step) : 0}] }
+    }
+}
+
 proc push_delays {net target added arrivals} {
-    global balance_step balance_least
+    global balance_step balance_least balance_max balance_mode
+    set step [expr {$balance_mode eq "round" ? $balance_step : $balance_max}]
     set inserted 0
     set loads {}
     foreach iterm [$net getITerms] {
@@ -92,8 +115,8 @@ proc push_delays {net target added arrivals} {
             # Only an SRAM is delayed at its own pin
             if {![[$inst getMaster] isBlock]} continue
             set lack [expr {$target - [dict get $arrivals $key] - $added}]
-            if {$lack < $balance_least} continue
-            set count [expr {int(($lack + $balance_step / 3.0) / $balance_step)}]
+            set count [balance_count $lack]
+            if {!$count} continue
             delay_pin $iterm $count
             incr inserted $count
             continue
@@ -102,20 +125,20 @@ proc push_delays {net target added arrivals} {
         set latest [dict get $::branch_latest [$inst getName]]
         if {$latest < -1e29} continue
         set lack [expr {$target - $latest - $added}]
-        set count 0
-        if {$lack >= $balance_least} {
-            set count [expr {int(($lack + $balance_step / 3.0) / $balance_step)}]
+        set count [balance_count $lack]
+        if {$count} {
             delay_pin $iterm $count
             incr inserted $count
         }
-        incr inserted [push_delays [clock_output $inst] $target [expr {$added + $count * $balance_step}] $arrivals]
+        incr inserted [push_delays [clock_output $inst] $target [expr {$added + $count * $step}] $arrivals]
     }
     return $inserted
 }
 
 # Balance the trees of some ports to the latest sink of the given clocks
 # A second pass gives the first pass's target, so that it only fills what the first one left.
-proc balance_clock_trees {ports clocks {target {}}} {
+proc balance_clock_trees {ports clocks {target {}} {mode round}} {
+    set ::balance_mode $mode
     set block [ord::get_db_block]
     estimate_parasitics -placement
     set arrivals [clock_pin_arrivals $clocks]
@@ -132,6 +155,7 @@ proc balance_clock_trees {ports clocks {target {}}} {
     foreach port $ports {
         incr inserted [push_delays [[$block findBTerm $port] getNet] $target 0.0 $arrivals]
     }
-    puts "clock balance: $clocks, $inserted cells added"
+    puts "clock balance: $clocks, $mode pass, $inserted cells added"
+    set ::balance_inserted $inserted
     return $target
 }

@@ -53,7 +53,7 @@ lassign [[lindex $cluster_gates 1] getLocation] cluster_x cluster_y
 set cluster_location [list [ord::dbu_to_microns [expr {$cluster_x + 2000}]] [ord::dbu_to_microns $cluster_y]]
 
 # Move the free clk_core registers behind a root buffer at the cluster
-# The trunk from the south pin then reaches only the three gates and this buffer, so the free
+# The trunk from the pin then reaches only the three gates and this buffer, so the free
 # registers start from the same point as the gated trees and can be delayed to match them.
 # The root is a BUFx16f because the tree builder skips a net whose driver is one of its own
 # buffers (CTS-0105), which left the free registers on wire buffers alone.
@@ -93,8 +93,10 @@ foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 # HTREE_SECOND adds a second grouped level below their taps, and TREE_ROOT_LOADS lets a root
 # drive that many top buffers. TRUNK_CELL resizes the clk_core trunk buffers, TREE_REPAIR runs
 # repair_clock_nets again on the own trees, CTS_TREE_ARGS replaces the tree builder's arguments,
-# CLUSTER_GATE the cluster gates' cell (flow/clock_cluster.tcl), and BALANCE=tree replaces the
-# delay steps below by flow/clock_balance.tcl. TREE_DB writes 8_cts_tree.odb before the balance.
+# CLUSTER_GATE the cluster gates' cell (flow/clock_cluster.tcl), GATE_MASTER the copies' cell
+# (flow/clock_gates.tcl), and BALANCE=tree replaces the delay steps below by
+# flow/clock_balance.tcl, after the leaves are split; BALANCE_PASSES=floor makes its passes stop
+# short of the target. TREE_DB writes 8_cts_tree.odb before the balance.
 set own_tree [expr {[info exists ::env(OWN_TREE)] ? $::env(OWN_TREE) : 0}]
 if {$own_tree} {
     set own_nets [lrange $tree_nets 0 0]
@@ -317,22 +319,7 @@ proc delay_early {inputs margin name} {
 # against them only coarsely, so some groups ran 50 to 120 ps early and leaves inside a group
 # still differ by up to 60 ps. Each step puts one buffer ahead of an early group or leaf.
 set tree_balance [expr {[info exists ::env(BALANCE)] && $::env(BALANCE) eq "tree"}]
-if {$tree_balance} {
-    source $::env(PROJECT_DIR)/flow/clock_balance.tcl
-    if {[info exists ::env(TREE_DB)]} { write_db $::env(RUN_DIR)/8_cts_tree.odb }
-    set targets {}
-    foreach ports {clk_core clk_fh hclk} clocks {{clk_core clk_div2 clk_div4} clk_fh hclk} {
-        lappend targets [balance_clock_trees $ports $clocks]
-    }
-    foreach ports {clk_core clk_fh hclk} clocks {{clk_core clk_div2 clk_div4} clk_fh hclk} target $targets {
-        balance_clock_trees $ports $clocks $target
-    }
-    set free_sinks [dict create]
-    foreach pin $free_pins { dict set free_sinks [get_full_name [$pin instance]] 1 }
-    estimate_parasitics -placement
-    set means [mean_insertions $free_sinks]
-    puts "cts: balanced, mean insertion [join [lmap {group time} $means {format "%s %.1f" $group $time}] {, }] ps"
-} else {
+if {!$tree_balance} {
 delay_early $group_inputs 15.0 clock_group_balance
 delay_early $leaf_inputs 20.0 clock_leaf_trim
 
@@ -448,6 +435,42 @@ for {set round 0} {$round < 3} {incr round} {
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Balance the branches on the legalized tree
+# Balanced before legalization and the leaf splits, the family reached 378.8 ps at the balance
+# and 401.1 ps at the end of the stage in run e1, from balance cells and leaves that moved after it.
+if {$tree_balance} {
+    source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+    if {[info exists ::env(TREE_DB)]} { write_db $::env(RUN_DIR)/8_cts_tree.odb }
+    # BALANCE_PASSES=floor balances in passes that do not overshoot (flow/clock_balance.tcl):
+    # floor passes, each measured again, until none adds a cell, then one fill pass.
+    set floor_passes [expr {[info exists ::env(BALANCE_PASSES)] && $::env(BALANCE_PASSES) eq "floor"}]
+    set targets {}
+    foreach ports {clk_core clk_fh hclk} clocks {{clk_core clk_div2 clk_div4} clk_fh hclk} {
+        lappend targets [balance_clock_trees $ports $clocks {} [expr {$floor_passes ? "floor" : "round"}]]
+    }
+    if {$floor_passes} {
+        foreach ports {clk_core clk_fh hclk} clocks {{clk_core clk_div2 clk_div4} clk_fh hclk} target $targets {
+            for {set pass 0} {$pass < 6} {incr pass} {
+                balance_clock_trees $ports $clocks $target floor
+                if {!$::balance_inserted} break
+            }
+            balance_clock_trees $ports $clocks $target fill
+        }
+    } else {
+        foreach ports {clk_core clk_fh hclk} clocks {{clk_core clk_div2 clk_div4} clk_fh hclk} target $targets {
+            balance_clock_trees $ports $clocks $target
+        }
+    }
+    set free_sinks [dict create]
+    foreach pin $free_pins { dict set free_sinks [get_full_name [$pin instance]] 1 }
+    estimate_parasitics -placement
+    set means [mean_insertions $free_sinks]
+    puts "cts: balanced, mean insertion [join [lmap {group time} $means {format "%s %.1f" $group $time}] {, }] ps"
+    detailed_placement
+    check_placement -verbose
+    estimate_parasitics -placement
+}
 report_clock_skew -setup
 
 # Repair setup and hold at the slow corner

@@ -14,12 +14,13 @@ final: $(RUN_DIR)/final.odb
 gds: $(RUN_DIR)/final.gds
 route: gds
 
-# Clock tree options of flow/cts.tcl: the settings of run htree4s (runs/ctsfix4.rst), which
-# copy the unit gates per local group, build H-trees over the core below the cluster gates and
-# balance the branches. CTS_OPTIONS= on the command line builds the tree of run signoff2.
-CTS_OPTIONS ?= GATE_GROUP_SIZE=16 GATE_TREES=0 OWN_TREE=2 BALANCE=tree \
-	CLUSTER_GATE=ICGx4_ASAP7_75t_SL TREE_ROOT_LOADS=3 TRUNK_CELL=BUFx16f_ASAP7_75t_SL \
-	HTREE_SECOND=1 HTREE_LEVELS=4
+# Clock tree options of flow/cts.tcl: those of run htree4s (runs/ctsfix4.rst), which copy the
+# unit gates per local group, build H-trees over the core below the cluster gates and balance
+# the branches, with the copies in SLVT and the balance in passes that do not overshoot (run
+# e5, runs/insertion.rst). CTS_OPTIONS= on the command line builds the tree of run signoff2.
+CTS_OPTIONS ?= GATE_GROUP_SIZE=16 GATE_TREES=0 OWN_TREE=2 BALANCE=tree BALANCE_PASSES=floor \
+	CLUSTER_GATE=ICGx4_ASAP7_75t_SL GATE_MASTER=ICGx4_ASAP7_75t_SL TREE_ROOT_LOADS=3 \
+	TRUNK_CELL=BUFx16f_ASAP7_75t_SL HTREE_SECOND=1 HTREE_LEVELS=4
 
 $(RUN_DIR)/8_cts.odb: $(RUN_DIR)/7_detail_place.odb flow/cts.tcl flow/clock_cluster.tcl flow/clock_gates.tcl flow/clock_tree_build.tcl flow/clock_balance.tcl flow/test_tree.tcl flow/report.tcl flow/route.mk $(STAGE_DEPS)
 	$(ROUTE_ENV) $(CTS_OPTIONS) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(RUN_DIR)/logs/8_cts.log

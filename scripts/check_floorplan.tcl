@@ -141,8 +141,8 @@ if {$legal} {
 # Check pin sides and bus order
 set sides {
     left   {desc_* sect_* clk_fh rst_fh_n}
-    right  {out_*}
-    bottom {clk_core rst_core_n tmr_* hclk hresetn ahb_* irq}
+    right  {out_* clk_core}
+    bottom {rst_core_n tmr_* hclk hresetn ahb_* irq}
     top    {test_mode scan_en scan_in* scan_out*}
 }
 set counts {left 0 right 0 bottom 0 top 0}
