@@ -191,3 +191,141 @@ Cases found by a second reading of the plan
      - ``+test=reset_sweep``, reset assertion in each cycle of a transfer
        (passes), and the crossing check of the sign-off on run ``freeze2``
        (passes)
+
+
+Cases found in the clock distribution change
+--------------------------------------------
+
+The clk_core family missed its 350 ps insertion limit in every routed run up to
+``signoff4`` (405.5 ps at SS). The change that followed moves the clk_core pin
+to the die edge nearest the cluster, copies the unit gates in SLVT, balances
+the tree after legalization without overshooting its target and states a budget
+for each segment (specification, Clock trees). Before it was built into a
+release, the changed Clocking and Floorplan sections were read against the
+requirements alone, without the rest of this design, for cases that break the
+budget or a requirement. The text read then placed the pin at the middle of the
+west edge, which C1 rejected. Flow runs ``e1`` to ``e5`` and the release run
+are recorded in the clk_core insertion record of the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A clk_core pin at the middle of the west edge lands on the edge that
+       abuts the fronthaul unpacker, which runs on clk_fh. The chip's clock
+       would have to cross the unpacker to reach it.
+     - serious
+     - The pin is at the middle of the east edge, between the two halves of
+       the output stream, about 74 µm from the cluster. The iFFT beyond that
+       edge runs on clk_core.
+     - pin side check of the floorplan script (fails on the south pin of
+       ``signoff4``); release run ``signoff5``
+   * - C2
+     - If one leaf drove both unit gate copies and ungated registers, a delay
+       at the branch input would leave the registers early by the gate's own
+       delay, and with the balance residual a pair could reach 44 to 54 ps.
+       The text did not define a branch.
+     - serious
+     - A branch is defined in the specification. The first level groups copies
+       and registers apart, so no leaf drives both. The residual of up to
+       22 ps per branch stays, and the clock trim on the routed wires acts on
+       any pair over 34 ps.
+     - worst pair 26.4 ps at SS at the tree of run ``e5``; clock tree report
+       of ``signoff5`` at SS and FF
+   * - C3
+     - The routed-wire line covers one branch, while the balance brings many
+       branches near the latest. Balance cell legalization, repairs after the
+       tree and leaf splits had no line of their own.
+     - serious
+     - The balance now runs after legalization and the leaf splits, and the
+       budget line of 5 ps is for the legalization after it. The margin left
+       is 5 ps, so the routed figure decides.
+     - per-sink insertion on extracted wires in the clock tree report of
+       ``signoff5``
+   * - C4
+     - H-tree branch points and taps at fixed fractions of the core can fall on
+       SRAMs, and the cluster shares the channel between the quadruplet
+       columns with the SRAM pin logic.
+     - moderate
+     - None. The tree cells are legalized off the macros, and the figures of
+       runs ``e1`` to ``e5`` at the tree include that displacement.
+     - clock tree report at the tree and on the routed wires
+   * - C5
+     - Coupling onto the clk_core trunk from a neighbouring asynchronous clock
+       or reset pin, and between the parallel family trees on M5, changes
+       clock edges from cycle to cycle. No spacing or shielding rule is given.
+     - moderate
+     - With the pin on the east edge, clk_core has no clock or reset pin
+       beside it (the nearest output pin is 2.4 µm away). No crosstalk
+       analysis is made by the flow or by sign-off, and no shielding is
+       applied. This stays open.
+     - not checked
+   * - C6
+     - Output registers at the family's latest arrival leave little of the
+       462 ps for clock-to-output and wire on the east ports.
+     - moderate
+     - None needed for the change. The port budgets of the SDC count from the
+       mean clock arrival, so a lower insertion does not shorten them.
+     - sign-off setup slack of ``signoff5`` on the ``out_`` ports
+   * - C7
+     - The balance is built at SS with LVT cells, so padded branches can run
+       early at FF against wire-dominated far branches.
+     - moderate
+     - None. Pairs and insertion are measured at FF as well, and hold is
+       repaired at FF.
+     - clock tree report and sign-off hold of ``signoff5`` at FF
+   * - C8
+     - The ungated clk_core tree and the leaking SLVT copies raise idle power,
+       and no estimate against the 15% limit was given.
+     - moderate
+     - None. The SLVT copies leak about 21 nW more each than LVT at TT, about
+       0.07 mW for the 3,268 gates of run ``e1``, against 1.857 mW of idle
+       power in ``signoff4``.
+     - idle power script of ``signoff5``
+   * - C9
+     - Scan shift is not covered by the clock measurements, and a chain
+       crossing from clk_fh or hclk into the family would see the insertion
+       gap at FF.
+     - moderate
+     - None needed. Every chain stays within one clock domain, and both modes
+       are timed by sign-off at every corner.
+     - sign-off slack of ``signoff5`` in mode ``shift``; scan shift script
+   * - C10
+     - A transfer from clk_div2 or clk_div4 into a clk_core crossing register
+       while the clk_core gate is closed could be lost.
+     - moderate
+     - Not changed here. The gate enables are those of the specification
+       (Gates and dividers). No assertion for this case was added with this
+       change.
+     - not checked with this change
+   * - C11
+     - The crossing registers span the window column, so the one-period
+       clk_div2 to clk_core path across it has no stated budget.
+     - minor
+     - None. These paths are timed by sign-off.
+     - sign-off setup slack of ``signoff5``
+   * - C12
+     - The budget depends on SLVT copies, and the SLVT share was not given.
+     - minor
+     - None. The share was 6.5% in ``signoff4``, and the copies add about
+       4 points.
+     - SLVT share script of ``signoff5``
+   * - C13
+     - The clk_core port transition and the clock pin slew limit were not
+       stated, so the slew along the trunk could not be checked.
+     - minor
+     - None. The SDC drives the clock ports from a BUFx4 RVT cell, and clock
+       pin slew is judged by sign-off (60 ps at TT).
+     - sign-off electrical check of ``signoff5``
+   * - C14
+     - SRAM clock pin figures rest on typical-only views.
+     - minor
+     - None. The SRAMs carry a 10% derate in the SDC, and their figures are
+       estimates.
+     - as for every SRAM figure

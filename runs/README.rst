@@ -55,6 +55,10 @@ signoff4           2         clock tree    +10.8     0         +8.7       \-   1
 signoff4           2         detail route  +20.5     0         -13.0      0    15,446 cells
 signoff4           2         repair        +21.4     0         +13.9      0    15,472 cells
 signoff4           2         sign-off      +29.1     0         +3.9       0    PASS, see signoff4.rst
+e1                 2         clock tree    +12.5     0         +8.7       \-   14,625 cells
+e4                 2         clock tree    +14.1     0         +8.7       \-   14,605 cells
+e5                 2         clock tree    +12.2     0         +9.4       \-   14,564 cells
+e5                 2         global route  +10.1     0         +10.0      0    14,579 cells
 =================  ========  ============  ========  ========  =========  ===  ====================
 
 The figure in parentheses is the global placer's overflow; from the global route on, the overflow
@@ -114,4 +118,6 @@ Records
   verdict lines and worst paths, and ``layout.png`` and ``congestion.png`` are now drawn from it.
 - ``views.rst``: what each hand-off view of run ``signoff4`` holds.
 - ``release-1.0.rst``: the release record.
-
+- ``insertion.rst``: the clk_core insertion runs ``e1`` to ``e5`` on the placement of
+  ``signoff4`` (SLVT unit gate copies, a balance that does not overshoot, the pin at the middle
+  of a die edge), and the choice of the east edge.
