@@ -139,3 +139,55 @@ for {set round 0} {$round < 6} {incr round} {
     if {!$moved} break
 }
 puts "clock trim: [dict size $trim_swapped] balance cells swapped in all"
+
+# Bring the latest sinks under the insertion limits
+# The balance is set on estimated wires, and the first route made some balanced branches late:
+# in run signoff5 the routed clk_core sinks reached 355.2 ps (limit 350 ps), every one of them
+# behind a balance cell, while no sink without one passed 344 ps. Here each register over its
+# target loses the balance cell nearest to it, removed by the resizer so that the estimate and
+# the incremental global route follow, and the timer measures again. It runs after the repair
+# session has noted every cell, so the nets it joins are routed again. TRIM_CORE_PS and
+# TRIM_DIVIDED_PS replace the targets, which leave 6 and 8 ps of the limits to the second route.
+set trim_insertion_targets [dict create \
+    clk_core [expr {[info exists ::env(TRIM_CORE_PS)] ? $::env(TRIM_CORE_PS) : 344.0}] \
+    clk_div2 [expr {[info exists ::env(TRIM_DIVIDED_PS)] ? $::env(TRIM_DIVIDED_PS) : 412.0}] \
+    clk_div4 [expr {[info exists ::env(TRIM_DIVIDED_PS)] ? $::env(TRIM_DIVIDED_PS) : 412.0}]]
+set trim_joined_nets {}
+
+proc trim_insertion_limits {} {
+    global trim_insertion_targets trim_joined_nets
+    for {set round 0} {$round < 4} {incr round} {
+        sta::worst_slack_cmd max
+        set cells [dict create]
+        set over 0
+        set worst 0.0
+        foreach pin [all_registers -clock_pins] {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {[string match ICG* [[$inst getMaster] getName]]} continue
+            set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+            set late 0
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} continue
+                if {![dict exists $trim_insertion_targets $clock]} continue
+                set time [expr {1e12 * ([$path arrival] - [[sta::find_clock $clock] time rise])}]
+                set excess [expr {$time - [dict get $trim_insertion_targets $clock]}]
+                if {$excess > 0} { set late 1; set worst [expr {max($worst, $excess)}] }
+            }
+            $paths finish
+            if {!$late} continue
+            incr over
+            set balance [trim_balance_cells $inst]
+            if {[llength $balance]} { dict set cells [[lindex $balance 0] getName] [lindex $balance 0] }
+        }
+        puts [format "clock trim: insertion round %d, %d registers over their target, at most %.1f ps, %d balance cells to remove" \
+            $round $over $worst [dict size $cells]]
+        if {![dict size $cells]} break
+        set names {}
+        dict for {name inst} $cells {
+            lappend trim_joined_nets [[[$inst findITerm A] getNet] getName]
+            lappend names $name
+        }
+        remove_buffers {*}$names
+    }
+}

@@ -39,6 +39,8 @@ foreach inst [$block getInsts] {
 }
 
 if {$corner eq "SS"} {
+    trim_insertion_limits
+
     # Repair slew, load and setup at the slow corner
     # The flow repaired them on global-route estimates, and the extracted loads are larger. The
     # margin leaves room for the new routes. The case analysis on scan_en and test_mode is lifted
@@ -89,6 +91,12 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
         dict set touched [$net getName] $net
+    }
+}
+if {$corner eq "SS"} {
+    foreach name $trim_joined_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { dict set touched $name $net }
     }
 }
 puts "eco: $corner session added $added cells and changed $changed, [dict size $touched] nets touched"
