@@ -144,9 +144,8 @@ puts "clock trim: [dict size $trim_swapped] balance cells swapped in all"
 # The balance is set on estimated wires, and the first route made some balanced branches late:
 # in run signoff5 the routed clk_core sinks reached 355.2 ps (limit 350 ps), every one of them
 # behind a balance cell, while no sink without one passed 344 ps. Here each register over its
-# target loses the balance cell nearest to it, removed by the resizer so that the estimate and
-# the incremental global route follow, and the timer measures again. It runs after the repair
-# session has noted every cell, so the nets it joins are routed again. TRIM_CORE_PS and
+# target loses the balance cell nearest to it, removed by the resizer so that the estimate
+# follows, and the timer measures again. The joined nets lose their wires and are routed again. TRIM_CORE_PS and
 # TRIM_DIVIDED_PS replace the targets, which leave 6 and 8 ps of the limits to the second route.
 set trim_insertion_targets [dict create \
     clk_core [expr {[info exists ::env(TRIM_CORE_PS)] ? $::env(TRIM_CORE_PS) : 344.0}] \
@@ -183,8 +182,13 @@ proc trim_insertion_limits {} {
         puts [format "clock trim: insertion round %d, %d registers over their target, at most %.1f ps, %d balance cells to remove" \
             $round $over $worst [dict size $cells]]
         if {![dict size $cells]} break
+        # Drop the routed wires of both nets
         set names {}
         dict for {name inst} $cells {
+            foreach pin {A Y} {
+                set net [[$inst findITerm $pin] getNet]
+                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            }
             lappend trim_joined_nets [[[$inst findITerm A] getNet] getName]
             lappend names $name
         }

@@ -30,7 +30,21 @@ if {$corner eq "SS"} {
 }
 estimate_parasitics -placement
 read_spef $spef
+if {$corner eq "SS"} { trim_insertion_limits }
 global_route -start_incremental
+
+# Reconnect one pin of each net that the insertion trim joined
+# The incremental route then routes them, since they lost their wires before it started. Removed
+# after it had started, the cells stopped it on the joined nets' old routes (GRT-0703).
+if {$corner eq "SS"} {
+    foreach name $trim_joined_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set iterm [lindex [$net getITerms] end]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
 
 # Note where every cell stands
 set before [dict create]
@@ -39,8 +53,6 @@ foreach inst [$block getInsts] {
 }
 
 if {$corner eq "SS"} {
-    trim_insertion_limits
-
     # Repair slew, load and setup at the slow corner
     # The flow repaired them on global-route estimates, and the extracted loads are larger. The
     # margin leaves room for the new routes. The case analysis on scan_en and test_mode is lifted
