@@ -12,6 +12,11 @@ Every figure below names the run that made it. They come from the release run ``
 built from its database, as the run record Hand-off views describes. Its clock tree misses the
 ``clk_core`` insertion limit at SS (see Clocks).
 
+This guide is that of release 1.0. From commit 72d93c7 on, ``clk_core`` enters at the middle of
+the east edge, between the two halves of the output stream, and its insertion is lower (run
+records Runs signoff5 and signoff5t). Views of that design have not been built, so the pin
+coordinates and timing figures below do not apply to it.
+
 
 Outline and pins
 ----------------

@@ -1015,6 +1015,13 @@ one on the early side to the RVT cell. A swap moves no cell and no wire. The
 branch balance of the tree works on estimated wires, and the first route moved
 one pair from 28.4 ps to 45.8 ps in run signoff3.
 
+The same session then brings every register under 344 ps on clk_core and
+412 ps on the divided clocks, 6 and 8 ps inside the insertion limits. Each
+register over its target loses the balance cell nearest to it, the timer
+measures again, and the joined nets are routed again. On the routed wires of
+run signoff5, 278 clk_core registers behind a balance cell came out over 344 ps
+(up to 355.2 ps), and two rounds removed 25 cells.
+
 ``scan_en`` and ``test_mode`` are held by case analysis in every mode, but
 switch between modes, so their slew is checked. Each gets its own buffer tree
 once the unit gates are copied: groups of at most 16 loads within 30 µm on a

@@ -59,6 +59,12 @@ e1                 2         clock tree    +12.5     0         +8.7       \-   1
 e4                 2         clock tree    +14.1     0         +8.7       \-   14,605 cells
 e5                 2         clock tree    +12.2     0         +9.4       \-   14,564 cells
 e5                 2         global route  +10.1     0         +10.0      0    14,579 cells
+signoff5           2         clock tree    +11.4     0         +9.2       \-   14,610 cells
+signoff5           2         detail route  +5.4      0         +7.7       0    15,398 cells
+signoff5           2         repair        -0.5      0         +6.0       0    15,422 cells
+signoff5           2         sign-off      -3.5      0         -0.9       0    FAIL, see signoff5.rst
+signoff5t          2         repair        -0.6      0         +6.9       0    15,430 cells
+signoff5t          2         sign-off      +6.7      0         +0.4       0    FAIL, see signoff5.rst
 =================  ========  ============  ========  ========  =========  ===  ====================
 
 The figure in parentheses is the global placer's overflow; from the global route on, the overflow
@@ -121,3 +127,9 @@ Records
 - ``insertion.rst``: the clk_core insertion runs ``e1`` to ``e5`` on the placement of
   ``signoff4`` (SLVT unit gate copies, a balance that does not overshoot, the pin at the middle
   of a die edge), and the choice of the east edge.
+- ``signoff5.rst``: ``make signoff`` of commit 72d93c7 (run ``signoff5``), and run ``signoff5t``,
+  its routed database through the routed repair with the insertion trim, with the sign-off and
+  the own scripts of both. ``signoff5-signoff.txt``, ``signoff5t-signoff.txt``,
+  ``signoff5-worst-paths.txt`` and ``signoff5t-worst-paths.txt`` hold their verdict lines and
+  worst paths, ``layout.png`` and ``congestion.png`` are now drawn from ``signoff5t``, and
+  ``signoff.csv`` is written by its ``--record``.

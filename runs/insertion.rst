@@ -56,7 +56,21 @@ balance runs on the legalized and split tree, with at most one cell for each who
 and a last pass that adds one cell where 22 ps or more is lacking. Its stage ended with setup
 +12.2 ps and hold +9.4 ps at SS, 14,564 µm² of cells, skew 36.2, 28.3 and 35.2 ps on the three
 clocks, and a worst pair of 26.4 ps. At global route ``e5`` read 343.7, 345.0 and 345.6 ps
-(setup +10.1 ps).
+(setup +10.1 ps). Its detailed route (seven threads, 39 minutes, no router marker, setup
++34.7 ps and hold +14.1 ps at SS before the routed repair) gave on the extracted wires:
+
+=====================  ===================  ===================
+Figure                 SS                   FF
+=====================  ===================  ===================
+Insertion core/div2/4  338.9/350.1/343.3    222.3/225.3/232.3
+Skew core/div2/div4    43.7/41.4/41.2       30.8/25.6/33.4
+Worst pair             44.7 ps              32.2 ps
+=====================  ===================  ===================
+
+The routed clk_core insertion is 11.1 ps under its limit and 10.8 ps under the tree's estimate.
+The worst pair, from the phase counter ``u_clock_reset.phase[1]`` on the ungated clk_core tree
+to the clk_div2 register ``u_mapper.u_store.read_macro[2]``, is over 40 ps before the clock
+trim of the routed repair, which acts on pairs over 34 ps.
 
 The pin
 -------
@@ -76,6 +90,7 @@ the SLVT copies and the balance of ``e5``. Its figures are in ``signoff5.rst``.
 Not done
 --------
 
-The routed figures of ``e5`` (west pin) were taken only as far as this record says. No
+Run ``e5`` (west pin) was taken to the detailed route and the slow session of the routed
+repair only; it has no sign-off. No
 crosstalk analysis is made on the clock nets (design review C5), and no shielding or spacing
 rule is applied to them.

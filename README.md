@@ -8,9 +8,11 @@ merges the control REs with the data sections that the fronthaul unpacker delive
 ASAP7 block with 14 SRAM macros, clocked at 1.125 GHz with on-block ÷2 and ÷4 clocks, and it is
 built here at `NUM_CARRIERS` = 2 (see `runs/synthesis-count.rst`).
 
-![Routed block, run signoff4](runs/layout.png)
+![Routed block, run signoff5t](runs/layout.png)
 
 Release **1.0** (tag `v1.0`) is this block as built by run `signoff4` (`runs/release-1.0.rst`).
+Since then `clk_core` enters at the middle of the east edge and the clock tree has changed
+(`runs/insertion.rst`). That design is not released, and its views have not been built.
 
 The design is described in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, and the review findings with their fixes in `doc/design_review.rst`.
@@ -19,41 +21,42 @@ what each hand-off view holds.
 
 ## Status
 
-The block is **not signed off**, because one target of the project's own scripts is missed.
-`make signoff` ran from a clean checkout (run `signoff4`, `runs/signoff4.rst`): commit 815e080
-to the detailed route, and commit 7790722, which changes only the repair script on the routed
-block, from the repair on. The sign-off command ended **SIGNOFF PASS** (28 checks passed, none
-pending). Of the own scripts, scan shift, four-state, SLVT share, outline and idle power pass,
-and the clock tree report fails on one figure:
+The block is **not signed off**. The latest runs are recorded in `runs/signoff5.rst`:
 
-- clk_core insertion is 405.5 ps at SS against 350 ps. The branch balance brings clk_core to the
-  latest arrival of the core family, and the trunk from the south pin, two gate stages and five
-  H-tree stages take about 335 ps before any balance (`runs/closure.rst`). Two attempts did not
-  close it (runs `x1` and `quad`). It stands in `signoff/pending`.
+- Run `signoff5` is `make signoff` of commit 72d93c7 from a clean clone. The sign-off command
+  ended **SIGNOFF FAIL** on slack (setup -3.5 ps at SS on six output ports, hold -0.9 ps at SS on
+  one scan input) and electrical (signal slew up to 328.7 ps at SS on the output stream's slot
+  select net, limit 320 ps). Of the own scripts, the clock tree report failed on clk_core
+  insertion (353.9 ps at SS), and scan shift, four-state, SLVT share, outline and idle power
+  passed.
+- Run `signoff5t` is the routed database of `signoff5` taken through the routed repair of
+  commit 1ef417f, which removes balance cells on the branches over the insertion target, then
+  judged by the sign-off command and every own script. The sign-off command ended
+  **SIGNOFF FAIL** on electrical alone: signal slew up to 322.2 ps at SS and 354.0 ps at FF on
+  the loads of one BUFx24 of 80 loads. Every own script passed, the clock tree report with
+  clk_core insertion at 343.9 ps at SS. `signoff5t` is not a single `make signoff`, and a
+  `make signoff` of commit 1ef417f was not run.
 
-What is closed since run `signoff3`: signal slew at the test-enable pins (now buffer trees of
-their own), setup at SS (+29.1 ps, with the pointer copies of the data FIFO head), the
-launch/capture pairs (32.5 ps at SS, with a clock trim on the routed wires), and the routed
-repair's hold buffers (242, against 3,778). `runs/closure.rst` records the runs behind each fix.
+Release 1.0 (run `signoff4`) ended SIGNOFF PASS and missed clk_core insertion (405.5 ps).
 
-The figures below come from run `signoff4` unless the row names another run.
+The figures below come from run `signoff5t` unless the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Planned size (`logic_cells`) | about 50,000 | 64,571 at 2 carriers | `signoff4`, synthesis |
-| Setup, both modes, SS/TT/FF, routed | no negative slack | func +29.1 ps at SS, +147.6 ps at TT, +215.9 ps at FF; shift +5.8 ns and more | sign-off |
-| Hold, both modes, SS/TT/FF, routed | no negative slack | worst +3.9 ps (FF, both modes), +18.0 ps at SS | sign-off |
+| Setup, both modes, SS/TT/FF, routed | no negative slack | func +6.7 ps at SS, +89.3 ps at TT, +128.2 ps at FF; shift +5.67 ns and more | sign-off |
+| Hold, both modes, SS/TT/FF, routed | no negative slack | worst +0.4 ps (SS, both modes), +0.7 ps at FF | sign-off |
 | Starting utilization | 53% | 53.15% | `scripts/utilization_outline.tcl` |
 | Outline | 1.6:1, long sides west and east | die 154.224 × 246.780 µm (1.6001) | floorplan |
 | Signal routing | M1 to M7 | M2 to M7, no router marker, no judged DRC deck marker | sign-off |
-| Signal slew | 320 ps | 297.9 ps at SS | sign-off |
-| SLVT share | at most 28% of cells | 6.5% | `scripts/slvt_share.tcl` |
-| Skew within each clock | 80 ps | at SS 51.5 (clk_core), 50.6 (clk_div2), 46.7 (clk_div4), 54.2 (clk_fh), 6.6 ps (hclk); at FF at most 33.4 ps | `scripts/clock_tree_report.tcl` |
-| Insertion delay | 350 ps clk_core, 420 ps divided | 405.5, 403.3 and 401.1 ps at SS; 267.4, 263.1 and 267.1 ps at FF | `scripts/clock_tree_report.tcl`, **miss** on clk_core at SS |
-| Launch/capture pairs in the core family | 40 ps | 32.5 ps at SS, 21.6 ps at FF | `scripts/clock_tree_report.tcl` |
-| Clock pin slew | 60 ps at TT | 54.9 ps | sign-off |
-| Idle power against full load | at most 15% | 12.2% (1.857 against 15.274 mW) | `scripts/idle_power.sh` |
-| Static IR drop | 3% per rail | 1.13% (7.92 mV, VDD), 1.15% (8.03 mV, VSS) | sign-off |
+| Signal slew | 320 ps | 322.2 ps at SS (12 pins over), 354.0 ps at FF (75 pins over) | sign-off, **miss** |
+| SLVT share | at most 28% of cells | 10.1% | `scripts/slvt_share.tcl` |
+| Skew within each clock | 80 ps | at SS 41.6 (clk_core), 41.6 (clk_div2), 42.7 (clk_div4), 68.7 (clk_fh), 21.3 ps (hclk); at FF at most 31.6 ps | `scripts/clock_tree_report.tcl` |
+| Insertion delay | 350 ps clk_core, 420 ps divided | 343.9, 344.9 and 349.4 ps at SS; 227.7, 230.0 and 231.7 ps at FF | `scripts/clock_tree_report.tcl`; 353.9 ps on clk_core in `signoff5`, **miss** |
+| Launch/capture pairs in the core family | 40 ps | 29.9 ps at SS, 18.9 ps at FF | `scripts/clock_tree_report.tcl` |
+| Clock pin slew | 60 ps at TT | 53.4 ps | sign-off |
+| Idle power against full load | at most 15% | 13.1% (2.097 against 15.979 mW) | `scripts/idle_power.sh` |
+| Static IR drop | 3% per rail | 1.12% (7.85 mV, VDD), 1.22% (8.54 mV, VSS) | sign-off |
 | Coding time (`code_time_ns`) | at most 8,000 ns | 2,442.7 ns at 2 carriers, full load (missed at 2,429.4 ns) | bench, workload |
 | Symbol strobe to first RE | at most 16 clk_core cycles | 3 | bench, workload |
 
@@ -142,27 +145,36 @@ are not counted.
   untouched net. The second route takes about 30 minutes and 20 GB. The clock wires move with
   it, but on run `signoff3` the worst pair changed by 0.5 ps from the first route to the final
   database.
-- The clock tree misses clk_core insertion by 55.5 ps at SS (405.5 against 350 ps). The trunk
-  from the south pin takes about 75 ps, the cluster gate 45 ps, the H-tree root and four levels
-  137 ps, the grouped level and leaf 48 ps and the unit gate 30 ps, and the balance then brings
-  every branch to the latest arrival of the family. Fewer H-tree stages with four branches each
-  made the divided clocks later (run `quad`), and a cluster gate that drives the first level
-  itself gained nothing (run `x1`, `runs/ctsfix4.rst`). A clk_core pin at the midpoint of the
-  west or east edge would shorten the trunk from 123 to 77 µm; it was not built.
-- At the tree, the worst setup class ends at the clock-gating checks of the copied unit gates:
-  one enable net reaches up to ten copies of a gate across the core (245 ps of slew on the tree
-  estimate), and each copy is clocked about 125 ps before its registers. It had +7.9 ps at the
-  tree in run `signoff4`, against an aim of +30 ps, and the routed block meets setup with
-  +29.1 ps.
+- clk_core insertion met its limit only through the insertion trim on the routed block (run
+  `signoff5t`, 343.9 ps at SS). The balance is set on estimated wires, and on the routed wires of
+  `signoff5` 278 clk_core sinks behind a balance cell came out over 344 ps, up to 355.2 ps. The
+  trim removes the balance cell nearest to each late register and routes the joined nets again
+  (25 cells in `signoff5t`), which leaves those branches up to 30 ps earlier. The distribution's
+  own latest sink is about 5 ps under the limit at the tree (`doc/specification.rst`, Clock
+  trees), so the tree has little margin.
+- The east output pins stand in two groups on either side of the `clk_core` pin. In `signoff5`
+  the output stream's slot select then reached its loads through one BUFx24 of 118 loads and
+  missed setup by 3.5 ps and the slew limit at 38 pins; `signoff5t` met setup on it (+6.7 ps at
+  SS) but broke the slew limit on another BUFx24 of 80 loads, by 2.2 ps at SS and 34.0 ps at FF.
+  The routed repair repairs slew at SS only, with a 10% margin, and the block is routed again
+  after it. Neither was fixed.
+- clk_fh skew is 68.7 ps at SS in run `signoff5t` (limit 80 ps), against 54.2 ps in `signoff4`,
+  and its latest sink 291.0 ps against 261.9 ps. The clk_fh tree is now balanced after
+  legalization like the family's; the rise was not analysed.
+- Hold at SS has 0.4 ps left in `signoff5t` (a scan input), because the routed repair repairs
+  hold at FF only.
+- At the tree the worst setup is +11.4 ps in run `signoff5`, against an aim of +30 ps; the
+  worst class there is the clock-gating checks of the copied unit gates, whose enable net
+  reaches up to ten copies across the core.
 - Hold is repaired before routing with a 10 ps margin, which added 10,892 buffers in run
   `signoff4`, nearly all on scan inputs, so that the routed repair stays small (242 buffers).
 - `scan_en` and `test_mode` have buffer trees of their own with 2,674 buffers and 15 repeaters;
   they switch only between modes.
 - The own clock tree report takes insertion as the late arrival with the 5% OCV derate of the
   SDC on cell delays, so its insertion and skew figures are that much above the nominal delays.
-- The clock tree of run `signoff4` draws 9.8 mW at full load against 5.6 mW for the tree of run
-  `signoff2`, and idle standard-cell power is 1.86 mW against 1.60 mW; the ratio (12.2%) passes
-  because full load rose too. The worst IR drop sits at the H-tree's first level.
+- The clock group of run `signoff5t` draws 10.5 mW at full load against 5.6 mW for the tree of
+  run `signoff2`, and idle standard-cell power is 2.10 mW against 1.60 mW; the ratio (13.1%)
+  passes because full load rose too. The SLVT unit gate copies leak about 0.07 mW of it.
 - The AHB slave's state and response registers take the raw `hresetn` level, so that a transfer
   in the first cycle after the release is taken. The crossing check takes this on its stated
   reason (scheme other) and does not verify it.
