@@ -225,7 +225,7 @@ are recorded in the clk_core insertion record of the run records.
        the output stream, about 74 µm from the cluster. The iFFT beyond that
        edge runs on clk_core.
      - pin side check of the floorplan script (fails on the south pin of
-       ``signoff4``); release run ``signoff5``
+       ``signoff4``); runs ``signoff5`` and ``signoff5t``
    * - C2
      - If one leaf drove both unit gate copies and ungated registers, a delay
        at the branch input would leave the registers early by the gate's own
@@ -246,8 +246,10 @@ are recorded in the clk_core insertion record of the run records.
      - The balance now runs after legalization and the leaf splits, and the
        budget line of 5 ps is for the legalization after it. The margin left
        is 5 ps, so the routed figure decides.
-     - per-sink insertion on extracted wires in the clock tree report of
-       ``signoff5``
+     - clock tree report of ``signoff5`` on the routed wires: 353.9 ps on
+       clk_core, so the case occurred. The routed repair now removes the
+       balance cell nearest to each register over 344 ps, and run
+       ``signoff5t`` read 343.9 ps
    * - C4
      - H-tree branch points and taps at fixed fractions of the core can fall on
        SRAMs, and the cluster shares the channel between the quadruplet
@@ -272,7 +274,9 @@ are recorded in the clk_core insertion record of the run records.
      - moderate
      - None needed for the change. The port budgets of the SDC count from the
        mean clock arrival, so a lower insertion does not shorten them.
-     - sign-off setup slack of ``signoff5`` on the ``out_`` ports
+     - sign-off of ``signoff5``: -3.5 ps on six ``out_`` ports, from the
+       buffering of the output slot select, not from insertion (run records,
+       Runs signoff5 and signoff5t); +6.7 ps in ``signoff5t``
    * - C7
      - The balance is built at SS with LVT cells, so padded branches can run
        early at FF against wire-dominated far branches.
@@ -287,7 +291,7 @@ are recorded in the clk_core insertion record of the run records.
      - None. The SLVT copies leak about 21 nW more each than LVT at TT, about
        0.07 mW for the 3,268 gates of run ``e1``, against 1.857 mW of idle
        power in ``signoff4``.
-     - idle power script of ``signoff5``
+     - idle power script: 13.1% in ``signoff5`` and ``signoff5t``
    * - C9
      - Scan shift is not covered by the clock measurements, and a chain
        crossing from clk_fh or hclk into the family would see the insertion
@@ -295,7 +299,9 @@ are recorded in the clk_core insertion record of the run records.
      - moderate
      - None needed. Every chain stays within one clock domain, and both modes
        are timed by sign-off at every corner.
-     - sign-off slack of ``signoff5`` in mode ``shift``; scan shift script
+     - sign-off of ``signoff5``: hold -0.9 ps at SS in both modes on one
+       path from ``scan_in[30]``, within one domain; +0.4 ps in
+       ``signoff5t``; scan shift script passes in both
    * - C10
      - A transfer from clk_div2 or clk_div4 into a clk_core crossing register
        while the clk_core gate is closed could be lost.
@@ -309,20 +315,21 @@ are recorded in the clk_core insertion record of the run records.
        clk_div2 to clk_core path across it has no stated budget.
      - minor
      - None. These paths are timed by sign-off.
-     - sign-off setup slack of ``signoff5``
+     - sign-off setup of ``signoff5`` and ``signoff5t``: register paths
+       met, and only output ports missed in ``signoff5``
    * - C12
      - The budget depends on SLVT copies, and the SLVT share was not given.
      - minor
      - None. The share was 6.5% in ``signoff4``, and the copies add about
        4 points.
-     - SLVT share script of ``signoff5``
+     - SLVT share script: 10.1% in ``signoff5`` and ``signoff5t``
    * - C13
      - The clk_core port transition and the clock pin slew limit were not
        stated, so the slew along the trunk could not be checked.
      - minor
      - None. The SDC drives the clock ports from a BUFx4 RVT cell, and clock
        pin slew is judged by sign-off (60 ps at TT).
-     - sign-off electrical check of ``signoff5``
+     - sign-off: clock pin slew 53.4 ps at TT in ``signoff5t``
    * - C14
      - SRAM clock pin figures rest on typical-only views.
      - minor
