@@ -79,8 +79,8 @@ $(RUN_DIR)/6_global_place.odb: $(RUN_DIR)/5_pdn.odb flow/global_place.tcl flow/r
 $(RUN_DIR)/6_1_stitch.odb: $(RUN_DIR)/6_global_place.odb flow/stitch.tcl $(STAGE_DEPS)
 	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(RUN_DIR)/logs/6_1_stitch.log
 
-$(RUN_DIR)/7_detail_place.odb: $(RUN_DIR)/6_1_stitch.odb flow/detail_place.tcl flow/report.tcl $(STAGE_DEPS)
-	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(RUN_DIR)/logs/7_detail_place.log
+$(RUN_DIR)/7_detail_place.odb: $(RUN_DIR)/6_1_stitch.odb flow/detail_place.tcl flow/fanout_split.tcl flow/groups.tcl flow/report.tcl $(STAGE_DEPS)
+	DONT_USE="$(DONT_USE)" $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(RUN_DIR)/logs/7_detail_place.log
 
 clean_flow:
 	rm -rf $(RUN_DIR)

@@ -994,11 +994,28 @@ setup at SS, hold at SS with a 10 ps margin and then at FF alone with a 10 ps
 margin. The routed wires differ from the estimate, so the routed block is
 repaired once more on its extracted wires, in two sessions of one corner each.
 The SS session first trims the clock tree (below), then repairs slew and load
-with a 10% margin and setup with a 20 ps margin. The FF session repairs hold in
-both modes (with ``scan_en`` free) to an 8 ps margin, and then the block is
-routed again from its updated guides, because the detailed router of this
-release cannot route a patch on a routed block. A changed net is estimated from
+with a 10% margin, setup with a 20 ps margin and hold with a 5 ps margin. The FF
+session repairs hold in both modes (with ``scan_en`` free) to an 8 ps margin,
+and then the block is routed again from its updated guides, because the
+detailed router of this release cannot route a patch on a routed block. A changed net is estimated from
 its placement during the repair, since its extracted load no longer applies.
+The slew repair there does not act on the extracted wires: on the first route
+of run signoff5, the 80-load net of run signoff5t gave 295.6 ps at SS (above
+the 288 ps that the 10% margin allows), and the repair left it as it was. Slew
+is therefore kept short before routing (below).
+
+After the slew repair of the placed block, every signal net of more than 32
+loads is cut into groups of at most 24 loads within 30 µm of half-perimeter,
+each behind a BUFx4f at its centre; clock and test-enable nets have trees of
+their own. The slew repair had given such nets one strong buffer at the driver:
+in run signoff5 a BUFx24 drove the 118 loads of the output stream's slot select
+and missed setup by 3.5 ps, and in run signoff5t another drove 80 loads along a
+5 × 35 µm column, where the routed wire gave the far pins 322 ps of slew at SS
+and 354 ps at FF (limit 320 ps) behind 10 ps at the driver. The placement
+estimate showed neither. The stock fanout repair, tried first with a limit of
+32 on the placement of run signoff5, chained its buffers one behind another
+(eight buffers on one path), and the worst slack before setup repair fell from
+−77 ps to −296 ps.
 
 The hold margin before routing is above the routed one by what routing moves
 most endpoints, so that the repair on the routed block stays small. Most hold

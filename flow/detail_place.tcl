@@ -3,6 +3,9 @@
 source $::env(PROJECT_DIR)/flow/load.tcl
 source $::env(PROJECT_DIR)/flow/report.tcl
 load_stage 6_1_stitch
+# Keep the repairs off the cells that the flow does not use
+# Without it, the fanout repair buffered nets with HB2xp67 delay cells (475 ps of slew at SS).
+set_dont_use $::env(DONT_USE)
 
 # Give every constant pin its own tie cell
 # Synthesis leaves one tie cell of each kind. Its TIEHI net reached 403 pins, the reset
@@ -15,6 +18,13 @@ foreach {cell port} [list TIEHIx1_ASAP7_75t_$flavour H TIELOx1_ASAP7_75t_$flavou
 
 # Repair slew, capacitance and fanout
 # scan_en reaches every flop and is buffered here like any other high-fanout net.
+estimate_parasitics -placement
+repair_design
+
+# Cut the high-fanout signal nets into local groups, and repair the nets above the groups
+source $::env(PROJECT_DIR)/flow/groups.tcl
+source $::env(PROJECT_DIR)/flow/fanout_split.tcl
+split_fanout_nets
 estimate_parasitics -placement
 repair_design
 

@@ -58,7 +58,10 @@ if {$corner eq "SS"} {
     # margin leaves room for the new routes. The case analysis on scan_en and test_mode is lifted
     # for the slew repair, because their nets switch in shift: in run signoff3 the copied unit
     # gates' SE pins on the test_mode tree saw 582 ps on the routed wires (limit 320 ps), which
-    # this session did not see while the case analysis held them.
+    # this session did not see while the case analysis held them. The repair does not judge
+    # every net on its extracted wires: on the first route of run signoff5 it left an 80-load
+    # net at 295.6 ps (above the 288 ps of the margin), so flow/fanout_split.tcl keeps such nets
+    # short before routing.
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 10 -cap_margin 10
     set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -67,6 +70,13 @@ if {$corner eq "SS"} {
     # slow corner, and for the second route. Those took 12.8 ps from this session's 11.1 ps in
     # run signoff3e (-1.7 ps at SS on one endpoint).
     repair_timing -setup -setup_margin 20
+
+    # Repair hold at the slow corner too
+    # Input paths from the scan ports meet a later capture clock at SS than at FF: run signoff5
+    # missed hold by 0.9 ps at SS on scan_in[30], while the fast session saw it met.
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 5
+    set_case_analysis 0 [get_ports scan_en]
 } else {
     # Repair hold at the fast corner in both modes
     # Lifting the case analysis on scan_en times the scan paths of the shift mode as well. The

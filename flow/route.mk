@@ -22,7 +22,7 @@ CTS_OPTIONS ?= GATE_GROUP_SIZE=16 GATE_TREES=0 OWN_TREE=2 BALANCE=tree BALANCE_P
 	CLUSTER_GATE=ICGx4_ASAP7_75t_SL GATE_MASTER=ICGx4_ASAP7_75t_SL TREE_ROOT_LOADS=3 \
 	TRUNK_CELL=BUFx16f_ASAP7_75t_SL HTREE_SECOND=1 HTREE_LEVELS=4
 
-$(RUN_DIR)/8_cts.odb: $(RUN_DIR)/7_detail_place.odb flow/cts.tcl flow/clock_cluster.tcl flow/clock_gates.tcl flow/clock_tree_build.tcl flow/clock_balance.tcl flow/test_tree.tcl flow/report.tcl flow/route.mk $(STAGE_DEPS)
+$(RUN_DIR)/8_cts.odb: $(RUN_DIR)/7_detail_place.odb flow/cts.tcl flow/clock_cluster.tcl flow/clock_gates.tcl flow/groups.tcl flow/clock_tree_build.tcl flow/clock_balance.tcl flow/test_tree.tcl flow/report.tcl flow/route.mk $(STAGE_DEPS)
 	$(ROUTE_ENV) $(CTS_OPTIONS) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(RUN_DIR)/logs/8_cts.log
 
 $(RUN_DIR)/9_global_route.odb: $(RUN_DIR)/8_cts.odb flow/global_route.tcl $(STAGE_DEPS)
