@@ -65,6 +65,13 @@ signoff5           2         repair        -0.5      0         +6.0       0    1
 signoff5           2         sign-off      -3.5      0         -0.9       0    FAIL, see signoff5.rst
 signoff5t          2         repair        -0.6      0         +6.9       0    15,430 cells
 signoff5t          2         sign-off      +6.7      0         +0.4       0    FAIL, see signoff5.rst
+fo1                2         clock tree    -338.4    -13,786   +9.4       \-   14,678 cells
+fs1                2         detail place  +21.2     0         \-         \-   not reported
+fs1                2         global route  +10.4     0         +10.0      0    14,798 cells
+signoff6           2         clock tree    +11.9     0         +8.8       \-   14,789 cells
+signoff6           2         detail route  +24.0     0         +4.6       0    15,574 cells
+signoff6           2         repair        +27.4     0         +8.5       0    15,602 cells
+signoff6           2         sign-off      +27.4     0         +2.9       0    PASS, see signoff6.rst
 =================  ========  ============  ========  ========  =========  ===  ====================
 
 The figure in parentheses is the global placer's overflow; from the global route on, the overflow
@@ -132,4 +139,9 @@ Records
   the own scripts of both. ``signoff5-signoff.txt``, ``signoff5t-signoff.txt``,
   ``signoff5-worst-paths.txt`` and ``signoff5t-worst-paths.txt`` hold their verdict lines and
   worst paths, ``layout.png`` and ``congestion.png`` are now drawn from ``signoff5t``, and
-  ``signoff.csv`` is written by its ``--record``.
+  ``signoff.csv`` was written by its ``--record``.
+- ``signoff6.rst``: ``make signoff`` of commit 1fe1e8d (run ``signoff6``), with the high-fanout
+  split before routing, the trial runs ``fo1``, ``fo2`` and ``fs1`` on the placement of
+  ``signoff5``, and the setup classes at the tree against ``signoff5``. ``signoff6-signoff.txt``
+  and ``signoff6-worst-paths.txt`` hold its verdict lines and worst paths, ``layout.png`` and
+  ``congestion.png`` are now drawn from it, and ``signoff.csv`` is written by its ``--record``.

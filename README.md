@@ -8,11 +8,11 @@ merges the control REs with the data sections that the fronthaul unpacker delive
 ASAP7 block with 14 SRAM macros, clocked at 1.125 GHz with on-block ÷2 and ÷4 clocks, and it is
 built here at `NUM_CARRIERS` = 2 (see `runs/synthesis-count.rst`).
 
-![Routed block, run signoff5t](runs/layout.png)
+![Routed block, run signoff6](runs/layout.png)
 
 Release **1.0** (tag `v1.0`) is this block as built by run `signoff4` (`runs/release-1.0.rst`).
-Since then `clk_core` enters at the middle of the east edge and the clock tree has changed
-(`runs/insertion.rst`). That design is not released, and its views have not been built.
+Since then `clk_core` enters at the middle of the east edge, the clock tree has changed
+(`runs/insertion.rst`), and high-fanout nets are split before routing (`runs/signoff6.rst`).
 
 The design is described in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, and the review findings with their fixes in `doc/design_review.rst`.
@@ -21,42 +21,33 @@ what each hand-off view holds.
 
 ## Status
 
-The block is **not signed off**. The latest runs are recorded in `runs/signoff5.rst`:
+Run `signoff6`, `make signoff` of commit 1fe1e8d from a clean clone (`runs/signoff6.rst`), ended
+**SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
+applicable), and every own script passed: scan shift, four-state, clock tree report (at SS and
+FF), SLVT share, outline and idle power. `signoff/pending` holds no row. The block as built by
+that run is signed off.
 
-- Run `signoff5` is `make signoff` of commit 72d93c7 from a clean clone. The sign-off command
-  ended **SIGNOFF FAIL** on slack (setup -3.5 ps at SS on six output ports, hold -0.9 ps at SS on
-  one scan input) and electrical (signal slew up to 328.7 ps at SS on the output stream's slot
-  select net, limit 320 ps). Of the own scripts, the clock tree report failed on clk_core
-  insertion (353.9 ps at SS), and scan shift, four-state, SLVT share, outline and idle power
-  passed.
-- Run `signoff5t` is the routed database of `signoff5` taken through the routed repair of
-  commit 1ef417f, which removes balance cells on the branches over the insertion target, then
-  judged by the sign-off command and every own script. The sign-off command ended
-  **SIGNOFF FAIL** on electrical alone: signal slew up to 322.2 ps at SS and 354.0 ps at FF on
-  the loads of one BUFx24 of 80 loads. Every own script passed, the clock tree report with
-  clk_core insertion at 343.9 ps at SS. `signoff5t` is not a single `make signoff`, and a
-  `make signoff` of commit 1ef417f was not run.
+The integration guide and `runs/views.rst` still describe release 1.0 (run `signoff4`); the
+clock latencies, pin positions and timing models of `signoff6` differ from them.
 
-Release 1.0 (run `signoff4`) ended SIGNOFF PASS and missed clk_core insertion (405.5 ps).
-
-The figures below come from run `signoff5t` unless the row names another run.
+The figures below come from run `signoff6` unless the row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Planned size (`logic_cells`) | about 50,000 | 64,571 at 2 carriers | `signoff4`, synthesis |
-| Setup, both modes, SS/TT/FF, routed | no negative slack | func +6.7 ps at SS, +89.3 ps at TT, +128.2 ps at FF; shift +5.67 ns and more | sign-off |
-| Hold, both modes, SS/TT/FF, routed | no negative slack | worst +0.4 ps (SS, both modes), +0.7 ps at FF | sign-off |
+| Setup, both modes, SS/TT/FF, routed | no negative slack | func +27.4 ps at SS, +178.7 ps at TT, +243.1 ps at FF; shift +5.68 ns and more | sign-off |
+| Hold, both modes, SS/TT/FF, routed | no negative slack | worst +2.9 ps (FF, both modes), +4.4 ps at SS, +5.3 ps at TT | sign-off |
 | Starting utilization | 53% | 53.15% | `scripts/utilization_outline.tcl` |
 | Outline | 1.6:1, long sides west and east | die 154.224 × 246.780 µm (1.6001) | floorplan |
 | Signal routing | M1 to M7 | M2 to M7, no router marker, no judged DRC deck marker | sign-off |
-| Signal slew | 320 ps | 322.2 ps at SS (12 pins over), 354.0 ps at FF (75 pins over) | sign-off, **miss** |
-| SLVT share | at most 28% of cells | 10.1% | `scripts/slvt_share.tcl` |
-| Skew within each clock | 80 ps | at SS 41.6 (clk_core), 41.6 (clk_div2), 42.7 (clk_div4), 68.7 (clk_fh), 21.3 ps (hclk); at FF at most 31.6 ps | `scripts/clock_tree_report.tcl` |
-| Insertion delay | 350 ps clk_core, 420 ps divided | 343.9, 344.9 and 349.4 ps at SS; 227.7, 230.0 and 231.7 ps at FF | `scripts/clock_tree_report.tcl`; 353.9 ps on clk_core in `signoff5`, **miss** |
-| Launch/capture pairs in the core family | 40 ps | 29.9 ps at SS, 18.9 ps at FF | `scripts/clock_tree_report.tcl` |
-| Clock pin slew | 60 ps at TT | 53.4 ps | sign-off |
-| Idle power against full load | at most 15% | 13.1% (2.097 against 15.979 mW) | `scripts/idle_power.sh` |
-| Static IR drop | 3% per rail | 1.12% (7.85 mV, VDD), 1.22% (8.54 mV, VSS) | sign-off |
+| Signal slew | 320 ps | 290.9 ps at SS, 263.5 ps at TT, 269.1 ps at FF, no pin over | sign-off |
+| SLVT share | at most 28% of cells | 9.9% (9,245 of 93,353) | `scripts/slvt_share.tcl` |
+| Skew within each clock | 80 ps | at SS 45.3 (clk_core), 42.0 (clk_div2), 43.6 (clk_div4), 74.0 (clk_fh), 21.3 ps (hclk); at FF at most 30.7 ps | `scripts/clock_tree_report.tcl` |
+| Insertion delay | 350 ps clk_core, 420 ps divided | 341.6, 340.1 and 352.0 ps at SS; 225.3, 225.4 and 233.7 ps at FF | `scripts/clock_tree_report.tcl` |
+| Launch/capture pairs in the core family | 40 ps | 30.8 ps at SS, 21.1 ps at FF | `scripts/clock_tree_report.tcl` |
+| Clock pin slew | 60 ps at TT | 51.6 ps | sign-off |
+| Idle power against full load | at most 15% | 13.1% (2.120 against 16.212 mW) | `scripts/idle_power.sh` |
+| Static IR drop | 3% per rail | 1.14% (7.99 mV, VDD), 1.25% (8.72 mV, VSS) | sign-off |
 | Coding time (`code_time_ns`) | at most 8,000 ns | 2,442.7 ns at 2 carriers, full load (missed at 2,429.4 ns) | bench, workload |
 | Symbol strobe to first RE | at most 16 clk_core cycles | 3 | bench, workload |
 
@@ -144,36 +135,37 @@ are not counted.
   `runs/closure.rst`), it counted 3.4 million markers in its first pass and stopped on an
   untouched net. The second route takes about 30 minutes and 20 GB. The clock wires move with
   it, but on run `signoff3` the worst pair changed by 0.5 ps from the first route to the final
-  database.
-- clk_core insertion met its limit only through the insertion trim on the routed block (run
-  `signoff5t`, 343.9 ps at SS). The balance is set on estimated wires, and on the routed wires of
-  `signoff5` 278 clk_core sinks behind a balance cell came out over 344 ps, up to 355.2 ps. The
-  trim removes the balance cell nearest to each late register and routes the joined nets again
-  (25 cells in `signoff5t`), which leaves those branches up to 30 ps earlier. The distribution's
-  own latest sink is about 5 ps under the limit at the tree (`doc/specification.rst`, Clock
-  trees), so the tree has little margin.
-- The east output pins stand in two groups on either side of the `clk_core` pin. In `signoff5`
-  the output stream's slot select then reached its loads through one BUFx24 of 118 loads and
-  missed setup by 3.5 ps and the slew limit at 38 pins; `signoff5t` met setup on it (+6.7 ps at
-  SS) but broke the slew limit on another BUFx24 of 80 loads, by 2.2 ps at SS and 34.0 ps at FF.
-  The routed repair repairs slew at SS only, with a 10% margin, and the block is routed again
-  after it. Neither was fixed.
-- clk_fh skew is 68.7 ps at SS in run `signoff5t` (limit 80 ps), against 54.2 ps in `signoff4`,
-  and its latest sink 291.0 ps against 261.9 ps. The clk_fh tree is now balanced after
-  legalization like the family's; the rise was not analysed.
-- Hold at SS has 0.4 ps left in `signoff5t` (a scan input), because the routed repair repairs
-  hold at FF only.
-- At the tree the worst setup is +11.4 ps in run `signoff5`, against an aim of +30 ps; the
-  worst class there is the clock-gating checks of the copied unit gates, whose enable net
-  reaches up to ten copies across the core.
+  database. In run `signoff6` the routed repair added 330 cells, and its second route moved the
+  clock wires as well.
+- clk_core insertion meets its limit through the insertion trim on the routed block (run
+  `signoff6`, 341.6 ps at SS, limit 350 ps). The balance is set on estimated wires, and on the
+  routed wires of `signoff6` 91 registers came out over their 344 ps target, by up to 3.1 ps
+  (280, by up to 11.2 ps, on the routed wires of `signoff5`). The trim removes the balance cell
+  nearest to each late register and routes the joined nets again (6 cells in `signoff6`, 25 in
+  `signoff5t`). The distribution's own latest sink is about 5 ps under the limit at the tree
+  (`doc/specification.rst`, Clock trees), so the tree has little margin.
+- Signal slew is held by the split of every signal net of more than 32 loads before routing
+  (`flow/fanout_split.tcl`), not by the routed repair, whose slew check does not judge every net
+  on its extracted wires: on the first route of `signoff5` it left an 80-load net at 295.6 ps
+  against its 288 ps margin, and that net failed sign-off after the second route (runs
+  `signoff5`, `signoff5t`). The worst signal slew of `signoff6` is 290.9 ps at SS against 320 ps.
+  Nets of up to 32 loads are not split.
+- clk_fh skew is 74.0 ps at SS in run `signoff6` (limit 80 ps), against 68.7 ps in `signoff5t`
+  and 54.2 ps in `signoff4`. The clk_fh tree is balanced after legalization like the family's;
+  the rise was not analysed.
+- Hold has 2.9 ps left at FF and 4.4 ps at SS in run `signoff6`.
+- At the tree the worst setup is +11.9 ps in run `signoff6`, against an aim of +30 ps; the
+  worst class there is the clock-gating check of the fetch slot registers' unit gates, whose
+  enable comes through a carry chain from `u_mapper.u_window_read.data_read[0]`
+  (`runs/signoff6.rst`). It was not changed. The routed block ended at +27.4 ps.
 - Hold is repaired before routing with a 10 ps margin, which added 10,892 buffers in run
   `signoff4`, nearly all on scan inputs, so that the routed repair stays small (242 buffers).
 - `scan_en` and `test_mode` have buffer trees of their own with 2,674 buffers and 15 repeaters;
   they switch only between modes.
 - The own clock tree report takes insertion as the late arrival with the 5% OCV derate of the
   SDC on cell delays, so its insertion and skew figures are that much above the nominal delays.
-- The clock group of run `signoff5t` draws 10.5 mW at full load against 5.6 mW for the tree of
-  run `signoff2`, and idle standard-cell power is 2.10 mW against 1.60 mW; the ratio (13.1%)
+- The clock group of run `signoff6` draws 10.5 mW at full load against 5.6 mW for the tree of
+  run `signoff2`, and idle standard-cell power is 2.12 mW against 1.60 mW; the ratio (13.1%)
   passes because full load rose too. The SLVT unit gate copies leak about 0.07 mW of it.
 - The AHB slave's state and response registers take the raw `hresetn` level, so that a transfer
   in the first cycle after the release is taken. The crossing check takes this on its stated
