@@ -225,7 +225,7 @@ are recorded in the clk_core insertion record of the run records.
        the output stream, about 74 µm from the cluster. The iFFT beyond that
        edge runs on clk_core.
      - pin side check of the floorplan script (fails on the south pin of
-       ``signoff4``); runs ``signoff5`` and ``signoff5t``
+       ``signoff4``); runs ``signoff5``, ``signoff5t`` and ``signoff6``
    * - C2
      - If one leaf drove both unit gate copies and ungated registers, a delay
        at the branch input would leave the registers early by the gate's own
@@ -249,7 +249,8 @@ are recorded in the clk_core insertion record of the run records.
      - clock tree report of ``signoff5`` on the routed wires: 353.9 ps on
        clk_core, so the case occurred. The routed repair now removes the
        balance cell nearest to each register over 344 ps, and run
-       ``signoff5t`` read 343.9 ps
+       ``signoff5t`` read 343.9 ps. The ``make signoff`` run ``signoff6``
+       read 341.6 ps after the trim removed 6 cells
    * - C4
      - H-tree branch points and taps at fixed fractions of the core can fall on
        SRAMs, and the cluster shares the channel between the quadruplet
@@ -276,7 +277,9 @@ are recorded in the clk_core insertion record of the run records.
        mean clock arrival, so a lower insertion does not shorten them.
      - sign-off of ``signoff5``: -3.5 ps on six ``out_`` ports, from the
        buffering of the output slot select, not from insertion (run records,
-       Runs signoff5 and signoff5t); +6.7 ps in ``signoff5t``
+       Runs signoff5 and signoff5t); +6.7 ps in ``signoff5t``, +27.4 ps in
+       ``signoff6``, where nets of more than 32 loads are split before
+       routing
    * - C7
      - The balance is built at SS with LVT cells, so padded branches can run
        early at FF against wire-dominated far branches.
@@ -291,7 +294,8 @@ are recorded in the clk_core insertion record of the run records.
      - None. The SLVT copies leak about 21 nW more each than LVT at TT, about
        0.07 mW for the 3,268 gates of run ``e1``, against 1.857 mW of idle
        power in ``signoff4``.
-     - idle power script: 13.1% in ``signoff5`` and ``signoff5t``
+     - idle power script: 13.1% in ``signoff5``, ``signoff5t`` and
+       ``signoff6``
    * - C9
      - Scan shift is not covered by the clock measurements, and a chain
        crossing from clk_fh or hclk into the family would see the insertion
@@ -301,7 +305,8 @@ are recorded in the clk_core insertion record of the run records.
        are timed by sign-off at every corner.
      - sign-off of ``signoff5``: hold -0.9 ps at SS in both modes on one
        path from ``scan_in[30]``, within one domain; +0.4 ps in
-       ``signoff5t``; scan shift script passes in both
+       ``signoff5t``; +4.4 ps in ``signoff6``, whose routed repair also
+       repairs hold at SS; scan shift script passes in all three
    * - C10
      - A transfer from clk_div2 or clk_div4 into a clk_core crossing register
        while the clk_core gate is closed could be lost.
@@ -322,14 +327,16 @@ are recorded in the clk_core insertion record of the run records.
      - minor
      - None. The share was 6.5% in ``signoff4``, and the copies add about
        4 points.
-     - SLVT share script: 10.1% in ``signoff5`` and ``signoff5t``
+     - SLVT share script: 10.1% in ``signoff5`` and ``signoff5t``, 9.9% in
+       ``signoff6``
    * - C13
      - The clk_core port transition and the clock pin slew limit were not
        stated, so the slew along the trunk could not be checked.
      - minor
      - None. The SDC drives the clock ports from a BUFx4 RVT cell, and clock
        pin slew is judged by sign-off (60 ps at TT).
-     - sign-off: clock pin slew 53.4 ps at TT in ``signoff5t``
+     - sign-off: clock pin slew 53.4 ps at TT in ``signoff5t``, 51.6 ps in
+       ``signoff6``
    * - C14
      - SRAM clock pin figures rest on typical-only views.
      - minor

@@ -7,15 +7,10 @@ its supply mesh on M8 and M9. It takes three clocks at its ports (``clk_core``, 
 connect, power and time the block in the chip. The ports, registers and port behaviour are
 specified in the interface description, and the design in the specification.
 
-Every figure below names the run that made it. They come from the release run ``signoff4``
-(commit 815e080 to the detailed route, 7790722 from the repair on), and the views quoted were
-built from its database, as the run record Hand-off views describes. Its clock tree misses the
-``clk_core`` insertion limit at SS (see Clocks).
-
-This guide is that of release 1.0. From commit 72d93c7 on, ``clk_core`` enters at the middle of
-the east edge, between the two halves of the output stream, and its insertion is lower (run
-records Runs signoff5 and signoff5t). Views of that design have not been built, so the pin
-coordinates and timing figures below do not apply to it.
+Every figure below names the run that made it. They come from run ``signoff6``, the release run
+of release 1.1 (commit 1fe1e8d, run records Run signoff6 and Release 1.1), and the views quoted
+were built from its database, as the run record Hand-off views describes. Its clock tree is
+within every skew, insertion and pair limit of the specification at SS, TT and FF.
 
 
 Outline and pins
@@ -24,7 +19,7 @@ Outline and pins
 The outline is fixed from RTL freeze on. Each pin is a rectangle of 0.084 × 0.024 µm at the
 edge, and pins of one group stand 0.144 µm apart with bit 0 at the lower coordinate. The
 coordinates are the pin centres from the block's lower left corner, read from the abstract of
-run ``signoff4``.
+run ``signoff6``.
 
 .. list-table:: Pins on the west edge, M4, by y (µm)
    :header-rows: 1
@@ -61,14 +56,22 @@ run ``signoff4``.
      - Clock
      - From
      - To
-   * - ``out_tdata[127:0]``
+   * - ``out_tdata[67:0]``
      - clk_core
      - 107.004
-     - 125.292
+     - 116.652
+   * - ``clk_core``
+     -
+     - 123.420
+     - 123.420
+   * - ``out_tdata[127:68]``
+     - clk_core
+     - 125.868
+     - 134.364
    * - ``out_tuser[4:0]``, ``out_tvalid``, ``out_tlast``, ``out_tready``
      - clk_core
-     - 125.436
-     - 126.444
+     - 134.508
+     - 135.516
 
 .. list-table:: Pins on the south edge, M5, by x (µm)
    :header-rows: 1
@@ -90,14 +93,14 @@ run ``signoff4``.
      - hclk
      - 55.596
      - 60.492
-   * - ``clk_core``, ``rst_core_n``
+   * - ``rst_core_n``
      -
-     - 77.340
-     - 77.484
+     - 77.052
+     - 77.052
    * - ``tmr_symbol``, ``tmr_subframe``
      - clk_core
-     - 77.628
-     - 77.772
+     - 77.196
+     - 77.340
 
 .. list-table:: Pins on the north edge, M5, by x (µm)
    :header-rows: 1
@@ -119,8 +122,10 @@ run ``signoff4``.
      - 76.620
      - 81.084
 
-That is 205 pins on the west edge, 136 on the east, 93 on the south and 66 on the north. Within
-each group the ports follow the order of the tables. The pin placement (``flow/pins.tcl``) keeps
+That is 205 pins on the west edge, 137 on the east, 92 on the south and 66 on the north. Within
+each group the ports follow the order of the tables. ``clk_core`` stands alone at the middle of
+the east edge, in the 9.2 µm between the two halves of the output stream, because that is the
+point of the outline nearest the block's clock gates. The pin placement (``flow/pins.tcl``) keeps
 each interface in a fixed stretch of its edge, so a later run can move a group within that
 stretch but not to another edge or layer.
 
@@ -130,24 +135,24 @@ Keep-outs
 
 The abstract obstructs every layer that the block draws on, M1 to M9 and the threshold
 implants, over the whole outline. You can therefore route nothing across the block and drop no
-strap or via onto it except on its supply pins. In run ``signoff4`` the block's cells and
-supply shapes stay about 2.15 µm inside the outline (the core margin is 2.16 µm), so your cells
-and straps may abut the outline. Inside, each SRAM has a 2 µm halo that no cell enters.
+strap or via onto it except on its supply pins. In run ``signoff6`` the block's cells and
+supply shapes stay at least 2.13 µm inside the outline (the core margin is 2.16 µm), so your
+cells and straps may abut the outline. Inside, each SRAM has a 2 µm halo that no cell enters.
 
 The block asks for no placement halo of its own. Size yours for the escape of the pin groups:
-in the abstract of run ``signoff4`` the densest are the 136 pins of ``sect_*`` in 19.4 µm on
-the west edge and the 136 pins of ``out_*`` in 19.4 µm on the east edge, on M4 at three tracks
-a pin.
+in the abstract of run ``signoff6`` the densest is the run of 136 pins of ``sect_*`` in 19.4 µm
+on the west edge. On the east edge ``out_*`` stands in two runs of 68 pins in 9.6 µm each. Both
+edges carry their pins on M4 at three tracks a pin.
 
 
 Clocks
 ------
 
 You supply ``clk_core``, ``clk_fh`` and ``hclk``. Each port drives one clock tree of the block.
-``clk_core`` enters on the south edge and reaches a cluster of three clock gates at the centre
-of the core. Two of them make ``clk_div2`` and ``clk_div4``, which pulse on every second and
-fourth ``clk_core`` edge and are used only inside the block. No port is timed against a divided
-clock, so you see them only as part of ``clk_core``'s internal timing.
+``clk_core`` enters at the middle of the east edge and reaches a cluster of three clock gates at
+the centre of the core. Two of them make ``clk_div2`` and ``clk_div4``, which pulse on every
+second and fourth ``clk_core`` edge and are used only inside the block. No port is timed against
+a divided clock, so you see them only as part of ``clk_core``'s internal timing.
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +162,7 @@ clock, so you see them only as part of ``clk_core``'s internal timing.
      - Period (ps)
      - Relation
    * - ``clk_core``
-     - south
+     - east
      - 888.889
      - chip PLL
    * - ``clk_fh``
@@ -173,7 +178,7 @@ The timing models give each port clock a clock tree path, the least and the larg
 its rising edge at the block's registers, from the port with an ideal edge. Your tree builder
 reads these to balance the block against your registers.
 
-.. list-table:: Clock tree paths in the timing models, rising edge, run ``signoff4`` (ps)
+.. list-table:: Clock tree paths in the timing models, rising edge, run ``signoff6`` (ps)
    :header-rows: 1
 
    * - Clock
@@ -184,26 +189,26 @@ reads these to balance the block against your registers.
      - FF min
      - FF max
    * - ``clk_core``
-     - 301.5
-     - 366.6
-     - 239.1
-     - 287.3
-     - 205.7
-     - 246.8
+     - 248.6
+     - 305.1
+     - 196.7
+     - 240.0
+     - 169.8
+     - 206.5
    * - ``clk_fh``
-     - 161.1
-     - 222.7
-     - 127.1
-     - 171.1
-     - 106.8
-     - 143.1
+     - 172.6
+     - 252.0
+     - 140.8
+     - 189.9
+     - 123.8
+     - 155.0
    * - ``hclk``
-     - 72.7
-     - 82.8
-     - 56.3
-     - 63.5
-     - 47.6
-     - 53.3
+     - 53.7
+     - 77.3
+     - 42.7
+     - 60.5
+     - 37.0
+     - 51.8
 
 The project's clock tree report (``scripts/clock_tree_report.tcl``) measures every clock at its
 registers, the divided ones included. The flow runs it at SS and FF, and the TT column comes from
@@ -211,7 +216,7 @@ the same script on the same database. It counts from the port with the SDC's ``B
 driver and takes the late arrival with the 5% OCV derate, so its figures are higher than the
 models'.
 
-.. list-table:: Late insertion from the clock tree report, run ``signoff4`` (ps)
+.. list-table:: Late insertion from the clock tree report, run ``signoff6`` (ps)
    :header-rows: 1
 
    * - Clock
@@ -219,28 +224,28 @@ models'.
      - TT
      - FF
    * - ``clk_core``
-     - 353.9 to 405.5
-     - 276.0 to 313.8
-     - 235.0 to 267.4
+     - 296.3 to 341.6
+     - 229.9 to 264.5
+     - 195.8 to 225.3
    * - ``clk_div2``
-     - 352.7 to 403.3
-     - 274.7 to 311.6
-     - 233.5 to 263.1
+     - 298.1 to 340.1
+     - 230.6 to 264.9
+     - 194.7 to 225.4
    * - ``clk_div4``
-     - 354.5 to 401.1
-     - 277.4 to 311.7
-     - 235.8 to 267.1
+     - 308.4 to 352.0
+     - 240.2 to 274.1
+     - 205.4 to 233.7
    * - ``clk_fh``
-     - 207.7 to 261.9
-     - 155.3 to 195.3
-     - 126.8 to 160.2
+     - 221.3 to 295.3
+     - 172.4 to 217.0
+     - 147.1 to 173.9
    * - ``hclk``
-     - 95.8 to 102.4
-     - 71.4 to 76.3
-     - 58.8 to 62.7
+     - 73.6 to 94.9
+     - 55.8 to 72.1
+     - 46.8 to 60.5
 
-Run ``signoff4`` misses the specification's 350 ps insertion limit on ``clk_core`` at SS
-(405.5 ps), so plan for that latency.
+At SS, ``clk_core`` arrives within the specification's 350 ps insertion limit (341.6 ps), and the
+divided clocks within their 420 ps.
 
 
 Port budgets
@@ -371,7 +376,7 @@ Test
 
 For scan you hold ``test_mode`` and ``scan_en`` at 1 and drive all three clock ports with the
 100 MHz shift clock. ``test_mode`` bypasses the dividers, so every core-family chain shifts on
-``clk_core``. The 32 chains of run ``signoff4`` (its scan stitching report) are:
+``clk_core``. The 32 chains of run ``signoff6`` (its scan stitching report) are:
 
 .. list-table::
    :header-rows: 1
@@ -381,12 +386,12 @@ For scan you hold ``test_mode`` and ``scan_en`` at 1 and drive all three clock p
      - Shift clock port
      - Chains
      - Flops a chain
-   * - 0, 4, 17
+   * - 1, 5, 16
      - clk_div2
      - ``clk_core``
      - 3
      - 674
-   * - 1 to 3, 5 to 16, 18 to 20
+   * - 0, 2 to 4, 6 to 15, 17 to 20
      - clk_div4
      - ``clk_core``
      - 18
@@ -416,7 +421,7 @@ its pattern inverted. Hold the resets inactive while the chains shift.
 Power
 -----
 
-.. list-table:: Supply pins, run ``signoff4``
+.. list-table:: Supply pins, run ``signoff6``
    :header-rows: 1
 
    * - Pin
@@ -434,9 +439,9 @@ with M5 and M7 straps over each SRAM. What is left to you is the supply of the M
 above (V9 and the Pad layer, or your bumps) along their length.
 
 The block's own static IR drop at TT, with the M9 straps held at the supply along their whole
-length and each SRAM counted at 1.5 mW, is 7.92 mV (1.13%) on VDD and 8.03 mV (1.15%) on VSS
-(run ``signoff4``, sign-off). Your drop up to the straps adds to it. If the chip holds 3% per
-rail from its bumps to the cells, 1.87% on VDD and 1.85% on VSS remain for your grid.
+length and each SRAM counted at 1.5 mW, is 7.99 mV (1.14%) on VDD and 8.72 mV (1.25%) on VSS
+(run ``signoff6``, sign-off). Your drop up to the straps adds to it. If the chip holds 3% per
+rail from its bumps to the cells, 1.86% on VDD and 1.75% on VSS remain for your grid.
 
 
 SRAM figures
@@ -479,8 +484,8 @@ models cover the ``func`` mode only, so time the ``shift`` mode flat with ``crg.
 ``crg_shift.sdc``.
 
 To rebuild the database from the repository, run ``make route RUN=<run>`` (synthesis to
-``final.odb`` and ``final.gds``, 2 h 11 min at ten threads in run ``signoff4``), then
-``make views RUN=<run>``, which took 2 min 43 s for run ``signoff4`` with up to three sessions at a
-time (``-j3``) and two threads each. To write the
-views of an existing run folder without remaking its stages, give make the absolute paths of
-its ``final.odb`` and ``final.gds`` with ``-o``.
+``final.odb`` and ``final.gds``, about 1 h 40 min at twelve threads in run ``signoff6``), then
+``make views RUN=<run>``, which took 2 min 42 s for run ``signoff6`` with up to three sessions at
+a time (``-j3``) and two threads each. To write the views of an existing run folder without
+remaking its stages, give make the absolute paths of its ``final.odb`` and ``final.gds`` with
+``-o``.

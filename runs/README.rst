@@ -128,9 +128,9 @@ Records
   clock trim and the insertion attempts (``setree``, ``ecotest``, ``ctsdiag``, ``quad``, ``tt``).
 - ``signoff4.rst``: ``make signoff`` of release 1.0, with the sign-off, the own scripts and the
   setup classes at the tree; ``signoff4-signoff.txt`` and ``signoff4-worst-paths.txt`` hold its
-  verdict lines and worst paths, and ``layout.png`` and ``congestion.png`` are now drawn from it.
-- ``views.rst``: what each hand-off view of run ``signoff4`` holds.
-- ``release-1.0.rst``: the release record.
+  verdict lines and worst paths, and ``layout.png`` and ``congestion.png`` were drawn from it then.
+- ``views.rst``: what each hand-off view holds, with the views of run ``signoff6``.
+- ``release-1.0.rst``: the release record of release 1.0 (run ``signoff4``).
 - ``insertion.rst``: the clk_core insertion runs ``e1`` to ``e5`` on the placement of
   ``signoff4`` (SLVT unit gate copies, a balance that does not overshoot, the pin at the middle
   of a die edge), and the choice of the east edge.
@@ -138,10 +138,12 @@ Records
   its routed database through the routed repair with the insertion trim, with the sign-off and
   the own scripts of both. ``signoff5-signoff.txt``, ``signoff5t-signoff.txt``,
   ``signoff5-worst-paths.txt`` and ``signoff5t-worst-paths.txt`` hold their verdict lines and
-  worst paths, ``layout.png`` and ``congestion.png`` are now drawn from ``signoff5t``, and
+  worst paths, ``layout.png`` and ``congestion.png`` were drawn from ``signoff5t`` then, and
   ``signoff.csv`` was written by its ``--record``.
 - ``signoff6.rst``: ``make signoff`` of commit 1fe1e8d (run ``signoff6``), with the high-fanout
   split before routing, the trial runs ``fo1``, ``fo2`` and ``fs1`` on the placement of
   ``signoff5``, and the setup classes at the tree against ``signoff5``. ``signoff6-signoff.txt``
   and ``signoff6-worst-paths.txt`` hold its verdict lines and worst paths, ``layout.png`` and
   ``congestion.png`` are now drawn from it, and ``signoff.csv`` is written by its ``--record``.
+- ``release-1.1.rst``: the release record of run ``signoff6``, with its views; ``views.rst`` now
+  describes the views of that run.

@@ -10,9 +10,11 @@ built here at `NUM_CARRIERS` = 2 (see `runs/synthesis-count.rst`).
 
 ![Routed block, run signoff6](runs/layout.png)
 
-Release **1.0** (tag `v1.0`) is this block as built by run `signoff4` (`runs/release-1.0.rst`).
-Since then `clk_core` enters at the middle of the east edge, the clock tree has changed
-(`runs/insertion.rst`), and high-fanout nets are split before routing (`runs/signoff6.rst`).
+Release **1.1** (tag `v1.1`) is this block as built by run `signoff6` (`runs/release-1.1.rst`),
+the first build that is signed off. Against release 1.0 (tag `v1.0`, run `signoff4`,
+`runs/release-1.0.rst`), `clk_core` enters at the middle of the east edge, the clock tree meets
+its insertion limit (`runs/insertion.rst`), and high-fanout nets are split before routing
+(`runs/signoff6.rst`). The RTL and constraints are unchanged.
 
 The design is described in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, and the review findings with their fixes in `doc/design_review.rst`.
@@ -27,8 +29,8 @@ applicable), and every own script passed: scan shift, four-state, clock tree rep
 FF), SLVT share, outline and idle power. `signoff/pending` holds no row. The block as built by
 that run is signed off.
 
-The integration guide and `runs/views.rst` still describe release 1.0 (run `signoff4`); the
-clock latencies, pin positions and timing models of `signoff6` differ from them.
+The integration guide and `runs/views.rst` describe release 1.1, with the views that
+`make views` built from the database of `signoff6`.
 
 The figures below come from run `signoff6` unless the row names another run.
 
