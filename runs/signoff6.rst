@@ -140,7 +140,14 @@ Not done
 
 - The routed repair still routes the whole block again after the fast session (``README.md``,
   weaknesses).
-- clk_fh skew rose to 74.0 ps at SS (limit 80 ps); it was not analysed.
+- clk_fh skew is 74.0 ps at SS (limit 80 ps). It was read after the run but not fixed. The skew
+  was 27.2 ps at the tree and 58.3 ps at global route (run ``fs1``, the same tree), and its
+  earliest sink moved from 278.9 to 221.3 ps while its latest stayed near 300 ps. The earliest
+  sinks hang on a branch whose second-level buffer drives a long wire (75.7 ps for that stage on
+  the routed wires of ``signoff6``), and the latest sink sits behind six balance cells (about
+  160 ps). The likely cause is that the balance padded the other branches to meet that branch as
+  estimated at the tree and the routed wire is faster than the estimate; the estimate of that
+  stage at the tree was not printed. The routed clock trim acts on the core family only.
 - Hold at FF has 2.9 ps left.
 - No crosstalk analysis was run.
 - The setup class of the fetch unit gates' enable was not changed.

@@ -153,8 +153,10 @@ are not counted.
   `signoff5`, `signoff5t`). The worst signal slew of `signoff6` is 290.9 ps at SS against 320 ps.
   Nets of up to 32 loads are not split.
 - clk_fh skew is 74.0 ps at SS in run `signoff6` (limit 80 ps), against 68.7 ps in `signoff5t`
-  and 54.2 ps in `signoff4`. The clk_fh tree is balanced after legalization like the family's;
-  the rise was not analysed.
+  and 54.2 ps in `signoff4`, and 27.2 ps at the tree. The earliest sinks hang on a branch with a
+  long wire that likely routes faster than its estimate at the tree, against which the other
+  branches were padded (`runs/signoff6.rst`). The routed clock trim acts on
+  the core family only. Not fixed.
 - Hold has 2.9 ps left at FF and 4.4 ps at SS in run `signoff6`.
 - At the tree the worst setup is +11.9 ps in run `signoff6`, against an aim of +30 ps; the
   worst class there is the clock-gating check of the fetch slot registers' unit gates, whose
