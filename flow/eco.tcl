@@ -73,18 +73,20 @@ if {$corner eq "SS"} {
 
     # Repair hold at the slow corner too
     # Input paths from the scan ports meet a later capture clock at SS than at FF: run signoff5
-    # missed hold by 0.9 ps at SS on scan_in[30], while the fast session saw it met.
+    # missed hold by 0.9 ps at SS on scan_in[30], while the fast session saw it met. The second
+    # route took 0.9 ps from the 5 ps margin of run signoff6, so the margin is 10 ps for a 5 ps aim.
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 5
+    repair_timing -hold -hold_margin 10
     set_case_analysis 0 [get_ports scan_en]
 } else {
     # Repair hold at the fast corner in both modes
     # Lifting the case analysis on scan_en times the scan paths of the shift mode as well. The
     # margin covers the change of the wires when the block is routed again (signoff3: 8 ps here
-    # left 1.7 ps at sign-off). The repair before routing leaves more than this margin, so that
-    # only the endpoints that routing moved most are repaired here.
+    # left 1.7 ps at sign-off, signoff6 2.9 ps, on fronthaul input ports). The aim is 5 ps at
+    # sign-off, so the margin is 12 ps. The repair before routing leaves 10 ps, so the endpoints
+    # between 10 and 12 ps are repaired here too, with those that routing moved.
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 8
+    repair_timing -hold -hold_margin 12
     set_case_analysis 0 [get_ports scan_en]
 }
 

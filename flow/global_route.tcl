@@ -3,7 +3,7 @@
 source $::env(PROJECT_DIR)/flow/load.tcl
 set ::clock_tree_built 1
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-load_stage [expr {$corner eq "SS" ? "8_cts" : "9_global_route"}] $corner
+load_stage [expr {$corner eq "SS" ? "8_1_restitch" : "9_global_route"}] $corner
 set_dont_use $::env(DONT_USE)
 set_wire_rc -clock -layer M5
 
@@ -38,11 +38,10 @@ if {$corner eq "SS"} {
 } else {
     # Repair hold at the fast corner
     # This session loads the fast corner alone, so the divided clocks get their own latency
-    # up to the cluster gates. The margin is above that of the repair on the routed block (8 ps)
-    # by what routing moves most endpoints. With 5 ps here, the routed block of run signoff3 had
-    # 3,811 endpoints under 8 ps, nearly all scan inputs, and that repair added 3,778 buffers,
-    # while about 220 had moved down by more than 2 ps. Each ps of margin here costs about 1,300
-    # buffers (4,990 endpoints under 5 ps and 14,381 under 12 ps in run setree).
+    # up to the cluster gates. With 5 ps here, the routed block of run signoff3 had 3,811
+    # endpoints under 8 ps, nearly all scan inputs, and the routed repair added 3,778 buffers.
+    # With the chains in tree order (flow/restitch.tcl) 903 endpoints are under 10 ps here, against
+    # 10,637 with the stitched order (runs rs1 and signoff6, runs/holdorder.rst).
     estimate_parasitics -global_routing
     global_route -start_incremental
     unset_case_analysis [get_ports scan_en]

@@ -3,9 +3,10 @@
 ROUTE_ENV = DONT_USE="$(DONT_USE)"
 CORNERS := SS TT FF
 
-.PHONY: cts global_route hold detail_route eco final route gds clock_tree_report pictures
+.PHONY: cts restitch global_route hold detail_route eco final route gds clock_tree_report pictures
 
 cts: $(RUN_DIR)/8_cts.odb
+restitch: $(RUN_DIR)/8_1_restitch.odb
 global_route: $(RUN_DIR)/9_global_route.odb
 hold: $(RUN_DIR)/9_1_hold.odb
 detail_route: $(RUN_DIR)/10_detail_route.odb
@@ -25,7 +26,11 @@ CTS_OPTIONS ?= GATE_GROUP_SIZE=16 GATE_TREES=0 OWN_TREE=2 BALANCE=tree BALANCE_P
 $(RUN_DIR)/8_cts.odb: $(RUN_DIR)/7_detail_place.odb flow/cts.tcl flow/clock_cluster.tcl flow/clock_gates.tcl flow/groups.tcl flow/clock_tree_build.tcl flow/clock_balance.tcl flow/test_tree.tcl flow/report.tcl flow/route.mk $(STAGE_DEPS)
 	$(ROUTE_ENV) $(CTS_OPTIONS) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(RUN_DIR)/logs/8_cts.log
 
-$(RUN_DIR)/9_global_route.odb: $(RUN_DIR)/8_cts.odb flow/global_route.tcl $(STAGE_DEPS)
+# Order the scan chains along the tree
+$(RUN_DIR)/8_1_restitch.odb: $(RUN_DIR)/8_cts.odb flow/restitch.tcl $(STAGE_DEPS)
+	$(OPENROAD) flow/restitch.tcl 2>&1 | tee $(RUN_DIR)/logs/8_1_restitch.log
+
+$(RUN_DIR)/9_global_route.odb: $(RUN_DIR)/8_1_restitch.odb flow/global_route.tcl $(STAGE_DEPS)
 	$(ROUTE_ENV) CORNER=SS $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(RUN_DIR)/logs/9_global_route.log
 
 # Hold is repaired in a session of its own with the fast corner alone

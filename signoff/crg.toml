@@ -120,6 +120,20 @@ scheme = "qualified"
 from = ["u_config.config_snapshot", "u_config_core.status_bits"]
 reason = "configuration and status words held stable while their handshake request is pending"
 
+# Aims of release 1.2 beyond the limits: the cell area without the hold buffers that the scan
+# chain order made, and margins on the routed block
+[[goal]]
+figure = "cell_area_um2"
+max = 15100
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
 [power]
 mode = "func"
 from_ns = "full_load_start_ns"
