@@ -15,7 +15,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 export PROJECT_DIR FLOW_HOME RUN_DIR THREADS ASAP7_USE_VT
 
-.PHONY: all synth floorplan scan taps pdn global_place stitch detail_place place early check ci lint picture clean_flow
+.PHONY: all synth floorplan scan taps pdn global_place stitch detail_place place early check ci lint picture floorplan_picture c10 clean_flow
 
 .DELETE_ON_ERROR:
 
@@ -105,6 +105,9 @@ ci:
 	status=0; \
 	echo "ci: lint of the RTL"; \
 	$(MAKE) lint || status=1; \
+	echo "ci: design review case C10 and the TIMER subframe reads"; \
+	$(MAKE) c10 || status=1; \
+	tests/subframe/run.sh || status=1; \
 	mkdir -p build; \
 	echo "ci: sign-off of lock, design, bench, coverage and mutants, beside the flow, log in $(CI_LOG)"; \
 	signoff run signoff/crg.toml -j 4 --only lock,design,bench,coverage,mutants >$(CI_LOG) 2>&1 & \
@@ -130,3 +133,15 @@ ci:
 picture: $(RUN_DIR)/7_detail_place.odb
 	ODB=$(RUN_DIR)/7_detail_place.odb OUT=$(RUN_DIR)/placement.txt $(OPENROAD) scripts/dump_placement.tcl
 	python3 scripts/placement_picture.py $(RUN_DIR)/placement.txt runs/placement.png
+
+# Draw the floorplan of a database
+# The picture shades 2 um bins by unit and draws the SRAMs, the upper clock tree levels and the pins.
+FLOORPLAN_ODB ?= $(RUN_DIR)/final.odb
+floorplan_picture: $(FLOORPLAN_ODB)
+	mkdir -p build
+	ODB=$(FLOORPLAN_ODB) OUT=build/floorplan.txt $(OPENROAD) scripts/dump_floorplan.tcl
+	python3 scripts/floorplan_picture.py build/floorplan.txt runs/floorplan.png
+
+# Check design review case C10 in every bench run of the sign-off
+c10:
+	tests/c10/run.sh

@@ -311,10 +311,15 @@ are recorded in the clk_core insertion record of the run records.
      - A transfer from clk_div2 or clk_div4 into a clk_core crossing register
        while the clk_core gate is closed could be lost.
      - moderate
-     - Not changed here. The gate enables are those of the specification
-       (Gates and dividers). No assertion for this case was added with this
-       change.
-     - not checked with this change
+     - None needed. The clk_core wake contains every term of the divided
+       wake, and the clk_div4 activity flag stays set for the clk_div4 period
+       after the last select, so the gate closes only after the last
+       transfer. ``tests/c10/run.sh`` binds a monitor into ``crg`` under the
+       testbench and fails on a transfer that arrives at a closed gate.
+     - ``tests/c10/run.sh`` on the RTL of ``signoff6``: no transfer at a closed
+       gate in all 12 bench runs of the sign-off (456 gate closings, the
+       gate closed at least 6 clk_core edges after the last transfer);
+       ``--broken`` fails with 36 lost transfers
    * - C11
      - The crossing registers span the window column, so the one-period
        clk_div2 to clk_core path across it has no stated budget.

@@ -1,7 +1,7 @@
 # crg sign-off run
 
 SIGNOFF_RUN ?= signoff
-SIGNOFF_STEPS := checkout flow signoff scan_shift four_state clock_tree slvt_share outline idle_power
+SIGNOFF_STEPS := checkout flow signoff scan_shift scan_check four_state c10 subframe clock_tree slvt_share outline idle_power
 METRICS_OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
 .PHONY: signoff $(addprefix signoff_,$(SIGNOFF_STEPS)) slvt_share outline idle_power
@@ -43,8 +43,18 @@ signoff_signoff:
 signoff_scan_shift:
 	$(MAKE) --no-print-directory -o $(RUN_DIR)/final.odb scan_shift RUN=$(RUN) SCAN_ODB=$(RUN_DIR)/final.odb
 
+# Hold the routed database to the floorplan and the scan chains, which the tree reordered
+signoff_scan_check:
+	$(MAKE) --no-print-directory -o $(RUN_DIR)/6_1_stitch.odb check RUN=$(RUN) CHECK_ODB=$(RUN_DIR)/final.odb
+
 signoff_four_state:
 	tests/four_state/run.sh
+
+signoff_c10:
+	tests/c10/run.sh
+
+signoff_subframe:
+	tests/subframe/run.sh
 
 signoff_clock_tree:
 	$(MAKE) --no-print-directory -o $(RUN_DIR)/final.odb clock_tree_report RUN=$(RUN)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Worst paths excerpt"""
+import pathlib
 import re
 import sys
 
@@ -8,9 +9,21 @@ if len(sys.argv) != 4:
     sys.exit("usage: worst_paths.py TIMING_FOLDER RUN OUTPUT")
 folder, run, output = sys.argv[1:]
 
+# Name the report folder relative to the repository
+# The sign-off writes its reports to build/signoff/LEVEL/timing of the checkout that runs it. A
+# copy kept outside this checkout is named by that place, so the record holds no machine folder.
+root = pathlib.Path(__file__).resolve().parent.parent
+timing = pathlib.Path(folder).resolve()
+if timing.is_relative_to(root):
+    shown = timing.relative_to(root)
+elif timing.name == "timing":
+    shown = pathlib.Path("build/signoff") / timing.parent.name / timing.name
+else:
+    sys.exit(f"worst paths: {folder} is outside the repository and is not a sign-off timing folder")
+
 lines = [
     f"Worst setup and hold path of each mode and corner, run {run} (routed, extracted).",
-    f"Written by scripts/worst_paths.py from the sign-off's timing reports in {folder}.",
+    f"Written by scripts/worst_paths.py from the sign-off's timing reports in {shown}.",
     "",
 ]
 
