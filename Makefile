@@ -15,7 +15,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 export PROJECT_DIR FLOW_HOME RUN_DIR THREADS ASAP7_USE_VT
 
-.PHONY: all synth floorplan scan taps pdn global_place stitch detail_place place early check ci lint picture floorplan_picture c10 clean_flow
+.PHONY: all synth floorplan scan taps pdn global_place stitch detail_place place early check ci lint picture floorplan_picture spares_picture c10 clean_flow
 
 .DELETE_ON_ERROR:
 
@@ -76,7 +76,7 @@ $(RUN_DIR)/6_global_place.odb: $(RUN_DIR)/5_pdn.odb flow/global_place.tcl flow/r
 	@echo "check: SDC names"
 	! grep -E 'STA-0(349|351|354|361|363|366)' $(RUN_DIR)/logs/6_global_place.log
 
-$(RUN_DIR)/6_1_stitch.odb: $(RUN_DIR)/6_global_place.odb flow/stitch.tcl $(STAGE_DEPS)
+$(RUN_DIR)/6_1_stitch.odb: $(RUN_DIR)/6_global_place.odb flow/stitch.tcl flow/spares.tcl $(STAGE_DEPS)
 	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(RUN_DIR)/logs/6_1_stitch.log
 
 $(RUN_DIR)/7_detail_place.odb: $(RUN_DIR)/6_1_stitch.odb flow/detail_place.tcl flow/fanout_split.tcl flow/groups.tcl flow/report.tcl $(STAGE_DEPS)
@@ -141,6 +141,12 @@ floorplan_picture: $(FLOORPLAN_ODB)
 	mkdir -p build
 	ODB=$(FLOORPLAN_ODB) OUT=build/floorplan.txt $(OPENROAD) scripts/dump_floorplan.tcl
 	python3 scripts/floorplan_picture.py build/floorplan.txt runs/floorplan.png
+
+# Mark the spare cells on the floorplan
+spares_picture: $(FLOORPLAN_ODB)
+	mkdir -p build
+	ODB=$(FLOORPLAN_ODB) OUT=build/floorplan.txt $(OPENROAD) scripts/dump_floorplan.tcl
+	python3 scripts/floorplan_picture.py --spares spare_ build/floorplan.txt runs/spares.png
 
 # Check design review case C10 in every bench run of the sign-off
 c10:

@@ -444,6 +444,54 @@ length and each SRAM counted at 1.5 mW, is 7.99 mV (1.14%) on VDD and 8.72 mV (1
 rail from its bumps to the cells, 1.86% on VDD and 1.75% on VSS remain for your grid.
 
 
+Spare cells for metal-only ECOs
+-------------------------------
+
+The flow places 50 groups of spare cells right after global placement, so that a logic fix can be
+made in the metal and via masks alone. Release 1.1 (run ``signoff6``) was built before them and
+holds none. Each group holds two INVx2, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x2
+and a BUFx2 in RVT, an SDFHx1 scan flop and a TIELOx1 in LVT. The groups stand on a grid of 5
+columns and 10 rows over the core, moved off the SRAMs and their halos. In run ``spares`` the
+farthest point of the standard-cell area, sampled every 2 µm on every fourth row, was 28.1 µm
+(Manhattan) from a group. The specification derives the count in its Floorplan section, and
+``runs/spares.png`` maps the groups of run ``spares``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Name
+   * - Cell
+     - ``spare_<column>_<row>_<role>``, column 0 to 4 from the west, row 0 to 9 from the south
+   * - Role
+     - ``flop``, ``tie``, ``inv_0``, ``inv_1``, ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``,
+       ``aoi22``, ``oai22``, ``xor2``, ``buf``
+   * - Tie net of the group
+     - ``spare_<column>_<row>_low``
+
+Every input of a group is on its tie net, the flop's CLK, SE and SI included, and every output is
+open. The gates, the tie and the tie net are dont_touch, and the flop is not. The spares are on no
+scan chain and on no clock tree, and the sign-off configuration needs no entry for them. OpenSTA's
+``check_setup`` counts the 50 tied flop clock pins as unclocked register pins.
+
+To use a spare cell on the routed database:
+
+#. Pick the group nearest the fix, from the map or from the cell locations of ``spare_*``.
+#. Clear dont_touch on the cell and on its group's tie net (``setDoNotTouch 0``), because odb
+   refuses to take a pin off a dont_touch net (ODB-0372).
+#. Take the inputs that the fix needs off the tie net and connect them and the output to the
+   functional nets. Leave the unused inputs tied.
+#. For the flop, connect CLK to the nearest leaf buffer of its clock's tree, and leave SE and SI
+   tied so that it stays off the chains. Check skew and the launch and capture pairs again with
+   ``make clock_tree_report``.
+#. Destroy the wires of the touched nets, route, and run the sign-off.
+
+No cell moves, so the base layers stay as they are. The detailed router of this release routes
+every net again on a routed block, as the ECO stage does (run record Runs eco1 to eco3), so every
+metal and via mask can change. Keeping the other masks needs a router that routes the touched nets
+alone.
+
+
 SRAM figures
 ------------
 

@@ -961,6 +961,87 @@ of the output stream, because the west edge abuts the fronthaul unpacker. Macro
 placement, halos, pin placement and the power grid are scripts that find their
 objects by name pattern and derive coordinates from the core.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let you change the logic after tape-out in the metal and via masks
+alone. They are placed right after global placement, at the start of scan
+stitching, in groups of 12 cells spread over the standard-cell area. A group
+must lie within 30 µm of any point of that area, counted as Manhattan distance
+because that is the length of wire a fix adds. A group at the centre of a
+w × h tile reaches the whole tile within (w + h) / 2. The core of 149.904 ×
+242.460 µm is cut into 5 columns of 29.98 µm and 10 rows of 24.25 µm, which
+gives 27.1 µm and leaves 2.9 µm for groups that must move off an SRAM. Nine
+rows (28.5 µm) would also do, but their middle row lies at the core's
+mid-height, where the clock cluster stands in the channel between the
+quadruplet columns, so the grid has ten. That makes 50 groups.
+
+A group is laid out over two adjacent rows, 2.59 µm long. Where the rows at a
+grid point cannot hold it, because an SRAM, its halo or a narrow channel is
+there, the group goes to the nearest pair of rows that can. This moved 16
+groups by more than 1 µm, 6 of them into the 6 µm channel between the
+quadruplet columns. The 2.3 µm channel between the east quadruplet column
+and the window column is too narrow for a group, and its rows hold the
+farthest point, 28.1 µm from a group. The cell mix follows the data flow: the
+coder's CRC, convolutional code and scrambling are XOR logic, the REG-map row
+select and the merge are multiplexers, and a missed pipeline stage needs a
+flop.
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - polarity, mux select
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - gating and decoding
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - gating and decoding
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - 2-to-1 multiplexer, with an inverter
+   * - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - 2-to-1 multiplexer, other polarity
+   * - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - parity, CRC and scrambling fixes
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - drive or delay
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - a register stage or state bit
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - holds every input of the group low
+
+The gates are RVT like most of the logic, and the flop and tie take the first
+threshold like the design's flops and ties. The 50 groups hold 600 cells and
+70.0 µm², which is 0.45% of the cell area of run ``signoff6``
+(15,620 µm² at sign-off). The gates, the tie and its net are dont_touch, so the tie and
+slew repairs leave them alone. The flop is not, because the tree builder stops
+on a dont_touch register (ODB-0370) once a fix clocks it. Its clock, D, SE and
+SI are tied low, so it adds no clock sink and no clock power, and the
+stitcher leaves every instance named ``spare_*`` off the chains. The timer
+counts the 50 tied clock pins as unclocked register pins, with no
+unconstrained endpoint.
+
+In run ``spares`` (scan stitching and detailed placement of this flow on the
+global placement of run ``signoff6``), detailed placement moved a spare cell
+by 1.03 µm at most, no cell entered an SRAM halo, and the setup and hold
+slack of every clock after detailed placement stayed within 0.1 ps of run
+``signoff6``. The early sign-off of the stitched database and the structure,
+equiv, crossings, placement, macros and grid checks of the placed one passed
+there. The routed checks (slack, clocks, electrical, routing, antenna, DRC,
+LVS, power and IR) and gatesim were not run with the spares. The map of the
+groups is ``runs/spares.png``.
+
 
 Power
 -----

@@ -3,6 +3,10 @@
 source $::env(PROJECT_DIR)/flow/load.tcl
 load_stage 6_global_place
 set block [ord::get_db_block]
+
+# Place the spare cells
+source $::env(PROJECT_DIR)/flow/spares.tcl
+
 set chain_count 32
 set domains {clk_core clk_div2 clk_div4 clk_fh hclk}
 
@@ -31,7 +35,7 @@ proc pin_clocks {iterm} {
 
 # Collect the scan flops by clock
 # A flop without a scan twin is accepted only as a stage of a reset synchronizer, which has an
-# asynchronous reset that no scan flop of the kit offers.
+# asynchronous reset that no scan flop of the kit offers. Spare flops stay off the chains.
 set flops [dict create]
 set unclocked [dict create]
 set fixed {}
@@ -40,6 +44,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock]} continue
     set name [$inst getName]
+    if {[string match spare_* $name]} continue
     set master_name [$master getName]
     if {[string match ICG* $master_name]} continue
     if {[$inst findITerm SI] eq "NULL"} {

@@ -65,6 +65,11 @@ hold WNS at FF, ``9_1_hold``         +1.5 ps       +8.0 ps
 cell area after ``9_1_hold``         15,574 µm²    14,769 µm²
 ===================================  ============  ==========
 
+The repair at the end of the tree stage (slow corner) already buffers scan inputs, since the
+case analysis on ``scan_en`` does not remove the SI checks: it added 1,396 hold buffers in
+``signoff6``. The restitch removes those of them that sat on the old links, so the database
+after ``9_1_hold`` holds 1,070 hold buffers in ``rs1`` against 12,155 in ``signoff6``.
+
 The cost is wire. The tree walk makes the hops between chain neighbours 7 µm long on average,
 against 2.1 µm for the placement order, and adds 114 mm (12%) to the global route. A trial that
 merged the flops of the gate copies below one leaf buffer into one set (2.7 times the stitched

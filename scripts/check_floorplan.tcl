@@ -49,9 +49,11 @@ set scan_db [odb::dbDatabase_create]
 odb::read_db $scan_db $scan_database
 set cell_area 0.0
 set macro_area 0.0
+set scan_spares 0
 foreach inst [[[$scan_db getChip] getBlock] getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[string match spare_* [$inst getName]]} { incr scan_spares }
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
     } else {
@@ -60,8 +62,8 @@ foreach inst [[[$scan_db getChip] getBlock] getInsts] {
 }
 odb::dbDatabase_destroy $scan_db
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-puts [format "check: starting utilization %.1f%% in %s (cells %.0f um2, SRAMs %.0f um2, core %.0f um2)" \
-    $utilization [file tail $scan_database] $cell_area $macro_area $core_area]
+puts [format "check: starting utilization %.1f%% in %s (cells %.0f um2 with %d spare cells, SRAMs %.0f um2, core %.0f um2)" \
+    $utilization [file tail $scan_database] $cell_area $scan_spares $macro_area $core_area]
 if {abs($utilization - 53.0) > 1.0} { fail [format "starting utilization %.1f%% is not 53%%" $utilization] }
 
 # Check SRAM lanes and orientation
@@ -118,6 +120,7 @@ foreach row [$block getRows] {
 puts "check: $rows_inside rows inside SRAM halos"
 if {$rows_inside} { fail "$rows_inside rows inside SRAM halos" }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set spares [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] spare_*]]
 set legal 1
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
@@ -132,7 +135,7 @@ if {$legal} {
         if {$intruders < 5} { puts "check: [$inst getName] inside the halo of $macro" }
         incr intruders
     }
-    puts "check: $intruders cells inside SRAM halos"
+    puts "check: $intruders cells inside SRAM halos, the $spares spare cells checked like the others"
     if {$intruders} { fail "$intruders cells inside SRAM halos" }
 } else {
     puts "check: cells are not legalized yet, so only the rows hold the halos"
@@ -182,28 +185,39 @@ puts "check: [dict size $buses] buses checked for bit order"
 
 # Check the routing layers
 # Signal wires must stay on M1 to M7. A database before routing has none.
+# The decoder's opcodes 0 to 3 start a path on a layer and 6 and 7 are vias, which leave the
+# path on the layer that getLayer then gives. Opcode 12 ends the wire.
 set high_wires 0
+set routed_nets 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > 7} { incr high_wires }
+    incr routed_nets
+    $decoder begin $wire
+    for {set opcode [$decoder next]} {$opcode != 12} {set opcode [$decoder next]} {
+        if {$opcode in {0 1 2 3 6 7} && [[$decoder getLayer] getRoutingLevel] > 7} { incr high_wires }
     }
 }
+puts "check: $routed_nets routed signal nets"
 puts "check: $high_wires signal wire shapes above M7"
 if {$high_wires} { fail "$high_wires signal wire shapes above M7" }
 
 # Check the flops without scan
 # Only the two stages of each reset synchronizer may stay without scan, because no scan flop
-# of the kit has an asynchronous reset.
+# of the kit has an asynchronous reset. Spare flops are scan flops that stay off the chains.
 set synchronizers {u_reset_core u_reset_h u_reset_h_core u_reset_core_h u_fifo_reset_core u_fifo_reset_fh}
 set scan_flops {}
+set spare_flops {}
 set fixed 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_flops $inst
+        continue
+    }
     if {[$inst findITerm SI] ne "NULL"} {
         lappend scan_flops $inst
         continue
@@ -219,7 +233,7 @@ foreach inst [$block getInsts] {
     }
     incr fixed
 }
-puts "check: [llength $scan_flops] scan flops, $fixed reset synchronizer flops without scan"
+puts "check: [llength $scan_flops] scan flops, $fixed reset synchronizer flops without scan, [llength $spare_flops] spare flops"
 
 # Find the driver of a net through buffers and inverters
 proc source_of {net} {
@@ -324,6 +338,11 @@ for {set index 0} {$index < $chain_count} {incr index} {
     if {![may_end_chain $last $clocks]} { fail "chain $index ends on [$last getName], which takes data from another clock or a reset" }
 }
 puts "check: [dict size $on_chain] scan flops on $chain_count chains"
+foreach inst $spare_flops {
+    if {![dict exists $on_chain [$inst getName]]} continue
+    fail "spare flop [$inst getName] is on chain [dict get $on_chain [$inst getName]]"
+    dict unset on_chain [$inst getName]
+}
 if {[dict size $on_chain] != [llength $scan_flops]} {
     fail "[expr {[llength $scan_flops] - [dict size $on_chain]}] scan flops are on no chain"
 }

@@ -27,3 +27,6 @@ puts [format "logic_cells   %d" [expr {$cells - $buffers - $ties}]]
 puts [format "flops         %d" $flops]
 puts [format "clock_gates   %d" $gates]
 puts [format "slvt_percent  %.1f" [expr {100.0 * $slvt / $cells}]]
+
+# Spare cells are placed after global placement, so no synthesis report holds any
+puts "spare_cells   0, placed after global placement"

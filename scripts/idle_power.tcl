@@ -32,6 +32,7 @@ read_db $::env(ODB)
 read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
 source $platform_dir/setRC.tcl
 puts "power: $::env(ODB) at the typical corner"
+puts "power: [llength [get_cells -quiet spare_*]] spare cells, counted in both windows like every other cell"
 
 # Find the parasitics
 # A routed database is extracted, and a placed one gets estimates from its placement.

@@ -47,9 +47,11 @@ set cell_area 0.0
 set macro_area 0.0
 set cells 0
 set macros 0
+set spares 0
 foreach inst [[[$scan_db getChip] getBlock] getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[string match spare_* [$inst getName]]} { incr spares }
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         incr macros
@@ -62,6 +64,7 @@ odb::dbDatabase_destroy $scan_db
 if {$cells == 0 || $macros == 0} { fail "$scan_database has $cells cells and $macros SRAMs" }
 puts [format "outline: %s %d cells %.1f um2, %d SRAMs %.1f um2" \
     [file tail $scan_database] $cells $cell_area $macros $macro_area]
+puts "outline: $spares spare cells among them, since the spares come after global placement"
 
 # Judge the utilization
 # The figure is judged as the whole percent that it rounds to.

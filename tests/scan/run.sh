@@ -57,9 +57,13 @@ awk -F'\t' 'NR > 1 { printf "%x\n", $3 }' "$chains" > "$work/lengths.hex"
 [ "$(wc -l < "$work/lengths.hex")" -eq 32 ] || { echo "scan: FAIL $chains does not list 32 chains"; exit 1; }
 awk -F'\t' 'NR > 1 { count[$2]++; flops[$2] += $3 } END { for (clock in count) printf "scan: %-9s %2d chains, %5d flops\n", clock, count[clock], flops[clock] }' "$chains" | sort
 
-# Check that the chains hold every scan flop of the netlist
-scan_flops=$(grep -cE '^ +SDFH' "$work/crg_logic.v" || true)
+# Check that the chains hold every scan flop of the netlist but the spares
+# Spare cells are named spare_*, and their flops stay off the chains with every input tied low.
+spares=$(grep -cE '^ +[A-Za-z0-9_]+ +spare_[A-Za-z0-9_]+ +\(' "$work/crg_logic.v" || true)
+spare_flops=$(grep -cE '^ +SDFH[A-Za-z0-9_]* +spare_' "$work/crg_logic.v" || true)
+scan_flops=$(( $(grep -cE '^ +SDFH' "$work/crg_logic.v" || true) - spare_flops ))
 listed=$(awk -F'\t' 'NR > 1 { total += $3 } END { print total }' "$chains")
+echo "scan: $spares spare cells in the netlist, $spare_flops of them scan flops off the chains"
 echo "scan: $scan_flops scan flops in the netlist, $listed on the listed chains"
 [ "$scan_flops" -eq "$listed" ] || { echo "scan: FAIL the chains do not hold every scan flop"; exit 1; }
 
