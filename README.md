@@ -100,14 +100,17 @@ when it cannot run.
 | Script | Target | Reads |
 |---|---|---|
 | `tests/scan/run.sh` (`make scan_shift`) | every scan chain returns a flushed pattern | the netlist of `SCAN_ODB` |
+| `scripts/check_floorplan.tcl` (`make check`) | utilization, keep-outs, pin sides, macro orientation, chains, routing layers | `6_1_stitch.odb` in CI, `final.odb` in `make signoff` (`CHECK_ODB`) |
 | `tests/four_state/run.sh` | no control output unknown after reset | the RTL, in Icarus |
+| `tests/c10/run.sh` (`make c10`) | no divided-clock transfer reaches a clk_core gated register at a closed gate (design review C10) | the RTL, in the 12 bench runs of the sign-off |
+| `tests/subframe/run.sh` | a TIMER read never returns a mixed subframe number | the configuration unit, in Icarus |
 | `scripts/clock_tree_report.tcl` | skew 80 ps, insertion 350/420 ps, launch/capture pairs 40 ps | `final.odb`, at SS and at FF |
 | `scripts/slvt_share.tcl` | SLVT at most 28% of cells | `final.odb` |
 | `scripts/utilization_outline.tcl` | starting utilization 53%, 1.6:1 outline | `2_floorplan.odb`, `3_scan.odb` |
 | `scripts/idle_power.sh` | idle standard-cell power at most 15% of full load | `final.odb` and the workload run |
 
 The SLVT share counts every standard cell that has a function, and leaves out taps, fill and
-decap. Idle power is measured on the netlist of the database: the cells are modelled from their
+decap. Every script counts the spare cells as it counts other cells, and prints their number. Idle power is measured on the netlist of the database: the cells are modelled from their
 Liberty functions, the testbench runs `+test=workload` on the netlist with Verilator, and a SAIF
 file of every cell pin is dumped for each window that the run marks. OpenSTA reads both at the
 typical corner, and the SRAMs' own power is left out. The simulation has no delays, so glitches
