@@ -26,6 +26,12 @@ set balance_max [expr {[info exists ::env(BALANCE_MAX)] ? $::env(BALANCE_MAX) : 
 set balance_fill [expr {[info exists ::env(BALANCE_FILL)] ? $::env(BALANCE_FILL) : 22.0}]
 set balance_mode round
 
+# BALANCE_FLOOR_CELL gives the floor passes a cell of their own, and the fill pass and any
+# SRAM clock pin keep the balance cell. A hold buffer HB1xp67 LVT ahead of a unit gate copy
+# (2.2 fF) delays about 34 ps at SS for less than half the internal energy of a BUFx2 LVT and
+# 0.31 fF of input against 0.52 (Liberty tables of the slow corner).
+set balance_floor_cell [expr {[info exists ::env(BALANCE_FLOOR_CELL)] ? $::env(BALANCE_FLOOR_CELL) : $balance_cell}]
+
 # Arrival of the rising edge at every register and SRAM clock pin, for the given clocks
 proc clock_pin_arrivals {clocks} {
     sta::worst_slack_cmd max
@@ -79,12 +85,13 @@ proc branch_latest {net arrivals} {
 
 # Put count balance cells ahead of one input pin
 proc delay_pin {iterm count} {
-    global balance_cell
+    global balance_cell balance_floor_cell balance_mode
     set inst [$iterm getInst]
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set cell [expr {$balance_mode eq "floor" && ![[$inst getMaster] isBlock] ? $balance_floor_cell : $balance_cell}]
     lassign [$inst getLocation] x y
     for {set i 0} {$i < $count} {incr i} {
-        insert_buffer -buffer_cell $balance_cell -load_pins $pin \
+        insert_buffer -buffer_cell $cell -load_pins $pin \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name clock_balance -net_name clock_balance_net
     }
@@ -147,7 +154,11 @@ proc balance_clock_trees {ports clocks {target {}} {mode round}} {
     foreach port $ports {
         set latest [expr {max($latest, [branch_latest [[$block findBTerm $port] getNet] $arrivals])}]
     }
-    if {$target eq ""} { set target $latest }
+    # BALANCE_OFFSET (ps) sets the target that far below the latest sink, so that the few
+    # latest branches are left as they are and the many a little earlier need no cell.
+    if {$target eq ""} {
+        set target [expr {$latest - ([info exists ::env(BALANCE_OFFSET)] ? $::env(BALANCE_OFFSET) : 0.0)}]
+    }
     set times [dict values $arrivals]
     puts [format "clock balance: %s, %d sinks from %.1f to %.1f ps, target %.1f ps" $clocks \
         [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $target]

@@ -15,8 +15,10 @@
 
 set trim_target [expr {[info exists ::env(TRIM_TARGET_PS)] ? $::env(TRIM_TARGET_PS) : 34.0}]
 set trim_family {clk_core clk_div2 clk_div4}
-set trim_faster [dict create BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L]
-set trim_slower [dict create BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L]
+set trim_faster [dict create BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L \
+    HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L]
+set trim_slower [dict create BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L \
+    HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L]
 
 # Late arrival of the rising edge at each register clock pin, by clock and register
 proc trim_insertions {} {
@@ -183,6 +185,67 @@ proc trim_insertion_limits {} {
             $round $over $worst [dict size $cells]]
         if {![dict size $cells]} break
         # Drop the routed wires of both nets
+        set names {}
+        dict for {name inst} $cells {
+            foreach pin {A Y} {
+                set net [[$inst findITerm $pin] getNet]
+                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            }
+            lappend trim_joined_nets [[[$inst findITerm A] getNet] getName]
+            lappend names $name
+        }
+        remove_buffers {*}$names
+    }
+}
+# Bring the latest sinks of one clock within a skew target of its earliest
+# The branch balance pads every branch to the latest one as estimated at the tree. In run
+# signoff6 the clk_fh branch with the long second-level wire routed faster than its estimate, so
+# its sinks came 58 ps earlier than at the tree while the padded branches stayed near 300 ps:
+# 74.0 ps of skew at SS on the routed wires (27.2 ps at the tree, limit 80). Here every register
+# of the clock that arrives more than the target after the earliest one loses the balance cell
+# nearest to it, as in trim_insertion_limits, and the timer measures again. A register with no
+# balance cell on its path is left as it is, and the rounds stop when none is left to remove.
+proc trim_skew {clock target} {
+    global trim_joined_nets
+    for {set round 0} {$round < 4} {incr round} {
+        # Latest arrival of the clock at each of its registers, by database instance
+        sta::worst_slack_cmd max
+        set times [dict create]
+        foreach pin [all_registers -clock_pins] {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {[string match ICG* [[$inst getMaster] getName]]} continue
+            set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> found]} continue
+                if {$found ne $clock} continue
+                set time [expr {1e12 * ([$path arrival] - [[sta::find_clock $clock] time rise])}]
+                if {![dict exists $times $inst] || $time > [dict get $times $inst]} { dict set times $inst $time }
+            }
+            $paths finish
+        }
+        if {![dict size $times]} {
+            puts "clock trim: $clock has no register"
+            return
+        }
+        set earliest [tcl::mathfunc::min {*}[dict values $times]]
+        set latest [tcl::mathfunc::max {*}[dict values $times]]
+        set cells [dict create]
+        set over 0
+        set bare 0
+        dict for {inst time} $times {
+            if {$time <= $earliest + $target} continue
+            incr over
+            set balance [trim_balance_cells $inst]
+            if {![llength $balance]} {
+                incr bare
+                continue
+            }
+            dict set cells [[lindex $balance 0] getName] [lindex $balance 0]
+        }
+        puts [format "clock trim: %s skew round %d, sinks %.1f to %.1f ps, %d over %.1f ps after the earliest (%d without a balance cell), %d balance cells to remove" \
+            $clock $round $earliest $latest $over $target $bare [dict size $cells]]
+        if {![dict size $cells]} break
         set names {}
         dict for {name inst} $cells {
             foreach pin {A Y} {

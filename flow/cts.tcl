@@ -436,6 +436,38 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# Size the unit gates for their loads
+# GATE_SIZING=1 gives each unit gate and copy below the cluster the smallest ICG whose output
+# stays under about 45 ps of slew at SS for the capacitance it drives: from the slow-corner
+# Liberty tables at a 40 ps input slew, ICGx1 up to 4 fF, ICGx2 up to 8 fF, ICGx3 up to 11.5 fF,
+# ICGx4 above. A smaller gate takes less internal energy a transition (0.70, 0.82, 0.93 and
+# 1.05 of the same units), and a lightly loaded copy, which ran early and took a balance cell
+# ahead of it, is slowed by its own size instead. The balance below then pads what is left.
+if {[info exists ::env(GATE_SIZING)] && $::env(GATE_SIZING)} {
+    set gate_sizes {{4.0 ICGx1} {8.0 ICGx2} {11.5 ICGx3} {1e9 ICGx4}}
+    set gate_flavour [regsub {^ICGx[0-9]+_} $::env(GATE_MASTER) {}]
+    set resized [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        if {[lsearch -exact $cluster_gates $inst] >= 0} continue
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output eq "NULL"} continue
+        set net [sta::find_net [$output getName]]
+        set load [expr {1e15 * ([$net pin_capacitance [sta::cmd_scene] max] + [$net wire_capacitance [sta::cmd_scene] max])}]
+        foreach entry $gate_sizes {
+            lassign $entry limit size
+            if {$load <= $limit} break
+        }
+        set master ${size}_$gate_flavour
+        if {$master ne [[$inst getMaster] getName]} {
+            $inst swapMaster [$db findMaster $master]
+            dict incr resized $size
+        }
+    }
+    puts "cts: unit gates sized for their loads: $resized"
+    estimate_parasitics -placement
+}
+
 # Balance the branches on the legalized tree
 # Balanced before legalization and the leaf splits, the family reached 378.8 ps at the balance
 # and 401.1 ps at the end of the stage in run e1, from balance cells and leaves that moved after it.

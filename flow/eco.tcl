@@ -30,7 +30,12 @@ if {$corner eq "SS"} {
 }
 estimate_parasitics -placement
 read_spef $spef
-if {$corner eq "SS"} { trim_insertion_limits }
+if {$corner eq "SS"} {
+    trim_insertion_limits
+    # TRIM_FH_PS replaces the clk_fh skew target, which leaves 8 ps of the 60 ps aim to the
+    # second route.
+    trim_skew clk_fh [expr {[info exists ::env(TRIM_FH_PS)] ? $::env(TRIM_FH_PS) : 52.0}]
+}
 global_route -start_incremental
 
 # Reconnect one pin of each net that the insertion trim joined

@@ -4,7 +4,7 @@ SIGNOFF_RUN ?= signoff
 SIGNOFF_STEPS := checkout flow signoff scan_shift scan_check four_state c10 subframe clock_tree slvt_share outline idle_power
 METRICS_OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
-.PHONY: signoff $(addprefix signoff_,$(SIGNOFF_STEPS)) slvt_share outline idle_power
+.PHONY: signoff $(addprefix signoff_,$(SIGNOFF_STEPS)) slvt_share outline idle_power clock_power
 
 # Run every step even after a failure, and fail at the end
 # Each step runs with RUN set to the sign-off folder, which the flow step empties first, so no
@@ -81,3 +81,9 @@ outline:
 idle_power:
 	mkdir -p $(RUN_DIR)/logs
 	ODB=$(POWER_ODB) OUT=$(RUN_DIR)/power scripts/idle_power.sh 2>&1 | tee $(RUN_DIR)/logs/idle_power.log
+
+# Clock power by segment, from the output folder of idle_power (not part of make signoff)
+clock_power:
+	mkdir -p $(RUN_DIR)/logs
+	ODB=$(POWER_ODB) POWER_DIR=$(RUN_DIR)/power SAIF_SCOPE=crg_power_tb/bench/dut \
+		$(METRICS_OPENROAD) scripts/clock_power.tcl 2>&1 | tee $(RUN_DIR)/logs/clock_power.log
