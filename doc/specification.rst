@@ -586,7 +586,7 @@ placed together east of the cluster. Skew, insertion and the 40 ps pairs are
 measured by a project script in ``func`` mode at SS and FF.
 
 The flow builds the trees in this way. Each unit gate is copied once for each
-group of at most 16 of its registers within 40 µm, as an ICGx4 SLVT cell with
+group of at most 32 of its registers within 60 µm, as an ICGx4 SLVT cell with
 the gate's enable and test enable, placed at the group's centre, so that no unit
 gate drives a clock net across the core; the gating of every register is
 unchanged. Below each cluster gate, and below one root buffer beside the
@@ -595,15 +595,15 @@ cells spans the core. Its 16 taps drive grouped buffers, BUFx16f over at most 6
 loads within 80 µm and BUFx12f over at most 16 loads within 40 µm, which reach
 the copied gates and the registers. Once the tree is legalized and its
 overloaded leaves are split, each branch is delayed at its input, with BUFx2
-LVT cells of 20 to 30 ps each at SS, by what its latest sink lacks against the
-latest sink of the three family clocks together. A branch is everything below
-one input of a tree buffer, a cluster gate or a unit gate copy, and a leaf
-drives either registers or unit gate copies, never both. The balance never adds
-more than the lack, so the latest sink keeps the arrival that the distribution
-gives it, and the latest sink of every other branch ends at most 22 ps below
-it. Sinks inside one branch keep the spread that the distribution gives them. An SRAM clock pin has a
+LVT cells of 20 to 30 ps each at SS, by what its latest sink lacks against a
+target 15 ps below the latest sink of the three family clocks together. A branch
+is everything below one input of a tree buffer, a cluster gate or a unit gate
+copy, and a leaf drives either registers or unit gate copies, never both. The
+balance never adds more than the lack, so the latest sink keeps the arrival that
+the distribution gives it, a branch within 15 ps of it takes no cell, and the
+latest sink of every other branch ends at most 37 ps below it. Sinks inside one branch keep the spread that the distribution gives them. An SRAM clock pin has a
 buffer of its own and is delayed at the pin. clk_fh and hclk get grouped trees
-of the same buffers, each balanced to its own latest sink.
+of the same buffers, each balanced in the same way against its own latest sink.
 
 The insertion limit on clk_core therefore binds the latest sink of the whole
 family, which is a clk_div4 register behind a unit gate far from the centre.
