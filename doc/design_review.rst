@@ -348,3 +348,84 @@ are recorded in the clk_core insertion record of the run records.
      - None. The SRAMs carry a 10% derate in the SDC, and their figures are
        estimates.
      - as for every SRAM figure
+
+
+Cases found in the release 1.2 clock power change
+--------------------------------------------------
+
+Release 1.2 copies each unit gate per 32 registers within 60 µm instead of
+16 within 40 µm, balances each branch to 15 ps below the latest sink instead of
+to the latest sink, and removes balance cells on late clk_fh registers in the
+routed ECO. Before the release run was judged, the changed Clocking, Clock
+trees and Timing closure sections were read against the requirements alone,
+without the rest of this design. A seventh point of that reading concerned
+the joins of the excerpt that was read, not the specification, and has no row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C15
+     - A copy now drives twice the clock pins over a net about twice as
+       long, but the insertion budget still gives the copy and its register
+       wire 40 ps. If that row grows by a quarter, the family total reaches
+       about 355 ps. A register within 15 ps of the latest sink has no
+       balance cell for the routed insertion trim to remove.
+     - serious
+     - None in the distribution. The budget row was not measured again, so the
+       table stands for the 16-register groups of release 1.1 and the tree
+       and routed reports decide.
+     - clock tree report at the tree of run ``signoff9``: clk_core 342.2 ps,
+       clk_div2 339.5 ps, clk_div4 350.9 ps at SS (limits 350, 420 and
+       420 ps); routed figures in the release 1.2 record
+   * - C16
+     - A branch can now end up to 37 ps below the latest sink, leaving 3 ps of
+       the 40 ps pair budget for the spread inside a branch and the routed
+       shift (17.4 ps on one pair in run ``signoff3``). Where neither branch
+       has a balance cell, the routed trim cannot act.
+     - serious
+     - None in the distribution. Pairs are measured at SS and FF on the routed
+       wires, and a pair over 40 ps fails the release.
+     - worst pair 23.3 ps at SS at the tree of ``signoff9``; routed figures
+       in the release 1.2 record
+   * - C17
+     - The wider band between branches lengthens hold paths between them,
+       scan links among them, and each picosecond of hold margin costs about
+       1,300 buffers.
+     - moderate
+     - None. The scan chains are ordered along the tree since release 1.2,
+       and the hold buffers are counted by kind in the release record.
+     - hold buffer counts of ``signoff8`` and ``signoff9`` in the release 1.2
+       record
+   * - C18
+     - Each balance cell removed in the routed session moves a whole branch
+       earlier, which takes hold from paths out of it, the SRAM write pins
+       of the window among them, and can reopen a family pair.
+     - moderate
+     - None needed. The removals run in the SS session, and the FF session
+       after them repairs hold on the new tree and routes again. The pairs,
+       skew and hold are measured after both.
+     - sign-off hold and the clock tree report of the release run
+   * - C19
+     - A late clk_fh branch within 15 ps of the reference branch, or with a
+       lack under the smallest balance cell, has no cell for the clk_fh
+       trim to remove, so the 60 ps aim can be missed while the 80 ps limit
+       holds.
+     - minor
+     - None. The trim reports the registers over its target that have no
+       balance cell.
+     - clk_fh skew of the release run on the routed wires
+   * - C20
+     - The change cuts the trees below the cluster gates, which are stopped
+       at idle, so it lowers full-load power more than idle power. The idle
+       ratio then rises toward the 15% limit as the clock group falls.
+     - moderate
+     - None in the distribution. Full-load and idle power are stated before
+       and after the change by the idle power script, with the clock power
+       of each segment.
+     - idle power script of the release runs, and the clock power record

@@ -589,11 +589,13 @@ The flow builds the trees in this way. Each unit gate is copied once for each
 group of at most 32 of its registers within 60 µm, as an ICGx4 SLVT cell with
 the gate's enable and test enable, placed at the group's centre, so that no unit
 gate drives a clock net across the core; the gating of every register is
-unchanged. Below each cluster gate, and below one root buffer beside the
-cluster for the ungated clk_core registers, an H-tree of four levels of BUFx16f
-cells spans the core. Its 16 taps drive grouped buffers, BUFx16f over at most 6
-loads within 80 µm and BUFx12f over at most 16 loads within 40 µm, which reach
-the copied gates and the registers. Once the tree is legalized and its
+unchanged. Below each cluster gate an H-tree of four levels of BUFx16f cells
+spans the core. Its 16 taps drive grouped buffers, BUFx16f over at most 6 loads
+within 80 µm and BUFx12f over at most 16 loads within 40 µm, which reach the
+copied gates and the registers. The 99 ungated clk_core registers are the only
+family sinks clocked at idle, and they hang below one root buffer beside the
+cluster on a grouped tree of small cells: BUFx4f over at most 12 registers
+within 60 µm, BUFx6f over at most 6 of those within 160 µm, and one BUFx8. Once the tree is legalized and its
 overloaded leaves are split, each branch is delayed at its input, with BUFx2
 LVT cells of 20 to 30 ps each at SS, by what its latest sink lacks against a
 target 15 ps below the latest sink of the three family clocks together. A branch
@@ -1119,6 +1121,13 @@ register over its target loses the balance cell nearest to it, the timer
 measures again, and the joined nets are routed again. On the routed wires of
 run signoff5, 278 clk_core registers behind a balance cell came out over 344 ps
 (up to 355.2 ps), and two rounds removed 25 cells.
+
+The same session brings every clk_fh register within 52 ps of the earliest
+one, 8 ps inside the 60 ps skew aim of release 1.2, again by removing the
+balance cell nearest to each late register. The branch balance pads the clk_fh
+branches against the one with the long second-level wire, which routes faster
+than its estimate, so in run signoff6 the clk_fh skew rose from 27.2 ps at the
+tree to 74.0 ps on the routed wires (limit 80 ps).
 
 ``scan_en`` and ``test_mode`` are held by case analysis in every mode, but
 switch between modes, so their slew is checked. Each gets its own buffer tree

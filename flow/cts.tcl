@@ -127,8 +127,22 @@ if {$own_tree} {
     set core [$block getCoreArea]
     set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
     foreach net_name $own_nets prefix $own_prefixes {
-        if {[info exists ::env(HTREE_LEVELS)] && $prefix in {clock_tree_free clock_tree_core clock_tree_div2 clock_tree_div4}} {
+        # FREE_TREE=grouped gives the free registers a grouped tree instead of an H-tree
+        # The free clk_core registers are the only family sinks that are clocked at idle, and
+        # their H-tree of 31 BUFx16f cells over the core drove 99 registers.
+        set htree_prefixes {clock_tree_free clock_tree_core clock_tree_div2 clock_tree_div4}
+        if {[info exists ::env(FREE_TREE)] && $::env(FREE_TREE) eq "grouped"} {
+            set htree_prefixes {clock_tree_core clock_tree_div2 clock_tree_div4}
+        }
+        if {[info exists ::env(HTREE_LEVELS)] && $prefix in $htree_prefixes} {
             build_htree $net_name $prefix $core_box $::env(HTREE_LEVELS)
+        } elseif {$prefix eq "clock_tree_free" && [info exists ::env(FREE_TREE_LEVELS)]} {
+            # FREE_TREE_LEVELS gives the free registers' grouped tree smaller cells
+            # They run at idle, and BUFx12f leaves drove four registers each.
+            set family_levels $clock_tree_levels
+            set clock_tree_levels $::env(FREE_TREE_LEVELS)
+            build_clock_tree $net_name $prefix
+            set clock_tree_levels $family_levels
         } else {
             build_clock_tree $net_name $prefix
         }

@@ -136,6 +136,7 @@ set counts [dict create]
 set caps [dict create]
 set table [dict create]
 set others [dict create]
+set ranked {}
 foreach window $windows {
     if {$window ne "clocks"} { read_saif -scope $::env(SAIF_SCOPE) $dir/$window.saif }
     set total_clock 0.0
@@ -164,6 +165,7 @@ foreach window $windows {
             dict set table $window $key $field [expr {[dict exists $table $window $key $field] ? [dict get $table $window $key $field] + $value : $value}]
         }
         set total_clock [expr {$total_clock + $total}]
+        if {$window eq [lindex $windows end]} { lappend ranked [list $name $port $seg $cell $total] }
     }
     set groups [sta::design_power $scene]
     if {[llength $groups] != 24} { fail "design_power gave [llength $groups] values, not 24" }
@@ -195,3 +197,11 @@ foreach window $windows {
         [dict get $table $window walked] [dict get $table $window group_clock] [dict get $table $window group_sequential]]
 }
 if {[dict size $others]} { puts "clock power: cells in 'other': $others" }
+
+# List the cells that take most in the last window (TOP cells)
+if {[info exists ::env(TOP)]} {
+    foreach entry [lrange [lsort -real -decreasing -index 4 $ranked] 0 [expr {$::env(TOP) - 1}]] {
+        lassign $entry name port seg cell total
+        puts [format "clock power: %-8s %-14s %-24s %7.4f mW  %s" $port $seg $cell [expr {1e3 * $total}] $name]
+    }
+}
