@@ -429,3 +429,50 @@ the joins of the excerpt that was read, not the specification, and has no row.
        and after the change by the idle power script, with the clock power
        of each segment.
      - idle power script of the release runs, and the clock power record
+
+The grouped tree of the free clk_core registers (trials ``cp6`` and ``cp7`` in the clock power
+record) changed the distribution again, and the changed Clocking section was read once more
+against the requirements alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C22
+     - The free tree is short, so the balance delays it with a chain of
+       BUFx2 LVT cells that no family path holds. The tree is balanced at
+       SS only, and a few percent of different scaling from SS to FF over
+       that chain would put a free register 45 ps from a clk_div4 register
+       at FF.
+     - serious
+     - None in the distribution. Pairs are measured at FF as well as SS on
+       the routed wires, and hold is repaired and signed off at FF.
+     - FREE_PAIRS_PLACEHOLDER
+   * - C23
+     - A BUFx6f level can span 160 µm and a BUFx4f leaf drives 12 register
+       clock pins, so the free tree's edges are slower than the family's and
+       its long nets pick up more crosstalk.
+     - moderate
+     - None. The clock pin slew is signed off at every corner, and the free
+       tree's output slew at the tree was under 14 ps at TT and 19 ps at SS
+       in trial ``cp7``. No crosstalk analysis is made.
+     - sign-off electrical check of the release run; crosstalk not checked
+   * - C24
+     - The text did not say which cell is the root of the free tree, nor name
+       the buffers of the clk_fh and hclk trees after the change.
+     - minor
+     - The specification now names the root buffer (BUFx16f) above the
+       BUFx8 and says that the clk_fh and hclk trees keep the family's
+       cells.
+     - text
+   * - C25
+     - The change is made for idle power, but the text did not list what
+       still runs at idle, so the 12% aim could not be checked from it.
+     - minor
+     - The clock power record lists the idle power of each segment.
+     - clock power record, idle power script of the release run

@@ -593,9 +593,10 @@ unchanged. Below each cluster gate an H-tree of four levels of BUFx16f cells
 spans the core. Its 16 taps drive grouped buffers, BUFx16f over at most 6 loads
 within 80 µm and BUFx12f over at most 16 loads within 40 µm, which reach the
 copied gates and the registers. The 99 ungated clk_core registers are the only
-family sinks clocked at idle, and they hang below one root buffer beside the
-cluster on a grouped tree of small cells: BUFx4f over at most 12 registers
-within 60 µm, BUFx6f over at most 6 of those within 160 µm, and one BUFx8. Once the tree is legalized and its
+family sinks clocked at idle, and they hang below one BUFx16f root buffer beside
+the cluster on a grouped tree of small cells: BUFx4f over at most 12 registers
+within 60 µm, BUFx6f over at most 6 of those within 160 µm, and one BUFx8 below
+the root. Once the tree is legalized and its
 overloaded leaves are split, each branch is delayed at its input, with BUFx2
 LVT cells of 20 to 30 ps each at SS, by what its latest sink lacks against a
 target 15 ps below the latest sink of the three family clocks together. A branch
@@ -605,7 +606,8 @@ balance never adds more than the lack, so the latest sink keeps the arrival that
 the distribution gives it, a branch within 15 ps of it takes no cell, and the
 latest sink of every other branch ends at most 37 ps below it. Sinks inside one branch keep the spread that the distribution gives them. An SRAM clock pin has a
 buffer of its own and is delayed at the pin. clk_fh and hclk get grouped trees
-of the same buffers, each balanced in the same way against its own latest sink.
+of the family's BUFx16f and BUFx12f cells, each balanced in the same way against
+its own latest sink.
 
 The insertion limit on clk_core therefore binds the latest sink of the whole
 family, which is a clk_div4 register behind a unit gate far from the centre.

@@ -73,8 +73,9 @@ if {$corner eq "SS"} {
 
     # The margin leaves room for the hold buffers of the fast session, which does not time the
     # slow corner, and for the second route. Those took 12.8 ps from this session's 11.1 ps in
-    # run signoff3e (-1.7 ps at SS on one endpoint).
-    repair_timing -setup -setup_margin 20
+    # run signoff3e (-1.7 ps at SS on one endpoint). With 20 ps the candidate run signoff9 ended
+    # at +21.8 ps, under the +25 ps aim of release 1.2.
+    repair_timing -setup -setup_margin 30
 
     # Repair hold at the slow corner too
     # Input paths from the scan ports meet a later capture clock at SS than at FF: run signoff5

@@ -7,58 +7,77 @@ clock group of at most 8.4 mW at full load, idle power at most 12% of full load,
 at most 60 ps at SS (74.0 ps in ``signoff6``), with every clock tree limit still met at SS and FF
 on the routed wires and setup at func SS at least +25 ps.
 
-The trials below start from the placement of the release candidate run ``signoff7`` (commit
-074ec9f, whose tree is that of ``signoff6``) and build only the tree, ``8_cts``. Their power
-comes from ``scripts/clock_power.tcl`` without a workload: each clock toggles at its own rate,
-every clock gate is open, the wires are placement estimates with the clock on M5, and the
-corner is TT. These figures compare trees. They are larger than the full-load figure of the
-idle power script, where most gates are closed part of the time, and only the routed run with
-the workload gives the release figure. Tree figures are from ``scripts/clock_tree_report.tcl``
-at SS on the estimated wires of the tree.
+The trials below start from the placement of the release candidates ``signoff8`` to ``signoff10``
+(commits a8214a6 onwards, the same placement in each) and build only the tree, ``8_cts``. Two
+kinds of figure are given. The clock power with clock activity alone comes from
+``scripts/clock_power.tcl`` without a workload: each clock toggles at its own rate and every
+clock gate is open. The full-load and idle figures come from the idle power script
+(``scripts/idle_power.sh``) run on the tree's database, with the workload of the testbench on
+its netlist, and from ``scripts/clock_power.tcl`` on that script's activity. All of them are at
+TT on placement estimates with the clock on M5, before hold repair and routing, so they compare
+trees. The release run gives the routed figures. Tree figures are from
+``scripts/clock_tree_report.tcl`` at SS on the same estimates.
 
 Where the power goes
 --------------------
 
 A cell's segment is set by its place in the tree, and its power is its internal power and the
 switching power of the net it drives, so the register clock pins count in their driver's
-segment.
+segment. The first table is the tree of ``signoff6`` as ``signoff8`` built it, under the
+workload.
 
-.. list-table:: Clock power of the ``signoff6`` tree at ``8_cts`` of ``signoff7``, clock activity, TT
+.. list-table:: Clock power of the ``signoff6`` tree at ``8_cts`` of ``signoff8``, TT (mW)
    :header-rows: 1
 
    * - Segment
      - Cells
-     - Power (mW)
-   * - Leaf buffers and register clock pins
-     - 589
-     - 4.634
-   * - Balance cells
-     - 2,916
-     - 4.227
+     - Full load
+     - Idle
+   * - Trunk and cluster gates
+     - 2
+     - 0.027
+     - 0.027
+   * - H-tree levels
+     - 87
+     - 0.737
+     - 0.265
+   * - Grouped levels above the leaves
+     - 125
+     - 0.908
+     - 0.154
    * - Unit gate copies
      - 3,164
-     - 2.365
-   * - Grouped levels above the leaves
-     -
-     - 1.295
-   * - H-tree levels
-     -
-     - 0.865
+     - 1.026
+     - 0.138
+   * - Balance cells
+     - 2,916
+     - 2.684
+     - 0.035
+   * - Leaf buffers and register clock pins
+     - 589
+     - 3.262
+     - 0.279
    * - SRAM clock buffers
-     -
-     - 0.223
+     - 14
+     - 0.212
+     - 0.001
    * - clk_fh and hclk trees
+     - 319
+     - 0.490
+     - 0.469
+   * - Clock group
      -
-     - 0.52
-   * - Total
-     -
-     - 14.149
+     - 9.347
+     - 1.367
 
-The balance cells and the unit gate copies together take 47% of the clock power, and neither
-drives a register. 2,024 of the balance cells stand one each ahead of a clk_div4 unit gate copy:
-before the balance the family sinks spread from 248.5 to 346.5 ps, so nearly every copy of
-16 registers was padded to the latest sink. Larger groups need fewer copies, and a balance
-target below the latest sink needs fewer cells.
+The standard cells took 15.029 mW at full load and 1.891 mW at idle (12.6%) on these estimates.
+At full load the balance cells take 29% of the clock group, and with the unit gate copies 40%,
+although neither drives a register. 2,024 of the balance cells stand one each ahead of a
+clk_div4 unit gate copy: before the balance the family sinks spread from 248.5 to 346.5 ps, so
+nearly every copy of 16 registers was padded to the latest sink. At idle every cluster gate is
+closed, and half of the idle clock power is the tree of the 99 free clk_core registers (its
+H-tree, grouped levels and leaves), the rest the clk_fh and hclk trees and the leakage of the
+copies.
 
 Trials at the tree
 ------------------
@@ -68,7 +87,8 @@ Trials at the tree
 
    * - Run
      - Change
-     - Clock power (mW)
+     - Clocks only (mW)
+     - Full load, idle (mW)
      - Balance cells
      - Insertion core/div2/div4 (ps)
      - Worst pair (ps)
@@ -76,6 +96,7 @@ Trials at the tree
    * - base
      - tree of ``signoff6``
      - 14.149
+     - 9.347, 1.367 (12.6%)
      - 2,916
      - 349.3/350.3/351.5
      - 19.6
@@ -83,6 +104,7 @@ Trials at the tree
    * - cp1
      - HB1xp67 cells in the floor passes of the balance
      - not read
+     - not run
      - not read
      - stopped
      - \-
@@ -90,6 +112,7 @@ Trials at the tree
    * - cp2
      - unit gate copies sized by load (ICGx1 to x4)
      - 14.268
+     - not run
      - 3,121
      - 354.0 on clk_core
      - \-
@@ -97,6 +120,7 @@ Trials at the tree
    * - cp3
      - groups of 32 registers within 60 µm
      - 10.345
+     - not run
      - 1,927
      - 357.3/357.6/358.5
      - 27.4
@@ -104,10 +128,40 @@ Trials at the tree
    * - cp4
      - balance 15 ps below the latest sink
      - 12.134
+     - not run
      - 612
      - 337.5/334.6/344.1
      - 23.9
      - +12.3
+   * - cp5
+     - cp3 and cp4 (tree of ``signoff9``)
+     - 9.364
+     - 6.639, 1.230 (14.2%)
+     - 802
+     - 342.2/339.5/350.9
+     - 23.3
+     - +10.3
+   * - cp6
+     - cp5, free registers on a grouped tree of the family's cells
+     - not read
+     - 6.464, 1.055 (13.0%)
+     - 813
+     - 342.2/339.4/350.9
+     - 21.9
+     - +10.7
+   * - cp7
+     - cp6 with BUFx4f, BUFx6f and BUFx8 cells in the free tree
+     - not read
+     - 6.139, 0.729 (10.6%)
+     - 815
+     - 342.2/339.4/350.9
+     - 21.9
+     - +12.8
+
+The base row's clock-only figure was read on the tree of ``signoff7``, the same commit's flow on the
+same placement, whose run was cut off when the machine was replaced. The full-load and idle
+columns give the clock group, with the idle share of the standard cells in parentheses. The
+balance cells are those of the clk_core family.
 
 cp1 put HB1xp67 delay cells in the floor passes to pad with fewer, slower cells. The floor
 passes overshot the family's latest sink to 462.2 ps against a target of 346.5 ps, and the run
@@ -126,10 +180,20 @@ cp4 aimed the balance 15 ps below the latest sink. The balance cells fell to 612
 14.2%, and the latest sinks came earlier by 7 to 16 ps because fewer balance cells were legalized
 onto the latest branches, most likely. Skew rose by 2 to 4 ps and stays far inside its limits.
 
-The two changes act on different segments, so the flow now takes both (commit 2b5865d): cp5 is
-cp3 with the offset of cp4. Its tree trial did not finish before the machine was replaced, so
-the release run ``signoff9`` is its first full test. Run ``signoff8`` builds the same commit
-without them (commit a8214a6).
+cp5 takes both, since they act on different segments. The clock group at full load fell by 29%
+(9.347 to 6.639 mW), and every tree figure passed at SS. Idle power fell by only 0.14 mW, since
+the cut trees are stopped at idle, so the idle share rose from 12.6% to 14.2%, against the 12%
+aim and near the 15% limit.
+
+cp6 and cp7 act on the idle share. The free registers hung on a full H-tree of 31 BUFx16f cells
+with 26 BUFx12f leaves of about four registers each. cp6 built them a grouped tree of the
+family's cells instead, which removed the H-tree's idle power but added grouped levels. cp7
+gave that tree 20 BUFx4f leaves of up to 12 registers, four BUFx6f and one BUFx8, whose slew at
+the register clock pins stays under 14 ps at TT, and the balance delays the whole tree at its
+root. The idle clock power fell from 1.230 to 0.729 mW, and the idle share to 10.6%. The flow
+takes cp7 (commit a6c7cb3), and ``signoff10`` is its release run. ``signoff9`` (commit 2b5865d)
+built cp5 to the end, and ``signoff8`` (commit a8214a6, the tree of ``signoff6``) was stopped in
+its routed ECO to give ``signoff10`` its memory.
 
 clk_fh skew on the routed wires
 -------------------------------
