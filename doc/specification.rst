@@ -586,7 +586,7 @@ placed together east of the cluster. Skew, insertion and the 40 ps pairs are
 measured by a project script in ``func`` mode at SS and FF.
 
 The flow builds the trees in this way. Each unit gate is copied once for each
-group of at most 32 of its registers within 60 µm, as an ICGx4 SLVT cell with
+group of at most 16 of its registers within 40 µm, as an ICGx4 SLVT cell with
 the gate's enable and test enable, placed at the group's centre, so that no unit
 gate drives a clock net across the core; the gating of every register is
 unchanged. Below each cluster gate an H-tree of four levels of BUFx16f cells
@@ -594,9 +594,9 @@ spans the core. Its 16 taps drive grouped buffers, BUFx16f over at most 6 loads
 within 80 µm and BUFx12f over at most 16 loads within 40 µm, which reach the
 copied gates and the registers. The 99 ungated clk_core registers are the only
 family sinks clocked at idle, and they hang below one BUFx16f root buffer beside
-the cluster on a grouped tree of small cells: BUFx4f over at most 12 registers
-within 60 µm, BUFx6f over at most 6 of those within 160 µm, and one BUFx8 below
-the root. Once the tree is legalized and its
+the cluster on a grouped tree of smaller cells: BUFx6f over at most 12
+registers within 60 µm, BUFx12f over at most 6 of those within 120 µm, and one
+BUFx16f below the root. Once the tree is legalized and its
 overloaded leaves are split, each branch is delayed at its input, with BUFx2
 LVT cells of 20 to 30 ps each at SS, by what its latest sink lacks against a
 target 15 ps below the latest sink of the three family clocks together. A branch

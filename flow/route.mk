@@ -18,14 +18,14 @@ route: gds
 # Clock tree options of flow/cts.tcl: those of run htree4s (runs/ctsfix4.rst), which copy the
 # unit gates per local group, build H-trees over the core below the cluster gates and balance
 # the branches, with the copies in SLVT and the balance in passes that do not overshoot (run
-# e5, runs/insertion.rst). Since release 1.2 a unit gate copy serves up to 32 registers within
-# 60 um and the balance aims 15 ps below the latest sink, which cut the clock power at the tree
-# by about a third, and the free clk_core registers, which run at idle, get a grouped tree of
-# small cells in place of their H-tree (runs/clockpower.rst). CTS_OPTIONS= on the command line
-# builds the tree of run signoff2.
+# e5, runs/insertion.rst). Since release 1.2 the balance aims 15 ps below the latest sink, and
+# the free clk_core registers, which run at idle, get a grouped tree of smaller cells in place
+# of their H-tree (runs/clockpower.rst). Copies of 32 registers within 60 um saved more power
+# at the tree, but their clock pins saw up to 105 ps of slew at TT on the routed wires of run
+# signoff9 (limit 60 ps). CTS_OPTIONS= on the command line builds the tree of run signoff2.
 CTS_OPTIONS ?= FREE_TREE=grouped \
-	FREE_TREE_LEVELS='{12 60 BUFx4f_ASAP7_75t_SL} {6 160 BUFx6f_ASAP7_75t_SL} {4 1000 BUFx8_ASAP7_75t_SL}' \
-	GATE_GROUP_SIZE=32 GATE_GROUP_SPAN=60 BALANCE_OFFSET=15 GATE_TREES=0 OWN_TREE=2 BALANCE=tree BALANCE_PASSES=floor \
+	FREE_TREE_LEVELS='{12 60 BUFx6f_ASAP7_75t_SL} {6 120 BUFx12f_ASAP7_75t_SL} {4 1000 BUFx16f_ASAP7_75t_SL}' \
+	GATE_GROUP_SIZE=16 BALANCE_OFFSET=15 GATE_TREES=0 OWN_TREE=2 BALANCE=tree BALANCE_PASSES=floor \
 	CLUSTER_GATE=ICGx4_ASAP7_75t_SL GATE_MASTER=ICGx4_ASAP7_75t_SL TREE_ROOT_LOADS=3 \
 	TRUNK_CELL=BUFx16f_ASAP7_75t_SL HTREE_SECOND=1 HTREE_LEVELS=4
 
