@@ -377,12 +377,14 @@ the joins of the excerpt that was read, not the specification, and has no row.
        about 355 ps. A register within 15 ps of the latest sink has no
        balance cell for the routed insertion trim to remove.
      - serious
-     - None in the distribution. The budget row was not measured again, so the
-       table stands for the 16-register groups of release 1.1 and the tree
-       and routed reports decide.
-     - clock tree report at the tree of run ``signoff9``: clk_core 342.2 ps,
-       clk_div2 339.5 ps, clk_div4 350.9 ps at SS (limits 350, 420 and
-       420 ps); routed figures in the release 1.2 record
+     - None at first, and the tree and routed reports decided. The
+       32-register copies of ``signoff9`` met insertion but drove their clock
+       pins at up to 105.4 ps of slew at TT on the routed wires (limit 60 ps),
+       so release 1.2 went back to copies of 16 registers within 40 µm, for
+       which the budget table stands.
+     - clock tree report of ``signoff9`` on the routed wires: 342.7, 328.9 and
+       357.9 ps at SS (limits 350, 420 and 420 ps); ``signoff12``: 335.4,
+       329.8 and 342.8 ps; sign-off clock pin slew of ``signoff9``: failed
    * - C16
      - A branch can now end up to 37 ps below the latest sink, leaving 3 ps of
        the 40 ps pair budget for the spread inside a branch and the routed
@@ -391,8 +393,9 @@ the joins of the excerpt that was read, not the specification, and has no row.
      - serious
      - None in the distribution. Pairs are measured at SS and FF on the routed
        wires, and a pair over 40 ps fails the release.
-     - worst pair 23.3 ps at SS at the tree of ``signoff9``; routed figures
-       in the release 1.2 record
+     - worst pair 23.3 ps at SS at the tree of ``signoff9``; on the routed
+       wires 26.5 ps at SS and 17.2 ps at FF in ``signoff9``, 26.7 ps at SS
+       and 34.2 ps at FF in ``signoff12``
    * - C17
      - The wider band between branches lengthens hold paths between them,
        scan links among them, and each picosecond of hold margin costs about
@@ -400,8 +403,8 @@ the joins of the excerpt that was read, not the specification, and has no row.
      - moderate
      - None. The scan chains are ordered along the tree since release 1.2,
        and the hold buffers are counted by kind in the release record.
-     - hold buffer counts of ``signoff8`` and ``signoff9`` in the release 1.2
-       record
+     - hold repair before routing: 844 buffers in ``signoff12`` (10,759 in
+       ``signoff6``); sign-off hold +9.1 ps at FF
    * - C18
      - Each balance cell removed in the routed session moves a whole branch
        earlier, which takes hold from paths out of it, the SRAM write pins
@@ -410,7 +413,8 @@ the joins of the excerpt that was read, not the specification, and has no row.
      - None needed. The removals run in the SS session, and the FF session
        after them repairs hold on the new tree and routes again. The pairs,
        skew and hold are measured after both.
-     - sign-off hold and the clock tree report of the release run
+     - sign-off hold of ``signoff12`` (+9.1 ps at FF, +28.7 ps at SS) and
+       its clock tree report at SS and FF
    * - C19
      - A late clk_fh branch within 15 ps of the reference branch, or with a
        lack under the smallest balance cell, has no cell for the clk_fh
@@ -419,7 +423,8 @@ the joins of the excerpt that was read, not the specification, and has no row.
      - minor
      - None. The trim reports the registers over its target that have no
        balance cell.
-     - clk_fh skew of the release run on the routed wires
+     - clk_fh skew of ``signoff12``: 103.9 ps on the first route, 50.5 ps at
+       SS after the trim removed 52 cells, so the trim had cells to remove
    * - C20
      - The change cuts the trees below the cluster gates, which are stopped
        at idle, so it lowers full-load power more than idle power. The idle
@@ -428,7 +433,8 @@ the joins of the excerpt that was read, not the specification, and has no row.
      - None in the distribution. Full-load and idle power are stated before
        and after the change by the idle power script, with the clock power
        of each segment.
-     - idle power script of the release runs, and the clock power record
+     - idle power script: 14.6% in ``signoff9``, which led to the free tree
+       change (C22 to C25); 11.3% in ``signoff12``
 
 The grouped tree of the free clk_core registers (trials ``cp6`` and ``cp7`` in the clock power
 record) changed the distribution again, and the changed Clocking section was read once more
@@ -452,27 +458,32 @@ against the requirements alone.
      - serious
      - None in the distribution. Pairs are measured at FF as well as SS on
        the routed wires, and hold is repaired and signed off at FF.
-     - FREE_PAIRS_PLACEHOLDER
+     - clock tree report of ``signoff12``: worst pair 34.2 ps at FF, from the
+       free register ``u_clock_reset.phase[1]`` to a clk_div2 SRAM clock pin,
+       and 26.7 ps at SS, so the case occurred within the limit; clk_core
+       skew at SS rose to 65.9 ps
    * - C23
      - A BUFx6f level can span 160 µm and a BUFx4f leaf drives 12 register
        clock pins, so the free tree's edges are slower than the family's and
        its long nets pick up more crosstalk.
      - moderate
-     - None. The clock pin slew is signed off at every corner, and the free
-       tree's output slew at the tree was under 14 ps at TT and 19 ps at SS
-       in trial ``cp7``. No crosstalk analysis is made.
-     - sign-off electrical check of the release run; crosstalk not checked
+     - The release builds the free tree of BUFx6f leaves, a BUFx12f level
+       of at most 120 µm and one BUFx16f, after ``signoff9`` showed how far
+       the routed clock pin slew can exceed the estimate. No crosstalk
+       analysis is made.
+     - sign-off clock pin slew of ``signoff12``: 52.3 ps at TT on a family
+       register; crosstalk not checked
    * - C24
      - The text did not say which cell is the root of the free tree, nor name
        the buffers of the clk_fh and hclk trees after the change.
      - minor
-     - The specification now names the root buffer (BUFx16f) above the
-       BUFx8 and says that the clk_fh and hclk trees keep the family's
-       cells.
+     - The specification now names the root buffer (BUFx16f) and the cell
+       of each level, and says that the clk_fh and hclk trees keep the
+       family's cells.
      - text
    * - C25
      - The change is made for idle power, but the text did not list what
        still runs at idle, so the 12% aim could not be checked from it.
      - minor
      - The clock power record lists the idle power of each segment.
-     - clock power record, idle power script of the release run
+     - clock power record; idle power script of ``signoff12``: 11.3%

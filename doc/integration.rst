@@ -7,9 +7,10 @@ its supply mesh on M8 and M9. It takes three clocks at its ports (``clk_core``, 
 connect, power and time the block in the chip. The ports, registers and port behaviour are
 specified in the interface description, and the design in the specification.
 
-Every figure below names the run that made it. They come from run ``signoff6``, the release run
-of release 1.1 (commit 1fe1e8d, run records Run signoff6 and Release 1.1), and the views quoted
-were built from its database, as the run record Hand-off views describes. Its clock tree is
+Every figure below names the run that made it. They come from run ``signoff12``, the release run
+of release 1.2 (commit ae7f1a4, run record Release 1.2), and the views quoted were built from its
+database, as the run record Hand-off views describes, unless a figure names run ``signoff6`` of
+release 1.1, whose pins, outline and grid release 1.2 keeps. The clock tree of ``signoff12`` is
 within every skew, insertion and pair limit of the specification at SS, TT and FF.
 
 
@@ -178,7 +179,7 @@ The timing models give each port clock a clock tree path, the least and the larg
 its rising edge at the block's registers, from the port with an ideal edge. Your tree builder
 reads these to balance the block against your registers.
 
-.. list-table:: Clock tree paths in the timing models, rising edge, run ``signoff6`` (ps)
+.. list-table:: Clock tree paths in the timing models, rising edge, run ``signoff12`` (ps)
    :header-rows: 1
 
    * - Clock
@@ -189,23 +190,23 @@ reads these to balance the block against your registers.
      - FF min
      - FF max
    * - ``clk_core``
-     - 248.6
-     - 305.1
-     - 196.7
-     - 240.0
-     - 169.8
-     - 206.5
+     - 225.7
+     - 298.6
+     - 178.9
+     - 234.8
+     - 153.0
+     - 204.3
    * - ``clk_fh``
-     - 172.6
-     - 252.0
-     - 140.8
-     - 189.9
-     - 123.8
-     - 155.0
+     - 147.3
+     - 203.3
+     - 116.7
+     - 161.1
+     - 99.0
+     - 140.5
    * - ``hclk``
-     - 53.7
+     - 53.6
      - 77.3
-     - 42.7
+     - 42.6
      - 60.5
      - 37.0
      - 51.8
@@ -216,7 +217,7 @@ the same script on the same database. It counts from the port with the SDC's ``B
 driver and takes the late arrival with the 5% OCV derate, so its figures are higher than the
 models'.
 
-.. list-table:: Late insertion from the clock tree report, run ``signoff6`` (ps)
+.. list-table:: Late insertion from the clock tree report, run ``signoff12`` (ps)
    :header-rows: 1
 
    * - Clock
@@ -224,28 +225,29 @@ models'.
      - TT
      - FF
    * - ``clk_core``
-     - 296.3 to 341.6
-     - 229.9 to 264.5
-     - 195.8 to 225.3
+     - 269.5 to 335.4
+     - 208.3 to 259.1
+     - 175.5 to 223.0
    * - ``clk_div2``
-     - 298.1 to 340.1
-     - 230.6 to 264.9
-     - 194.7 to 225.4
+     - 293.8 to 329.8
+     - 229.7 to 258.9
+     - 195.5 to 221.3
    * - ``clk_div4``
-     - 308.4 to 352.0
-     - 240.2 to 274.1
-     - 205.4 to 233.7
+     - 295.3 to 342.8
+     - 230.9 to 266.5
+     - 197.4 to 227.5
    * - ``clk_fh``
-     - 221.3 to 295.3
-     - 172.4 to 217.0
-     - 147.1 to 173.9
+     - 191.7 to 242.2
+     - 145.0 to 186.3
+     - 119.4 to 158.7
    * - ``hclk``
-     - 73.6 to 94.9
-     - 55.8 to 72.1
+     - 73.5 to 94.9
+     - 55.7 to 72.1
      - 46.8 to 60.5
 
-At SS, ``clk_core`` arrives within the specification's 350 ps insertion limit (341.6 ps), and the
-divided clocks within their 420 ps.
+At SS, ``clk_core`` arrives within the specification's 350 ps insertion limit (335.4 ps), and the
+divided clocks within their 420 ps. The earliest ``clk_core`` registers are the 99 free registers,
+which run at idle on a small tree of their own.
 
 
 Port budgets
@@ -376,7 +378,7 @@ Test
 
 For scan you hold ``test_mode`` and ``scan_en`` at 1 and drive all three clock ports with the
 100 MHz shift clock. ``test_mode`` bypasses the dividers, so every core-family chain shifts on
-``clk_core``. The 32 chains of run ``signoff6`` (its scan stitching report) are:
+``clk_core``. The 32 chains of run ``signoff12`` (its scan stitching report) are:
 
 .. list-table::
    :header-rows: 1
@@ -421,7 +423,7 @@ its pattern inverted. Hold the resets inactive while the chains shift.
 Power
 -----
 
-.. list-table:: Supply pins, run ``signoff6``
+.. list-table:: Supply pins, run ``signoff12``
    :header-rows: 1
 
    * - Pin
@@ -439,22 +441,22 @@ with M5 and M7 straps over each SRAM. What is left to you is the supply of the M
 above (V9 and the Pad layer, or your bumps) along their length.
 
 The block's own static IR drop at TT, with the M9 straps held at the supply along their whole
-length and each SRAM counted at 1.5 mW, is 7.99 mV (1.14%) on VDD and 8.72 mV (1.25%) on VSS
-(run ``signoff6``, sign-off). Your drop up to the straps adds to it. If the chip holds 3% per
-rail from its bumps to the cells, 1.86% on VDD and 1.75% on VSS remain for your grid.
+length and each SRAM counted at 1.5 mW, is 6.69 mV (0.96%) on VDD and 7.30 mV (1.04%) on VSS
+(run ``signoff12``, sign-off). Your drop up to the straps adds to it. If the chip holds 3% per
+rail from its bumps to the cells, 2.04% on VDD and 1.96% on VSS remain for your grid.
 
 
 Spare cells for metal-only ECOs
 -------------------------------
 
 The flow places 50 groups of spare cells right after global placement, so that a logic fix can be
-made in the metal and via masks alone. Release 1.1 (run ``signoff6``) was built before them and
-holds none. Each group holds two INVx2, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x2
+made in the metal and via masks alone. Release 1.2 (run ``signoff12``) is the first release that
+holds them, and release 1.1 holds none. Each group holds two INVx2, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x2
 and a BUFx2 in RVT, an SDFHx1 scan flop and a TIELOx1 in LVT. The groups stand on a grid of 5
 columns and 10 rows over the core, moved off the SRAMs and their halos. In run ``spares`` the
 farthest point of the standard-cell area, sampled every 2 µm on every fourth row, was 28.1 µm
 (Manhattan) from a group. The specification derives the count in its Floorplan section, and
-``runs/spares.png`` maps the groups of run ``spares``.
+``runs/spares.png`` maps the groups of run ``signoff12``.
 
 .. list-table::
    :header-rows: 1
@@ -532,8 +534,8 @@ models cover the ``func`` mode only, so time the ``shift`` mode flat with ``crg.
 ``crg_shift.sdc``.
 
 To rebuild the database from the repository, run ``make route RUN=<run>`` (synthesis to
-``final.odb`` and ``final.gds``, about 1 h 40 min at twelve threads in run ``signoff6``), then
-``make views RUN=<run>``, which took 2 min 42 s for run ``signoff6`` with up to three sessions at
+``final.odb`` and ``final.gds``, about 1 h 22 min at twelve threads in run ``signoff12``), then
+``make views RUN=<run>``, which took about 4 min for run ``signoff12`` with up to three sessions at
 a time (``-j3``) and two threads each. To write the views of an existing run folder without
 remaking its stages, give make the absolute paths of its ``final.odb`` and ``final.gds`` with
 ``-o``.

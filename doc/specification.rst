@@ -1043,8 +1043,10 @@ slack of every clock after detailed placement stayed within 0.1 ps of run
 ``signoff6``. The early sign-off of the stitched database and the structure,
 equiv, crossings, placement, macros and grid checks of the placed one passed
 there. The routed checks (slack, clocks, electrical, routing, antenna, DRC,
-LVS, power and IR) and gatesim were not run with the spares. The map of the
-groups is ``runs/spares.png``.
+LVS, power and IR) and gatesim were not run there. They ran with the spares in
+place in the release run of release 1.2 (``signoff12``), which is the first
+release to hold them. The map of the groups is ``runs/spares.png``, drawn from
+that run.
 
 
 Power
@@ -1063,8 +1065,11 @@ at most 3% on each rail at the typical corner, with each SRAM counted at
 Standard-cell power at idle (clocks running, no descriptors) must be at most
 15% of full load. At idle the root gates are closed, and what remains is the
 ungated root clock nets, the phase counter, strobe and activity registers,
-synchronizers and leakage. Leakage is the larger part, so SLVT cells (at most
-28% of cells) go only where timing needs them. The clock tree, the cluster
+synchronizers and leakage. In run ``signoff12`` the clock trees that still run
+at idle (the free registers' tree, clk_fh and hclk) took 1.103 of the 1.644 mW
+of idle power, and leakage most of the rest, so the free registers have a small
+tree of their own and SLVT cells (at most 28% of cells) go only where timing
+needs them. The clock tree, the cluster
 gates and the unit gate copies use SLVT cells, and the balance cells LVT,
 because two gate stages and the tree must fit 350 ps on clk_core. Full load is the workload run of the testbench (every
 carrier at CFI 3, every CCE used, Ng 2), and the idle window follows it in the

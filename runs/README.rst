@@ -72,6 +72,25 @@ signoff6           2         clock tree    +11.9     0         +8.8       \-   1
 signoff6           2         detail route  +24.0     0         +4.6       0    15,574 cells
 signoff6           2         repair        +27.4     0         +8.5       0    15,602 cells
 signoff6           2         sign-off      +27.4     0         +2.9       0    PASS, see signoff6.rst
+signoff8           2         clock tree    +11.1     0         +8.8       \-   14,852 cells
+signoff8           2         global route  +15.8     0         +10.9      0    14,780 cells
+signoff8           2         detail route  +16.1     0         +6.6       0    14,850 cells
+cp2                2         clock tree    +16.2     0         \-         \-   not read
+cp3                2         clock tree    +14.6     0         \-         \-   14,289 cells
+cp4                2         clock tree    +12.3     0         \-         \-   14,659 cells
+signoff9           2         clock tree    +10.3     0         +9.9       \-   14,221 cells
+signoff9           2         global route  +12.7     0         -0.9       0    14,082 cells
+signoff9           2         detail route  +21.0     0         +13.7      0    14,137 cells
+signoff9           2         repair        +21.8     0         +16.8      0    14,187 cells
+signoff9           2         sign-off      +21.8     0         +9.8       0    FAIL, see release-1.2.rst
+cp6                2         clock tree    +10.7     0         +9.9       \-   14,216 cells
+cp7                2         clock tree    +12.8     0         +9.9       \-   14,207 cells
+cp8                2         clock tree    +11.7     0         +8.9       \-   14,648 cells
+signoff12          2         clock tree    +11.7     0         +8.9       \-   14,648 cells
+signoff12          2         global route  +12.7     0         +10.5      0    14,604 cells
+signoff12          2         detail route  +17.7     0         -10.9      0    14,662 cells
+signoff12          2         repair        +30.1     0         +31.7      0    14,713 cells
+signoff12          2         sign-off      +30.1     0         +9.1       0    PASS, see release-1.2.rst
 =================  ========  ============  ========  ========  =========  ===  ====================
 
 The figure in parentheses is the global placer's overflow; from the global route on, the overflow
@@ -147,3 +166,11 @@ Records
   ``congestion.png`` are now drawn from it, and ``signoff.csv`` is written by its ``--record``.
 - ``release-1.1.rst``: the release record of run ``signoff6``, with its views; ``views.rst`` now
   describes the views of that run.
+- ``clockpower.rst``: the clock power of the ``signoff6`` tree by segment, at full load and idle,
+  and the tree trials ``cp1`` to ``cp8`` behind the clock tree of release 1.2, with the clk_fh
+  trim on the routed wires (run ``fh1``).
+- ``release-1.2.rst``: the release record of release 1.2 (run ``signoff12``), with the candidate
+  runs ``signoff7`` to ``signoff11`` and the before-and-after table against ``signoff6``.
+  ``signoff12-signoff.txt`` and ``signoff12-worst-paths.txt`` hold its verdict lines and worst
+  paths, ``layout.png``, ``congestion.png``, ``floorplan.png`` and ``spares.png`` are now drawn
+  from it, and ``signoff.csv`` is written by its ``--record``.

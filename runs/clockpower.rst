@@ -157,6 +157,14 @@ Trials at the tree
      - 342.2/339.4/350.9
      - 21.9
      - +12.8
+   * - cp8
+     - cp4 with the free tree of cp7 in BUFx6f, BUFx12f and BUFx16f cells (tree of ``signoff12``)
+     - not read
+     - 7.731, 0.943 (10.9%)
+     - not read
+     - 337.5/334.7/344.1
+     - 19.0
+     - +11.7
 
 The base row's clock-only figure was read on the tree of ``signoff7``, the same commit's flow on the
 same placement, whose run was cut off when the machine was replaced. The full-load and idle
@@ -194,6 +202,84 @@ root. The idle clock power fell from 1.230 to 0.729 mW, and the idle share to 10
 takes cp7 (commit a6c7cb3), and ``signoff10`` is its release run. ``signoff9`` (commit 2b5865d)
 built cp5 to the end, and ``signoff8`` (commit a8214a6, the tree of ``signoff6``) was stopped in
 its routed ECO to give ``signoff10`` its memory.
+
+Routed runs
+-----------
+
+``signoff9`` built cp5 to the end. On its routed wires the clock group took 7.687 mW at full
+load, and idle power was 1.958 mW against 13.374 mW (14.6%), so routing added 16% to the tree's
+clock power in both windows. Every clock tree figure passed at SS and FF (clk_core insertion
+342.7 ps at SS, worst pair 26.5 ps at SS and 17.2 ps at FF, clk_fh skew 38.8 ps at SS), but the
+sign-off failed its clock pin slew at TT::
+
+    slew/func/TT  105.36 ps (at most 60), u_mapper.u_window_read.data_fifo[4][23]$_DFF_P_/CLK; 1513 of 21566 pins over
+
+Every pin over the limit hangs on an ICGx4 copy that drives 32 registers. On the extracted TT
+wires those copies give 40.3 ps at the median pin and 75 to 105 ps at the worst, even where the
+group spans only 25 by 22 µm, so the number of pins, not the span, sets the slew. The placement
+estimate had given 30 ps. The copies of 16 registers of ``signoff6`` gave 51.6 ps, so an ICGx4
+copy can take about 16 register clock pins under the 60 ps limit, and the flow went back to that
+group size (commit ae7f1a4, trial cp8). The larger gates of the library (ICGx5, ICGx8DC) were
+not tried.
+
+cp8 keeps the balance offset and the free tree. At the tree it draws 7.731 mW at full load,
+16% above cp5, and with the 16% that routing added in ``signoff9`` the clock group would come
+to about 9.0 mW, over the 8.4 mW aim.
+
+The release run ``signoff12`` built cp8 to the end and passed the sign-off. On its routed wires
+the clock group takes 8.890 mW at full load and idle power is 1.644 of 14.603 mW (11.3%), from
+``scripts/clock_power.tcl`` on the idle power script's activity and the typical-corner SPEF
+(``make clock_power RUN=signoff12``):
+
+.. list-table:: Clock power of ``signoff12`` by segment, routed, TT (mW)
+   :header-rows: 1
+
+   * - Segment
+     - Cells
+     - Full load
+     - Idle
+   * - Trunk and cluster gates
+     - 2
+     - 0.046
+     - 0.046
+   * - H-tree levels
+     - 66
+     - 0.659
+     - 0.007
+   * - Grouped levels above the leaves
+     - 124
+     - 1.105
+     - 0.168
+   * - Unit gate copies
+     - 3,164
+     - 1.229
+     - 0.138
+   * - Balance cells
+     - 619
+     - 0.813
+     - 0.043
+   * - Leaf buffers and register clock pins
+     - 583
+     - 4.270
+     - 0.175
+   * - SRAM clock buffers
+     - 14
+     - 0.215
+     - 0.001
+   * - clk_fh and hclk trees
+     - 273
+     - 0.554
+     - 0.526
+   * - Clock group
+     -
+     - 8.890
+     - 1.103
+
+The balance cells fell from 2,916 to 619, and their full-load power from 2.684 mW at the tree of
+``signoff6`` to 0.813 mW on these routed wires. The free registers' H-tree no longer runs at
+idle. The leaves and the unit
+gate copies, set by the copies of 16 registers, are now 62% of the clock group at full load, and
+the aim of 8.4 mW was missed (release record, Aims).
 
 clk_fh skew on the routed wires
 -------------------------------

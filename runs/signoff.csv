@@ -6,16 +6,16 @@ crg,bench_full_load_start_ns,4035.9
 crg,bench_idle_end_ns,76894.7
 crg,bench_idle_start_ns,59116.9
 crg,bench_symbol_latency_cycles,3
-crg,cell_area_um2,15620
+crg,cell_area_um2,14733
 crg,core_area_um2,36345.7
 crg,die_area_um2,38059.4
 crg,excepted_endpoints,792
 crg,exceptions,26
-crg,hold_slack_ns,0.002877
+crg,hold_slack_ns,0.009078
 crg,max_delays_ns,17.4489
 crg,period_ns,0.888889
-crg,power_mw,75.6
-crg,setup_slack_ns,0.027394
+crg,power_mw,73.9909
+crg,setup_slack_ns,0.03011
 crg,synth_cells,70687
 crg,timed_endpoints,95330
-crg,wire_length_um,765821
+crg,wire_length_um,868553

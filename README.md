@@ -8,15 +8,18 @@ merges the control REs with the data sections that the fronthaul unpacker delive
 ASAP7 block with 14 SRAM macros, clocked at 1.125 GHz with on-block ÷2 and ÷4 clocks, and it is
 built here at `NUM_CARRIERS` = 2 (see `runs/synthesis-count.rst`).
 
-![Floorplan of run signoff6: SRAMs, standard cells by unit, upper clock tree levels and pins](runs/floorplan.png)
+![Floorplan of run signoff12: SRAMs, standard cells by unit, upper clock tree levels and pins](runs/floorplan.png)
 
-The routed layout of the same run is in `runs/layout.png`.
+The routed layout of the same run is in `runs/layout.png`, and the spare cells are mapped in
+`runs/spares.png`.
 
-Release **1.1** (tag `v1.1`) is this block as built by run `signoff6` (`runs/release-1.1.rst`),
-the first build that is signed off. Against release 1.0 (tag `v1.0`, run `signoff4`,
-`runs/release-1.0.rst`), `clk_core` enters at the middle of the east edge, the clock tree meets
-its insertion limit (`runs/insertion.rst`), and high-fanout nets are split before routing
-(`runs/signoff6.rst`). The RTL and constraints are unchanged.
+Release **1.2** (tag `v1.2`) is this block as built by run `signoff12` (`runs/release-1.2.rst`).
+Against release 1.1 (tag `v1.1`, run `signoff6`, `runs/release-1.1.rst`), the scan chains are
+ordered along the clock tree (`runs/holdorder.rst`), so the hold repair before routing adds 844
+buffers instead of 10,759, the clock tree spends less at full load and at idle
+(`runs/clockpower.rst`), the routed repair trims clk_fh skew and leaves wider setup and hold
+margins, and 50 groups of spare cells stand in the core for metal-only ECOs. The RTL and
+constraints are unchanged. Release 1.0 is tag `v1.0` (run `signoff4`, `runs/release-1.0.rst`).
 
 The design is described in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, and the review findings with their fixes in `doc/design_review.rst`.
@@ -25,33 +28,37 @@ what each hand-off view holds.
 
 ## Status
 
-Run `signoff6`, `make signoff` of commit 1fe1e8d from a clean clone (`runs/signoff6.rst`), ended
-**SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
-applicable), and every own script passed: scan shift, four-state, clock tree report (at SS and
-FF), SLVT share, outline and idle power. `signoff/pending` holds no row. The block as built by
-that run is signed off.
+Run `signoff12`, `make signoff` of commit ae7f1a4 from a clean clone (`runs/release-1.2.rst`),
+ended **SIGNOFF PASS** (28 checks passed, the goals of release 1.2 among them; frozen, antenna,
+rebuilt, levels, faults and record not applicable), and every own script passed: scan shift,
+scan chain check, four-state, C10, subframe, clock tree report (at SS and FF), SLVT share,
+outline and idle power. `signoff/pending` holds no row. The block as built by that run is signed
+off. Of the aims of release 1.2, the clock group at full load is missed: 8.89 mW against an aim of
+8.4 mW (10.5 mW in `signoff6`, `runs/clockpower.rst`). The aim is not a limit of the
+specification.
 
-The integration guide and `runs/views.rst` describe release 1.1, with the views that
-`make views` built from the database of `signoff6`.
+The integration guide describes release 1.2, with the views that `make views` built from the
+database of `signoff12`.
 
-The figures below come from run `signoff6` unless the row names another run.
+The figures below come from run `signoff12` unless the row names another run. Release 1.1
+(run `signoff6`) is in `runs/release-1.1.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Planned size (`logic_cells`) | about 50,000 | 64,571 at 2 carriers | `signoff4`, synthesis |
-| Setup, both modes, SS/TT/FF, routed | no negative slack | func +27.4 ps at SS, +178.7 ps at TT, +243.1 ps at FF; shift +5.68 ns and more | sign-off |
-| Hold, both modes, SS/TT/FF, routed | no negative slack | worst +2.9 ps (FF, both modes), +4.4 ps at SS, +5.3 ps at TT | sign-off |
+| Setup, both modes, SS/TT/FF, routed | no negative slack | func +30.1 ps at SS, +148.0 ps at TT, +193.7 ps at FF; shift +5.68 ns and more | sign-off |
+| Hold, both modes, SS/TT/FF, routed | no negative slack | worst +9.1 ps (FF, both modes), +28.7 ps at SS, +18.3 ps at TT | sign-off |
 | Starting utilization | 53% | 53.15% | `scripts/utilization_outline.tcl` |
 | Outline | 1.6:1, long sides west and east | die 154.224 × 246.780 µm (1.6001) | floorplan |
 | Signal routing | M1 to M7 | M2 to M7, no router marker, no judged DRC deck marker | sign-off |
-| Signal slew | 320 ps | 290.9 ps at SS, 263.5 ps at TT, 269.1 ps at FF, no pin over | sign-off |
-| SLVT share | at most 28% of cells | 9.9% (9,245 of 93,353) | `scripts/slvt_share.tcl` |
-| Skew within each clock | 80 ps | at SS 45.3 (clk_core), 42.0 (clk_div2), 43.6 (clk_div4), 74.0 (clk_fh), 21.3 ps (hclk); at FF at most 30.7 ps | `scripts/clock_tree_report.tcl` |
-| Insertion delay | 350 ps clk_core, 420 ps divided | 341.6, 340.1 and 352.0 ps at SS; 225.3, 225.4 and 233.7 ps at FF | `scripts/clock_tree_report.tcl` |
-| Launch/capture pairs in the core family | 40 ps | 30.8 ps at SS, 21.1 ps at FF | `scripts/clock_tree_report.tcl` |
-| Clock pin slew | 60 ps at TT | 51.6 ps | sign-off |
-| Idle power against full load | at most 15% | 13.1% (2.120 against 16.212 mW) | `scripts/idle_power.sh` |
-| Static IR drop | 3% per rail | 1.14% (7.99 mV, VDD), 1.25% (8.72 mV, VSS) | sign-off |
+| Signal slew | 320 ps | 298.6 ps at SS, 294.2 ps at TT, 299.8 ps at FF, no pin over | sign-off |
+| SLVT share | at most 28% of cells | 11.4% (9,231 of 80,890) | `scripts/slvt_share.tcl` |
+| Skew within each clock | 80 ps | at SS 65.9 (clk_core), 36.0 (clk_div2), 47.5 (clk_div4), 50.5 (clk_fh), 21.4 ps (hclk); at FF at most 47.5 ps | `scripts/clock_tree_report.tcl` |
+| Insertion delay | 350 ps clk_core, 420 ps divided | 335.4, 329.8 and 342.8 ps at SS; 223.0, 221.3 and 227.5 ps at FF | `scripts/clock_tree_report.tcl` |
+| Launch/capture pairs in the core family | 40 ps | 26.7 ps at SS, 34.2 ps at FF | `scripts/clock_tree_report.tcl` |
+| Clock pin slew | 60 ps at TT | 52.3 ps | sign-off |
+| Idle power against full load | at most 15% | 11.3% (1.644 against 14.603 mW) | `scripts/idle_power.sh` |
+| Static IR drop | 3% per rail | 0.96% (6.69 mV, VDD), 1.04% (7.30 mV, VSS) | sign-off |
 | Coding time (`code_time_ns`) | at most 8,000 ns | 2,442.7 ns at 2 carriers, full load (missed at 2,429.4 ns) | bench, workload |
 | Symbol strobe to first RE | at most 16 clk_core cycles | 3 | bench, workload |
 
@@ -80,6 +87,7 @@ Verilator 5, Icarus Verilog and Python 3.11. Nothing is fetched at build time.
 | `make signoff` | a clean build to GDS in `build/flow/signoff` (`SIGNOFF_RUN=name` picks another folder), `signoff run signoff/crg.toml`, and every own script below; fails at the end if any step failed |
 | `make clock_tree_report` | skew, insertion and the launch/capture pairs of the routed trees at SS and FF |
 | `make slvt_share`, `make outline`, `make idle_power` | SLVT share, starting utilization and outline, idle against full-load power |
+| `make clock_power` | clock power by tree segment at full load and idle, from the output of `make idle_power` (`TOP=N` lists the costliest cells); not part of `make signoff` |
 | `make pictures` | `runs/layout.png` and `runs/congestion.png` from the routed database |
 | `tests/four_state/run.sh` | four-state Icarus simulation: no control output unknown after reset |
 | `tests/subframe/run.sh` | TIMER reads across subframe changes with mixed synchronizer samples (Icarus) |
@@ -161,38 +169,43 @@ are not counted.
   it, but on run `signoff3` the worst pair changed by 0.5 ps from the first route to the final
   database. In run `signoff6` the routed repair added 330 cells, and its second route moved the
   clock wires as well.
-- clk_core insertion meets its limit through the insertion trim on the routed block (run
-  `signoff6`, 341.6 ps at SS, limit 350 ps). The balance is set on estimated wires, and on the
-  routed wires of `signoff6` 91 registers came out over their 344 ps target, by up to 3.1 ps
-  (280, by up to 11.2 ps, on the routed wires of `signoff5`). The trim removes the balance cell
-  nearest to each late register and routes the joined nets again (6 cells in `signoff6`, 25 in
-  `signoff5t`). The distribution's own latest sink is about 5 ps under the limit at the tree
-  (`doc/specification.rst`, Clock trees), so the tree has little margin.
+- clk_core insertion meets its limit with 14.6 ps to spare in run `signoff12` (335.4 ps at SS,
+  limit 350 ps). The balance aims 15 ps below the latest sink, so the latest sinks carry fewer
+  balance cells, and the routed insertion trim found no register over its 344 ps target. The
+  trim removes the balance cell nearest to each late register and routes the joined nets again
+  (6 cells in `signoff6`, 25 in `signoff5t`, none in `signoff12`).
 - Signal slew is held by the split of every signal net of more than 32 loads before routing
   (`flow/fanout_split.tcl`), not by the routed repair, whose slew check does not judge every net
   on its extracted wires: on the first route of `signoff5` it left an 80-load net at 295.6 ps
   against its 288 ps margin, and that net failed sign-off after the second route (runs
-  `signoff5`, `signoff5t`). The worst signal slew of `signoff6` is 290.9 ps at SS against 320 ps.
+  `signoff5`, `signoff5t`). The worst signal slew of `signoff12` is 299.8 ps at FF against 320 ps.
   Nets of up to 32 loads are not split.
-- clk_fh skew is 74.0 ps at SS in run `signoff6` (limit 80 ps), against 68.7 ps in `signoff5t`
-  and 54.2 ps in `signoff4`, and 27.2 ps at the tree. The earliest sinks hang on a branch with a
-  long wire that likely routes faster than its estimate at the tree, against which the other
-  branches were padded (`runs/signoff6.rst`). The routed clock trim acts on
-  the core family only. Not fixed.
-- Hold has 2.9 ps left at FF and 4.4 ps at SS in run `signoff6`.
-- At the tree the worst setup is +11.9 ps in run `signoff6`, against an aim of +30 ps; the
-  worst class there is the clock-gating check of the fetch slot registers' unit gates, whose
-  enable comes through a carry chain from `u_mapper.u_window_read.data_read[0]`
-  (`runs/signoff6.rst`). It was not changed. The routed block ended at +27.4 ps.
-- Hold is repaired before routing with a 10 ps margin, which added 10,892 buffers in run
-  `signoff4`, nearly all on scan inputs, so that the routed repair stays small (242 buffers).
+- clk_fh skew is 50.5 ps at SS in run `signoff12` (limit 80 ps, aim 60 ps) only because the routed
+  repair trims it: on the first route the clk_fh sinks spread 103.9 ps, because the branch with
+  the long second-level wire routes much faster than its estimate, and the trim removed 52
+  balance cells in its four rounds. The trim stops after four rounds, and the balance itself
+  still works on the placement estimate of that wire (design review C19).
+- The worst launch/capture pair is 34.2 ps at FF (limit 40 ps), from the free clk_core register
+  `u_clock_reset.phase[1]` to a clk_div2 SRAM clock pin, against 26.7 ps at SS. The free
+  registers' tree is short and is delayed by a chain of balance cells that the family trees do
+  not hold, so it tracks them less well from SS to FF (design review C22). clk_core skew at SS
+  rose from 45.3 to 65.9 ps for the same reason (limit 80 ps).
+- Hold has 9.1 ps left at FF and 28.7 ps at SS in run `signoff12`.
+- Setup at the tree is +11.7 ps in run `signoff12`, and the routed repair brings it to +30.1 ps
+  with its 30 ps margin. The worst class at the tree is still the clock-gating check of the
+  fetch slot registers' unit gates (`runs/signoff6.rst`).
+- The scan chains follow the clock tree, so the hold repair before routing adds 844 buffers
+  (10,759 in `signoff6`), but the links between chain neighbours are about three times longer
+  (151.5 mm against 46.0 mm), which took the routed wire from 766 to 869 mm (`runs/holdorder.rst`).
 - `scan_en` and `test_mode` have buffer trees of their own with 2,674 buffers and 15 repeaters;
   they switch only between modes.
 - The own clock tree report takes insertion as the late arrival with the 5% OCV derate of the
   SDC on cell delays, so its insertion and skew figures are that much above the nominal delays.
-- The clock group of run `signoff6` draws 10.5 mW at full load against 5.6 mW for the tree of
-  run `signoff2`, and idle standard-cell power is 2.12 mW against 1.60 mW; the ratio (13.1%)
-  passes because full load rose too. The SLVT unit gate copies leak about 0.07 mW of it.
+- The clock group of run `signoff12` draws 8.89 mW at full load, over the 8.4 mW aim of release
+  1.2 (10.5 mW in `signoff6`), and idle standard-cell power is 1.644 mW, 11.3% of full load.
+  Unit gate copies of 32 registers cut the clock group to 7.69 mW in run `signoff9`, but each
+  ICGx4 copy then drove its clock pins at up to 105 ps of slew at TT (limit 60 ps). The larger
+  gate cells of the library (ICGx5, ICGx8DC) with larger groups were not tried.
 - The AHB slave's state and response registers take the raw `hresetn` level, so that a transfer
   in the first cycle after the release is taken. The crossing check takes this on its stated
   reason (scheme other) and does not verify it.
