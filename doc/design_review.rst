@@ -593,3 +593,131 @@ here are in the run list of the patched copy (seed 15) or under ``[[extra_bench]
        sign-off item fails. All three resets together in mid-traffic are
        therefore reached by no run.
      - not covered
+
+Cases closed and found for release 1.4
+--------------------------------------
+
+Release 1.4 closes the cases above with a second metal-only ECO on the database of release 1.3
+(``runs/eco2-faults.rst``). The specification now says which jobs ``rst_fh_n`` cuts and what each
+does (section Sections cut by rst_fh_n), and the bench compares STATUS and ``irq`` in every
+subframe, with a RE-by-RE compare after ``rst_fh_n`` in which only a data RE may come out as 0.
+The seed sweep of the new bench found a third fault (E10), which the same ECO fixes. Two
+reviewers that had no part in the fixes were given the requirements, the reset, window, output
+and status sections of the specification and the interface description, the failing cases and
+the RTL change, and asked to break it, one for the window read side and one for the release
+count. Their cases are listed below with the runs that reach them. Runs named here are in the run
+list or under ``[[extra_bench]]`` of ``signoff/crg_eco2.toml``, or in the sweep of
+``eco/1.4/sweep.sh``. The reviewers' probes lived in their own copies of the RTL, never in a
+patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - E6
+     - A section cut by ``rst_fh_n`` sets no SECT_ERROR.
+     - moderate
+     - Release 1.4 sets ``sect_error`` when ``win_reset`` cuts a job that
+       is not a discard job and has beats left.
+     - ``+test=reset_fh +case=reset_cuts +seed=6`` (run list); reset_fh
+       seeds 1 to 40 fail 10 times on release 1.3
+   * - E7
+     - The specification did not say which jobs count as cut.
+     - minor
+     - Text: section Sections cut by rst_fh_n of the specification and the
+       ``rst_fh_n`` row of the interface description.
+     - the compare of every RE after ``rst_fh_n`` in ``reset_cuts``
+   * - E8
+     - Drop, zero fill and discard states in the first cycle of
+       ``win_reset``, a long section cut by it, and a wait after a cut. A
+       wait cut with a starved-cycle count of 31 left that count, and the
+       next wait gave its section up in its first cycle.
+     - moderate
+     - Release 1.4 clears ``starved_cycles`` in every cycle of
+       ``win_reset``.
+     - ``reset_cuts`` reaches every state at eight pinned points;
+       ``+test=reset_fh +case=reset_cuts +seed=6`` fails on release 1.3
+   * - E9
+     - ``reset_fh`` and ``reset_all`` with ``+case=reset_sweep`` stopped at
+       the watchdog.
+     - minor
+     - Bench: each reset's release is awaited in a process of its own.
+     - ``+test=reset_all +case=reset_sweep +seed=9`` (run list, random
+       start state)
+   * - E10
+     - ``rst_fh_n`` clears the only section of symbol 2 before any of its REs
+       has left. Strobes 3 to 13 dropped the release of the waiting symbol,
+       ``tmr_subframe`` gave the next subframe's release to it, the wait did
+       not end, and every later symbol then left one strobe late.
+     - serious
+     - Release 1.4 keeps every release until the output takes it, and a
+       waiting job also gives its section up 32 starved cycles after the
+       strobe of symbol 3 or a later one when a symbol is released.
+     - ``+test=reset_fh +case=reset_cuts +seed=6`` points 20 and 22 (run
+       list); ``+case=reset_lag`` with and without the strobes of symbols 3
+       to 13 (``[[extra_bench]]``); reviewers' cases R16 and R101
+   * - R12
+     - A job cut while it waited for its start entry, whose section the DU
+       sends whole after the reset.
+     - moderate
+     - None. The section is dropped as older, with SECT_ERROR, as the
+       specification now says. Keeping such a job waiting would need
+       another change of the read side.
+     - ``reset_cuts`` (every seed)
+   * - R17, R112
+     - A section that comes after its job gave it up is taken for the next
+       carrier-symbol with its tag, which may be in the next subframe.
+     - moderate
+     - Text: sections must start before the strobe of the next symbol, and
+       the strobe of symbol 3 now ends a symbol 2 wait long before the next
+       subframe's sections may arrive. Tags carry no subframe number.
+     - reviewer's bench copies only; the project's bench sends sections in
+       time
+   * - R103
+     - A subframe without jobs withdraws the release of a symbol 2 job that
+       still waits at its ``tmr_subframe``.
+     - moderate
+     - None. With the strobes of symbols 3 to 13, which the interface
+       requires, the wait ends at symbol 3 and the case cannot occur. It
+       occurs only when those strobes are missing.
+     - reviewer's bench copy without strobes 3 to 13 (20 of 20 fail)
+   * - R109
+     - A fourth pending release wraps the 2-bit count after an ``out_tready``
+       stall of about a subframe.
+     - minor
+     - Text: a stall must end before the third strobe of symbols 0 to 2
+       after the one whose symbol it holds.
+     - reviewer's bench copy
+   * - R9
+     - A long section whose first extra beat is seen in the first cycle of
+       ``win_reset`` is not reported.
+     - minor
+     - Text. Every RE of the section is output.
+     - reviewer's probe, 91 seeds of ``reset_cuts``
+   * - R20
+     - ``rst_fh_n`` asserted shortly before ``rst_core_n`` or ``hresetn``.
+     - minor
+     - Text: the cut still sets SECT_ERROR, which a later core or bus reset
+       of the status handshake may lose.
+     - reviewer's staggered-reset runs
+   * - R23
+     - ``rst_core_n`` asserts while a status request is in flight. The core
+       side clears the request and the bits at once, while the hclk side can
+       still take the request for two edges.
+     - minor
+     - None. The event is lost, as for any event during a reset, and the
+       STATUS flops may sample bits that are changing. Older than release
+       1.3. Listed in the README.
+     - reviewer's probe, 21 seeds
+   * - R21, R22
+     - SECT_ERROR reaching STATUS in the cycle of a clear, and the status
+       handshake during ``rst_fh_n``.
+     - none
+     - None needed. The set wins over the clear and ``irq`` rises in the next
+       cycle. The text now says so.
+     - ``+test=reset_fh`` seeds 216 and 1677 (reviewer's probe)

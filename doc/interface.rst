@@ -248,8 +248,10 @@ and is not sent again after a reset, so after ``rst_core_n`` you must write it
 again to realign the counter with the DU.
 
 Strobes on air are 71 µs apart, far more than the block needs. Symbol strobes
-of symbols 0 to 2 must be at least (enabled carriers × 1,200 + 64) clk_core
-cycles apart, and the testbench uses this spacing to keep its runs short.
+of symbols 0 to 3 must be at least (enabled carriers × 1,200 + 64) clk_core
+cycles apart, and the testbench uses this spacing to keep its runs short. The
+block needs the strobes of symbols 3 to 13 too: the strobe of symbol 3 ends the
+wait for a symbol 2 section that never comes (see Section checks).
 
 
 Descriptor stream
@@ -449,8 +451,9 @@ A section holds the REs that the block does not generate, in increasing k:
 In a symbol below CFI the section holds the CRS subcarriers, those with
 k mod 3 = v_shift mod 3, v_shift = cell ID mod 6. In a symbol at or above CFI
 it holds all 1,200 subcarriers. The sections of a carrier-symbol may arrive from
-one symbol before its strobe. The window holds 384 beats, and ``sect_tready``
-is low while it is full.
+one symbol before its strobe, and must start before the strobe of the next
+symbol. The window holds 384 beats, and ``sect_tready`` is low while it is
+full.
 
 Section checks
 ~~~~~~~~~~~~~~
@@ -474,7 +477,10 @@ output waits (``out_tvalid`` low) until it does. The wait also ends when the
 strobe of a later symbol has come and the output has had nothing to send for
 32 clk_core cycles. The expected section is then missing as above. This ends
 the wait for a section that ``rst_fh_n`` removed from the window when the DU
-sends nothing more for that subframe.
+sends nothing more for that subframe. Tags carry no subframe number, so a
+section that comes after it was given up is taken for the next carrier-symbol
+with its tag, which may be in a later subframe. Sections must therefore start
+before the strobe of the next symbol.
 
 In a subframe that is not output, each enabled carrier and symbol 0 to 2 in
 turn waits for the start of the oldest section in the window, from the strobe
@@ -500,7 +506,9 @@ high while ``out_tready`` is high and the data REs needed are in the window, so
 in a symbol below CFI the output runs at one RE per clk_core cycle. In a
 data-only symbol it follows the data-section rate. After an ``out_tready``
 stall the stream resumes at full rate, whichever clk_core phase the release
-falls in.
+falls in. The block keeps the releases of up to three strobes of symbols 0 to
+2 whose output has not ended, so a stall must end before the third such strobe
+after the one whose symbol it holds.
 
 Output values
 ~~~~~~~~~~~~~
@@ -618,7 +626,8 @@ Status and interrupt
 
 STATUS bits are sticky, and writing 1 to a bit clears it. Events reach
 STATUS through the status handshake, a few hclk cycles after they occur in the
-core. ``irq`` is a register on hclk and is high from the cycle after any bit of
+core. An event that reaches STATUS in the hclk cycle of a write that clears
+its bit sets the bit, so no event is lost to a clear. ``irq`` is a register on hclk and is high from the cycle after any bit of
 STATUS AND IRQ_ENABLE is 1.
 
 Configuration timing
@@ -675,7 +684,11 @@ reset has been released, four clk_core edges after ``rst_core_n`` rises.
    * - ``rst_fh_n``
      - descriptor FIFO and window, both sides, with the boundary FIFO
      - the parser drops a descriptor set that is cut short, with DESC_ERROR.
-       A section being read ends short or missing and sets SECT_ERROR.
+       Each output carrier-symbol whose section is cut or cleared, or whose
+       job waited for its section during the reset, has its unread data REs
+       output as 0 and sets SECT_ERROR, and a section sent after the reset for
+       such a job is dropped (specification, section Sections cut by
+       rst_fh_n).
        Configuration and AHB are not affected
      - ``desc_tready`` and ``sect_tready`` low. Output and strobes go on
    * - ``hresetn``

@@ -412,9 +412,12 @@ that samples the strobe, 13 cycles inside the bound.
 Each strobe of symbols 0 to 2 adds one release, counted on the ungated clock,
 and the output takes one release for each symbol it finishes. A strobe that
 comes while the previous symbol is still being output is therefore held, and up
-to three releases are kept. A strobe of symbols 3 to 13 drops the releases that
-no symbol in progress uses, and ``tmr_subframe`` restarts the count at one, so
-strobes of symbols without jobs cannot release later output early.
+to three releases are kept. A release stays until the output takes it. Strobes
+of symbols 3 to 13 add none and drop none, so a symbol that still waits for a
+section at a later strobe keeps its release, and ``tmr_subframe`` adds the
+release of the next subframe's symbol 0 on top of it. When the scheduler finds
+that a subframe has no jobs, the releases of its strobes are withdrawn, so that
+they cannot release the next subframe's output early.
 
 For symbol 0 the pre-run starts only after the new subframe has been coded and
 the read half, CFI, M_quad and PHICH signs have been switched to it, which
@@ -434,8 +437,9 @@ reads the pulse, and the scheduler would see ``tmr_subframe`` only at the next
 strobe.
 
 A job of the read side that is waiting for a start entry gives the section up
-after 32 clk_core cycles in which the output FIFO is empty and a release of a
-later symbol is pending. Its data REs are output as 0 and SECT_ERROR is set,
+after 32 clk_core cycles in which the output FIFO is empty and the strobe of a
+later symbol has come: a release of a later symbol is pending, or a symbol is
+released and the strobe of symbol 3 or a later one has come. Its data REs are output as 0 and SECT_ERROR is set,
 as for any missing section. This ends the wait for a section that ``rst_fh_n``
 removed from the window. Without it, the first section of the next subframe
 would look older than the awaited one, since tags carry no subframe number,
@@ -731,6 +735,51 @@ the port's domain, so no port accepts a transfer while the logic behind it is
 in reset. What each reset alone does at the ports is given in the interface
 description.
 
+Sections cut by rst_fh_n
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_fh_n`` clears the window and the boundary FIFO through the FIFO reset,
+which the read side sees as ``win_reset`` on clk_core, while the output and the
+strobes go on. In each clk_core cycle of ``win_reset`` the read side treats the
+job that it holds as follows. A job is one carrier-symbol taken from the job
+queue.
+
+* A job of an output carrier-symbol that has not read all its beats is cut:
+  one that waits for its section's start entry, skips to it, reads its beats,
+  or drops an older section. The beats that it has not read are output as
+  zero data REs, in their places, and SECT_ERROR is set. A section that the DU
+  sends after the reset for a job that was cut while it waited is then older
+  than the next job's and is dropped as such, with SECT_ERROR.
+* A job taken from the queue in a cycle of ``win_reset`` other than its last
+  is cut in the next cycle, before it reads anything, so all its data REs are
+  output as 0 and SECT_ERROR is set. A job taken in the last cycle starts after
+  the reset and waits for its section as usual.
+* A job that has read all its beats is complete and is not cut. A long section
+  is reported in the cycle after the read side has seen its first extra beat,
+  so when the reset comes first, the section is not reported, since every RE
+  that it gives is output.
+* A job of a carrier-symbol that is not output (a discard job) and a job with
+  no beats are not cut. A discard job that is dropping its section ends there,
+  since the reset has cleared the rest. A job that is already zero-filling goes
+  on, and its zero fill set SECT_ERROR when it began.
+* The jobs still in the queue, and the jobs after the reset, wait for their
+  sections as usual. A section that the reset cleared from the window is
+  missing for its job, by the rules of the interface description (section
+  checks): a later section, or 32 starved cycles after the strobe of a later
+  symbol, ends the wait, its REs are output as 0, and SECT_ERROR is set. For a
+  job of symbol 2 the strobe of symbol 3 ends the wait, long before the next
+  subframe's sections may arrive in symbol 13.
+* The wait of the first job after a cut counts its 32 starved cycles from 0.
+
+The output therefore keeps the order and the count of its REs: only data REs
+of cut or missing sections change, to 0. SECT_ERROR crosses to STATUS through
+the status handshake like any other event, since ``rst_fh_n`` does not reset
+the hclk side, and ``irq`` follows STATUS and IRQ_ENABLE. Under ``rst_core_n``
+the whole read side is reset instead, and its jobs and their output are lost.
+A cut by an ``rst_fh_n`` that asserted before ``rst_core_n`` still sets
+SECT_ERROR, which reaches STATUS unless ``rst_core_n`` resets the core side of
+the status handshake before the event is sent.
+
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
@@ -922,7 +971,13 @@ as a metal-only ECO on that database with the spare cells. Its RTL change is a
 patch in ``eco/``, which ``make eco_src`` applies to a copy in ``build/eco/src``,
 and the ECO's sign-off configuration points at that copy. Release 1.3 holds
 the push of the window read side off while ``win_reset`` is high
-(``eco/rtl.patch``).
+(``eco/rtl.patch``). Release 1.4 is a second ECO on the database of release
+1.3, with its patches in ``eco/1.4`` applied after those of release 1.3 to a
+copy in ``build/eco2/src`` (``make eco2_src``). It sets SECT_ERROR for a job
+cut by ``win_reset``, clears the starved-cycle count in ``win_reset``, keeps a
+release until the output takes it, and lets a job that waits for a section give
+it up after the strobe of symbol 3 or a later one (see Sections cut by
+rst_fh_n and Output pipeline and the strobe bound).
 
 Lanes and macros
 ~~~~~~~~~~~~~~~~
