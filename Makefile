@@ -24,7 +24,9 @@ all: place
 -include model/vectors.mk
 
 # Later stages, scan and sign-off
+# The ECO of release 1.4 builds on the variables of release 1.3's
 include $(sort $(wildcard flow/*.mk tests/*/*.mk scripts/*.mk eco/*.mk))
+include $(sort $(wildcard eco/*/*.mk))
 
 # Synthesis
 # The platform's own DONT_USE_CELLS is replaced on the command line, so it is repeated here.
@@ -108,9 +110,14 @@ ci:
 	echo "ci: design review case C10 and the TIMER subframe reads"; \
 	$(MAKE) c10 || status=1; \
 	tests/subframe/run.sh || status=1; \
-	echo "ci: sign-off of lock, design and bench on the ECO's patched copy"; \
+	echo "ci: sign-off of lock, design and bench on the patched copies of releases 1.3 and 1.4"; \
 	if $(MAKE) eco_src; then \
 		signoff run signoff/crg_eco.toml -j 4 --only lock,design,bench --out build/signoff/crg_eco_ci || status=1; \
+	else \
+		status=1; \
+	fi; \
+	if $(MAKE) eco2_src; then \
+		signoff run signoff/crg_eco2.toml -j 4 --only lock,design,bench --out build/signoff/crg_eco2_ci || status=1; \
 	else \
 		status=1; \
 	fi; \

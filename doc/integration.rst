@@ -16,6 +16,22 @@ names run ``signoff6`` of release 1.1, whose pins, outline and grid release 1.2 
 release 1.3. The clock tree is within every skew, insertion and pair limit of the specification
 at SS, TT and FF, and the ECO did not touch it.
 
+What release 1.4 changes for the chip
+-------------------------------------
+
+Release 1.4 is release 1.3 with a second metal-only ECO on its database (``runs/eco2-faults.rst``).
+It changes the read side of the window and the release of the control symbols. After
+``rst_fh_n`` every output carrier-symbol whose section is cut or cleared reports SECT_ERROR, the
+output keeps its order and count with 0 in the data REs that were lost, and a symbol 2 whose
+section was cleared no longer delays the following subframes. For the chip, the strobes of
+symbols 3 to 13 on ``tmr_symbol`` are now needed (the interface description, Radio timer), the
+sections of a carrier-symbol must start before the strobe of the next symbol, and an
+``out_tready`` stall must end before the third control-symbol strobe after the one whose symbol
+it holds. You take a new netlist and a new GDS. The masks of M1 to M4 and their vias change
+around the spare groups that the ECO uses, and every cell, its place, the fill, the clock tree,
+M5 to M7 and the vias above M4 are those of release 1.3. The pins, the outline and the abstract
+are those of release 1.2.
+
 What release 1.3 changes for the chip
 -------------------------------------
 

@@ -103,15 +103,20 @@ signoff13          2         repair        +30.1     0         +31.7      0    1
 signoff13          2         sign-off      +30.1     0         +9.1       0    PASS, run again alone
 signoff13-eco      2         ECO           +29.6     0         +31.7      \-   14,713 cells
 signoff13-eco      2         sign-off      +29.6     0         +9.1       0    PASS, see release-1.3.rst
+eco2-a             2         ECO           +29.6     0         +31.7      \-   FAIL routing, drc; see eco2.rst
+eco2-b             2         ECO           +29.6     0         +31.7      \-   4 corner markers, trial
+eco2-c             2         ECO           \-        \-        \-         \-   17 corner markers, trial
+eco2-d             2         ECO           \-        \-        \-         \-   3 markers after 4 rounds
 =================  ========  ============  ========  ========  =========  ===  ====================
 
 The figure in parentheses is the global placer's overflow; from the global route on, the overflow
 column is the router's. From the clock tree on, the area is the standard-cell area of the flow's
 run table, and hold is the flow's own figure at SS, except on the sign-off line, which gives the
 sign-off's worst setup (func, SS) and worst hold (shift, SS for freeze2, func, FF for signoff) on
-extracted parasitics. The ECO rows start from the routed database of ``signoff12`` and give the
-flow's own figures of the ECO's final database at SS (``eco/final.tcl``), except the sign-off
-rows. The DRC column
+extracted parasitics. The ECO rows start from the routed database of ``signoff12`` (``eco2-*``
+from that of ``signoff13-eco``) and give the flow's own figures of the ECO's final database at SS
+(``eco/final.tcl``), except the sign-off rows. ``eco2-c`` and ``eco2-d`` ended before a final
+database. The DRC column
 counts the detailed router's violations.
 
 Records
@@ -196,3 +201,8 @@ Records
   ``signoff13-eco-worst-paths.txt`` the worst paths of the ECO, and ``eco.png`` the change.
   ``signoff.csv`` holds the ``crg_eco`` figures of trial ``eco-h`` (``--record``), which the
   record check of ``signoff13-eco`` compared.
+- ``eco2-faults.rst``: the bench changes of release 1.4, the seed sweep of release 1.3's RTL with
+  them, the causes of the faults E6, E8 and E10, the RTL change of release 1.4 and its change at
+  the register boundary.
+- ``eco2.rst``: the trials ``eco2-a`` to ``eco2-d`` of the ECO of release 1.4 on the database of
+  ``signoff13-eco``. ``eco2.png`` draws trial ``eco2-a``.

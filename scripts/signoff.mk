@@ -2,44 +2,58 @@
 
 SIGNOFF_RUN ?= signoff
 SIGNOFF_ECO_RUN := $(SIGNOFF_RUN)-eco
-SIGNOFF_FIRST := checkout flow eco_layout eco_signoff
-SIGNOFF_ECO_STEPS := scan_shift scan_check four_state c10 subframe clock_tree \
-	slvt_share outline idle_power eco_sweep eco_gate_seeds eco_timing
-SIGNOFF_STEPS := $(SIGNOFF_FIRST) signoff $(SIGNOFF_ECO_STEPS)
-SIGNOFF_LOG := build/signoff_$(SIGNOFF_RUN).log
+SIGNOFF_ECO2_RUN := $(SIGNOFF_RUN)-eco2
+SIGNOFF_OWN_STEPS := scan_shift scan_check four_state c10 subframe clock_tree slvt_share outline \
+	idle_power eco_sweep eco2_sweep eco_gate_seeds eco2_gate_seeds eco_timing eco2_timing
+SIGNOFF_LOG_DIR := build/signoff_$(SIGNOFF_RUN)
 METRICS_OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
-.PHONY: signoff $(addprefix signoff_,$(SIGNOFF_STEPS)) slvt_share outline idle_power clock_power
+.PHONY: signoff $(addprefix signoff_,checkout flow synth eco_layout eco2_layout signoff eco_signoff eco2_signoff \
+	$(SIGNOFF_OWN_STEPS)) slvt_share outline idle_power clock_power
 
-# Rebuild release 1.2, apply the ECO, sign off release 1.3 and then release 1.2
-# Every step runs even after a failure, and the run fails at the end. The sign-off of the
-# rebuilt release 1.2 runs beside the project's checks, with its output held in a log until they
-# end. It waits for the ECO's sign-off, because each sign-off peaks at about 17 GB and the
-# kernel ended one of the two in run signoff13. The project's checks run with RUN set to the
-# ECO's folder.
+# Rebuild release 1.2, apply the ECOs of releases 1.3 and 1.4, and sign off all three
+# Each sign-off peaks at about 17 GB, so no more than two run at once, and the project's own
+# checks run beside one sign-off only. The order is: the flow, with both patched syntheses beside
+# it; the sign-off of release 1.2 beside the first ECO, then that of release 1.3 beside the
+# second ECO; the sign-off of release 1.4 once release 1.2's has ended, and the project's checks
+# once release 1.3's has ended. A background step keeps its output in a log under
+# $(SIGNOFF_LOG_DIR) until it is collected. Every step runs even after a failure, and the run
+# fails at the end. The project's checks run with RUN set to the folder of release 1.4.
 signoff:
 	@status=0; summary=""; \
-	step_line() { summary="$$summary$$(printf '\n  %-14s %s' $$1 $$2)"; }; \
-	for step in $(SIGNOFF_FIRST); do \
-		echo "signoff: step $$step"; \
-		if $(MAKE) --no-print-directory signoff_$$step RUN=$(SIGNOFF_RUN) SIGNOFF_RUN=$(SIGNOFF_RUN); then result=PASS; else result=FAIL; status=1; fi; \
-		echo "signoff: step $$step $$result"; \
-		step_line $$step $$result; \
+	mkdir -p $(SIGNOFF_LOG_DIR); \
+	step_line() { summary="$$summary$$(printf '\n  %-16s %s' $$1 $$2)"; }; \
+	run_step() { \
+		echo "signoff: step $$1 ($$(date +%H:%M:%S))"; \
+		if $(MAKE) --no-print-directory signoff_$$1 RUN=$$2 SIGNOFF_RUN=$(SIGNOFF_RUN); then result=PASS; else result=FAIL; status=1; fi; \
+		echo "signoff: step $$1 $$result ($$(date +%H:%M:%S))"; \
+		step_line $$1 $$result; \
+	}; \
+	start_step() { \
+		echo "signoff: step $$1 in the background, log in $(SIGNOFF_LOG_DIR)/$$1.log ($$(date +%H:%M:%S))"; \
+		$(MAKE) --no-print-directory signoff_$$1 RUN=$$2 SIGNOFF_RUN=$(SIGNOFF_RUN) > $(SIGNOFF_LOG_DIR)/$$1.log 2>&1 & \
+	}; \
+	collect_step() { \
+		if wait $$2; then result=PASS; else result=FAIL; status=1; fi; \
+		cat $(SIGNOFF_LOG_DIR)/$$1.log; \
+		echo "signoff: step $$1 $$result ($$(date +%H:%M:%S))"; \
+		step_line $$1 $$result; \
+	}; \
+	run_step checkout $(SIGNOFF_RUN); \
+	start_step synth $(SIGNOFF_RUN); synth_pid=$$!; \
+	run_step flow $(SIGNOFF_RUN); \
+	collect_step synth $$synth_pid; \
+	start_step signoff $(SIGNOFF_RUN); first_pid=$$!; \
+	run_step eco_layout $(SIGNOFF_RUN); \
+	start_step eco_signoff $(SIGNOFF_RUN); second_pid=$$!; \
+	run_step eco2_layout $(SIGNOFF_RUN); \
+	collect_step signoff $$first_pid; \
+	start_step eco2_signoff $(SIGNOFF_RUN); first_pid=$$!; \
+	collect_step eco_signoff $$second_pid; \
+	for step in $(SIGNOFF_OWN_STEPS); do \
+		run_step $$step $(SIGNOFF_ECO2_RUN); \
 	done; \
-	mkdir -p build; \
-	echo "signoff: step signoff in the background, log in $(SIGNOFF_LOG)"; \
-	$(MAKE) --no-print-directory signoff_signoff RUN=$(SIGNOFF_RUN) > $(SIGNOFF_LOG) 2>&1 & \
-	signoff_pid=$$!; \
-	for step in $(SIGNOFF_ECO_STEPS); do \
-		echo "signoff: step $$step"; \
-		if $(MAKE) --no-print-directory signoff_$$step RUN=$(SIGNOFF_ECO_RUN) SIGNOFF_RUN=$(SIGNOFF_RUN); then result=PASS; else result=FAIL; status=1; fi; \
-		echo "signoff: step $$step $$result"; \
-		step_line $$step $$result; \
-	done; \
-	if wait $$signoff_pid; then result=PASS; else result=FAIL; status=1; fi; \
-	cat $(SIGNOFF_LOG); \
-	echo "signoff: step signoff $$result"; \
-	step_line signoff $$result; \
+	collect_step eco2_signoff $$first_pid; \
 	echo "signoff: run $(SIGNOFF_RUN) at commit $$(git rev-parse --short HEAD)$$summary"; \
 	if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; \
 	exit $$status
@@ -56,26 +70,51 @@ signoff_flow:
 	rm -rf $(PROJECT_DIR)/build/flow/$(SIGNOFF_RUN)
 	$(MAKE) --no-print-directory route RUN=$(SIGNOFF_RUN) THREADS=$(THREADS)
 
+# Synthesize both patched copies, beside the flow
+signoff_synth:
+	$(MAKE) --no-print-directory eco_synth eco_tree eco2_synth eco2_tree RUN=$(RUN)
+
 # Sign off the rebuilt release 1.2 against its recorded figures
 signoff_signoff:
 	signoff run signoff/crg.toml -j $(THREADS) -D run=$(RUN)
 
-# Apply the ECO to the rebuilt database and synthesize the patched RTL
+# Apply the ECO of release 1.3 to the rebuilt database
 signoff_eco_layout:
-	$(MAKE) --no-print-directory -o $(RUN_DIR)/final.odb eco_layout eco_synth eco_tree RUN=$(RUN)
+	$(MAKE) --no-print-directory -o $(RUN_DIR)/final.odb -o $(ECO_SYNTH_DIR)/1_2_yosys.v eco_layout RUN=$(RUN)
 
 # Sign off release 1.3 against its recorded figures
 signoff_eco_signoff:
 	signoff run signoff/crg_eco.toml -j $(THREADS) -D run=$(SIGNOFF_RUN)
 
-signoff_eco_sweep: eco_sweep
+# Apply the ECO of release 1.4 to the database of release 1.3
+signoff_eco2_layout:
+	$(MAKE) --no-print-directory -o $(RUN_DIR)/final.odb -o $(ECO_DIR)/final.odb eco2_layout RUN=$(RUN)
+
+# Sign off release 1.4 against its recorded figures
+signoff_eco2_signoff:
+	signoff run signoff/crg_eco2.toml -j $(THREADS) -D run=$(SIGNOFF_RUN)
+
+# Sweep the seeds of both ECOs' failing cases on the RTL of release 1.4, and play them on its netlist
+signoff_eco_sweep:
+	$(MAKE) --no-print-directory eco_sweep RUN=$(SIGNOFF_RUN)
+
+signoff_eco2_sweep:
+	$(MAKE) --no-print-directory eco2_sweep RUN=$(SIGNOFF_RUN)
 
 signoff_eco_gate_seeds:
 	$(MAKE) --no-print-directory -o $(PROJECT_DIR)/build/flow/$(SIGNOFF_RUN)-eco/final.odb eco_gate_seeds RUN=$(SIGNOFF_RUN)
 
+signoff_eco2_gate_seeds:
+	$(MAKE) --no-print-directory -o $(PROJECT_DIR)/build/flow/$(SIGNOFF_RUN)-eco2/final.odb eco2_gate_seeds RUN=$(SIGNOFF_RUN)
+
+# Time the changed paths of both ECOs before and after
 signoff_eco_timing:
 	$(MAKE) --no-print-directory -o $(PROJECT_DIR)/build/flow/$(SIGNOFF_RUN)-eco/final.odb \
 		-o $(PROJECT_DIR)/build/flow/$(SIGNOFF_RUN)/final.odb eco_timing RUN=$(SIGNOFF_RUN)
+
+signoff_eco2_timing:
+	$(MAKE) --no-print-directory -o $(PROJECT_DIR)/build/flow/$(SIGNOFF_RUN)-eco2/final.odb \
+		-o $(PROJECT_DIR)/build/flow/$(SIGNOFF_RUN)-eco/final.odb eco2_timing RUN=$(SIGNOFF_RUN)
 
 # Run the project's own checks on the routed database
 # Make is told that final.odb is up to date, so a step after a failed flow fails on the missing
@@ -87,15 +126,15 @@ signoff_scan_shift:
 signoff_scan_check:
 	$(MAKE) --no-print-directory -o $(RUN_DIR)/6_1_stitch.odb check RUN=$(RUN) CHECK_ODB=$(RUN_DIR)/final.odb
 
-# Run the RTL checks on the patched RTL, from the ECO's tree
+# Run the RTL checks on the RTL of release 1.4, from its tree
 signoff_four_state:
-	$(ECO_TREE)/tests/four_state/run.sh
+	$(ECO2_TREE)/tests/four_state/run.sh
 
 signoff_c10:
-	$(ECO_TREE)/tests/c10/run.sh
+	$(ECO2_TREE)/tests/c10/run.sh
 
 signoff_subframe:
-	$(ECO_TREE)/tests/subframe/run.sh
+	$(ECO2_TREE)/tests/subframe/run.sh
 
 signoff_clock_tree:
 	$(MAKE) --no-print-directory -o $(RUN_DIR)/final.odb clock_tree_report RUN=$(RUN)

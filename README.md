@@ -22,6 +22,14 @@ added, moved, resized or removed, and M5 to M7 and the vias above M4 are unchang
 masks of M1 to M4 and their vias change. Release 1.3 is built by run `signoff13`, which rebuilds
 release 1.2 in `build/flow/signoff13` and writes the ECO to `build/flow/signoff13-eco`.
 
+Release 1.4, a second metal-only ECO on the database of release 1.3, is in progress and not
+released. It closes the reset cases of the design review (E6 to E10): a section cut by `rst_fh_n`
+now sets SECT_ERROR, a starved-cycle count no longer survives the window reset, and a symbol 2
+whose section the reset cleared no longer delays every later symbol by one strobe
+(`runs/eco2-faults.rst`). Its RTL and bench changes are patches in `eco/1.4`, applied after those
+of release 1.3 by `make eco2_src`, and its ECO (`eco/1.4/patch.tcl`) rewires spare cells of four
+groups. The layout is not signed off yet (see Status).
+
 Release 1.2 (tag `v1.2`, run `signoff12`, `runs/release-1.2.rst`) stays buildable from its tag.
 Against release 1.1 (tag `v1.1`, run `signoff6`, `runs/release-1.1.rst`), its scan chains are
 ordered along the clock tree (`runs/holdorder.rst`), so the hold repair before routing adds 844
@@ -48,6 +56,17 @@ out-of-memory killer while the ECO's sign-off and the views ran beside it, so `m
 ended FAIL on that step alone; run again alone on the same build, it ended **SIGNOFF PASS** for
 `crg` with `record` passing against the figures of `signoff12`. `signoff/pending` holds no row.
 The block as built by that run is signed off.
+
+Release 1.4 is not signed off. Its RTL change, bench and sign-off configuration
+(`signoff/crg_eco2.toml`) are complete, and on release 1.4's patched copy the bench, coverage and
+mutants pass (`signoff run --only lock,design,bench,coverage,mutants`), as does the seed sweep of
+`eco/1.4/sweep.sh`. Its layout was cut on the rebuilt database of release 1.3 (run `signoff13`)
+in four trials (`runs/eco2.rst`). The equivalence of the ECO's database with the patched
+synthesis, LVS, `frozen` and timing passed on the first trial, which made the first two fixes
+only. With all three fixes the ECO needs 22 more gates and 63 changed nets, and the router, which
+checks no corner spacing against the wiring that it holds, left corner spacing markers beside
+held wires that the keep-out rounds of `eco/1.4/drc.tcl` had not removed when this landed. The
+release run of `make signoff` has therefore not been made, and `v1.4` is not tagged.
 
 The integration guide describes release 1.3, with the views that `make views` built from the
 ECO's database.
@@ -85,7 +104,7 @@ Verilator 5, Icarus Verilog and Python 3.11. Nothing is fetched at build time.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: `signoff run --only lock,design,bench,coverage,mutants`, `signoff run signoff/crg_eco.toml --only lock,design,bench` on the ECO's patched copy, the flow through scan stitching, `signoff run --early` on the stitched database, and the floorplan and scan chain check |
+| `make ci` | the test command that `.ci/run` calls: `signoff run --only lock,design,bench,coverage,mutants`, `signoff run --only lock,design,bench` with `signoff/crg_eco.toml` and `signoff/crg_eco2.toml` on the patched copies of releases 1.3 and 1.4, the flow through scan stitching, `signoff run --early` on the stitched database, and the floorplan and scan chain check |
 | `make vectors` | runs the model's self-test and regenerates `tests/cases/` |
 | `make place` | synthesis and the project's stages up to `build/flow/main/7_detail_place.odb` |
 | `make picture` | draws `runs/placement.png` from the placed database |
@@ -97,7 +116,7 @@ Verilator 5, Icarus Verilog and Python 3.11. Nothing is fetched at build time.
 | `make views` | the hand-off views in `build/flow/<run>/views`: GDS, LEF, netlist, SDC of each mode, and Liberty and SPEF of each corner, each corner in a session of its own |
 | `make views_check` | reads each corner's Liberty model back in OpenSTA against the netlist |
 | `make route` | the flow from synthesis to `final.odb` and `final.gds` (`RUN=name` picks the folder) |
-| `make signoff` | rebuilds release 1.2 in `build/flow/signoff` (`SIGNOFF_RUN=name` picks another folder), applies the ECO into `build/flow/<run>-eco`, signs it off (`signoff run signoff/crg_eco.toml`), then signs off release 1.2 against `runs/signoff.csv` (`signoff run signoff/crg.toml`) beside every own script below on the ECO and the patched RTL; fails at the end if any step failed |
+| `make signoff` | rebuilds release 1.2 in `build/flow/signoff` (`SIGNOFF_RUN=name` picks another folder), applies the ECO of release 1.3 into `build/flow/<run>-eco` and that of release 1.4 into `build/flow/<run>-eco2`, signs off all three against `runs/signoff.csv` (`signoff/crg.toml`, `crg_eco.toml`, `crg_eco2.toml`), no more than two at a time, and runs every own script below on release 1.4's database and patched RTL beside the last sign-off; fails at the end if any step failed. It needs about 40 GB of memory, since each sign-off peaks at about 17 GB |
 | `make eco_src` | copies the RTL and `design.json` to `build/eco/src` and applies `eco/rtl.patch` and `eco/tests.patch` |
 | `make eco_layout RUN=<run>` | the ECO on `build/flow/<run>/final.odb`: `eco/patch.tcl` rewires the spares, `eco/route.py` routes the changed nets with every other wire held, and `eco/final.tcl` and `flow/gds.sh` write `final.odb`, `final.def`, `final.v`, `final.spef` and `final.gds` in `build/flow/<run>-eco` (give the rebuilt `final.odb` to make with `-o`) |
 | `make eco_synth RUN=<run>` | synthesis of the patched RTL with the frozen script, into `build/flow/<run>-eco-synth` |
@@ -105,6 +124,13 @@ Verilator 5, Icarus Verilog and Python 3.11. Nothing is fetched at build time.
 | `make eco_gate_seeds RUN=<run>` | the fixed `reset_fh` seeds and seed 6 on the ECO's netlist (`eco/gate_seeds.sh`) |
 | `make eco_timing RUN=<run>` | the paths through the changed OR5 before and after the ECO, at SS and FF |
 | `make eco_picture RUN=<run>` | draws `runs/eco.png`: the spares used, the patch wires and the cells that they join |
+| `make eco2_src`, `make eco2_tree` | the copy of release 1.4 in `build/eco2/src` (release 1.3's patches, then `eco/1.4/rtl.patch` and `eco/1.4/tests.patch`, and the cases written by the patched model), and a tree of links onto it in `build/eco2/tree` |
+| `make eco2_synth RUN=<run>` | synthesis of release 1.4's patched RTL with the frozen script, into `build/flow/<run>-eco2-synth` |
+| `make eco2_layout RUN=<run>` | the ECO of release 1.4 on `build/flow/<run>-eco/final.odb`: `eco/1.4/patch.tcl` rewires the spares, `eco/1.4/route.py` and `eco/1.4/drc.tcl` route the changed nets with every other wire held and check them in place, up to four rounds, and `eco/final.tcl` and `flow/gds.sh` write the results in `build/flow/<run>-eco2` |
+| `make eco2_sweep` | seeds 1 to 40 of every seeded test and new case on release 1.4's RTL with its bench (`eco/1.4/sweep.sh`; `ECO2_SWEEP_RTL=build/eco/src/rtl` plays release 1.3's RTL) |
+| `make eco2_gate_seeds RUN=<run>` | both ECOs' failing runs on release 1.4's netlist |
+| `make eco2_timing RUN=<run>` | the paths into the changed registers before and after the ECO of release 1.4, at SS and FF |
+| `make eco2_picture RUN=<run>` | draws `runs/eco2.png` |
 | `make clock_tree_report` | skew, insertion and the launch/capture pairs of the routed trees at SS and FF |
 | `make slvt_share`, `make outline`, `make idle_power` | SLVT share, starting utilization and outline, idle against full-load power |
 | `make clock_power` | clock power by tree segment at full load and idle, from the output of `make idle_power` (`TOP=N` lists the costliest cells); not part of `make signoff` |
@@ -115,9 +141,10 @@ Verilator 5, Icarus Verilog and Python 3.11. Nothing is fetched at build time.
 
 `build/` holds every result and is not committed.
 
-CI (`.ci/run`, which calls `make ci`) took 945 s on the landing of commit aa124d1, within the
-20-minute aim, with the sign-off of the RTL running beside the flow. The sign-off of lock, design
-and bench on the ECO's patched copy, added since, took 28 s at four jobs on this machine.
+CI (`.ci/run`, which calls `make ci`) passed in 1,068 s on the landing of commit bf6d6b6, within
+the 20-minute aim, with the sign-off of the RTL running beside the flow. The sign-off of lock,
+design and bench on release 1.4's patched copy, added since, took CI_ECO2 s at four jobs on this
+machine.
 
 ## Targets checked by the project
 
@@ -139,6 +166,9 @@ when it cannot run.
 | `eco/sweep.sh` (`make eco_sweep`) | every seeded bench test passes with seeds 1 to 40 | the patched RTL, in Verilator |
 | `eco/gate_seeds.sh` (`make eco_gate_seeds`) | the `reset_fh` seeds that release 1.2 fails pass on the ECO | the ECO's `final.v`, in Verilator |
 | `eco/timing.tcl` (`make eco_timing`) | the changed path has a setup and a hold path at SS and FF, before and after | both `final.odb`, extracted |
+| `eco/1.4/sweep.sh` (`make eco2_sweep`) | every seeded test and new case of release 1.4's bench passes with seeds 1 to 40 | release 1.4's patched RTL, in Verilator |
+| `eco/gate_seeds.sh` from `build/eco2/tree` (`make eco2_gate_seeds`) | both ECOs' failing runs pass on release 1.4's netlist | release 1.4's `final.v`, with its bench |
+| `eco/1.4/drc.tcl` (in `make eco2_layout`) | the router's own check finds no marker on a changed net beyond those of release 1.3 | release 1.4's routed database |
 
 In `make signoff` the scan, clock tree, SLVT, outline and power scripts read the ECO's database, and
 the four-state, C10 and subframe checks run on the patched RTL from a tree of links in
@@ -158,21 +188,40 @@ are not counted.
   during traffic, the data REs can come one beat late until `rst_core_n` (9 of 40 `reset_fh`
   seeds, `runs/eco-faults.rst`). Release 1.3 fixes it by the ECO; the locked RTL in `rtl/` still
   has it, and the fix lives in `eco/rtl.patch`.
-- A section cut by `rst_fh_n` does not set SECT_ERROR, although the interface description says
-  that it does (design review E6). It is older than release 1.3 and is not fixed by its ECO: it
-  was found by the review of the fix after the ECO had been cut, the fix needs a new term in
-  `sect_error`'s next state and a test of its own, and no bench run can show it, because the
-  locked bench does not compare STATUS in a subframe with a mid-traffic reset. A probed copy of
-  the RTL saw it with `+test=reset_fh +seed=1` (950 of 3,400 seeds).
-- The bench takes twelve runs at most, so the patched copy's run list plays `reset_fh` with seed
-  15 in place of seed 6. Seed 6 and the eight other failing seeds run under `[[extra_bench]]`
-  (coverage and mutants only), in `eco/sweep.sh` on the RTL and in `eco/gate_seeds.sh` on the
-  ECO's netlist, but not in the sign-off's bench and gate simulation.
-- The locked bench stops at its watchdog with `+case=reset_sweep` under `+test=reset_fh` or
-  `+test=reset_all`, so all three resets together in mid-traffic are reached by no run (design
-  review E9). Neither run is in the run list, so no sign-off item fails and `signoff/pending`
-  has no row for it. The drop, zero fill and discard states in the first cycle of `win_reset`,
-  and a long section cut by it, are reached by no run either (E8).
+- Release 1.3 carries three faults that the patches of release 1.4 fix but that no signed-off
+  release holds yet (`runs/eco2-faults.rst`): a section cut by `rst_fh_n` sets no SECT_ERROR (design
+  review E6), a starved-cycle count of 31 left by a cut ends the next wait for a section in its
+  first cycle (E8), and when `rst_fh_n` clears the only section of a symbol 2 before any of its
+  REs has left, every later symbol leaves one strobe late until `rst_core_n` (E10). The locked
+  bench cannot see them, since it compares no STATUS and no RE after a mid-traffic reset, and it
+  stops at its watchdog with `+case=reset_sweep` under `reset_fh` or `reset_all` (E9). The bench
+  of release 1.4 sees all of them.
+- The bench takes twelve runs at most. In release 1.4's run list every fault patch is caught by
+  the one run `+test=reset_fh +case=reset_cuts +seed=6`, and its point 26 (the last section read
+  to its end in the first cycle of the window reset) is exact for seed 6 alone. The other failing
+  seeds and cases run under `[[extra_bench]]` (coverage and mutants), in the sweep and in the gate
+  seeds, not in the sign-off's bench and gate simulation.
+- The bench of release 1.4 accepts a few STATUS bits either way and prints `not decided` for
+  them: with `hresetn` in mid-traffic every bit that the model sets, with `rst_core_n` SECT_ERROR
+  and the late-set bits, with `rst_fh_n` and `hresetn` together SECT_ERROR, and with `rst_fh_n`
+  alone SECT_ERROR when the only bad section is long or ends in the next subframe. No run of the
+  run list or of the sweep printed one. Four hand-made mutants of the changed logic survive it:
+  `starved_cycles` cleared to 1 or 16, which the ports cannot show, and the give-up compare at 30
+  or 27, which moves a give-up inside the window that the bench allows.
+- A job cut by `rst_fh_n` while it waited for its section's start entry is zero-filled, and the
+  section that the DU then sends for it is dropped as older (design review R12). The
+  specification now says so, and keeping such a job waiting would need another change of the
+  read side.
+- Release 1.4 needs the strobes of symbols 3 to 13, which the interface description requires:
+  without them a symbol 2 that waits for a cleared section is given up only at the next
+  `tmr_subframe`, and a following subframe without jobs then withdraws its release (R103).
+- When `rst_core_n` asserts while a status request is in flight, the event is lost, and the hclk
+  side can still sample the status bits while the core side clears them (R23). Older than
+  release 1.3.
+- The ECO of release 1.4 routes its nets in a scratch session with every other wire held as
+  special wiring, and the router checks no corner or end-of-line spacing against that wiring.
+  `eco/1.4/drc.tcl` therefore checks the result in place and feeds keep-outs back, but in trial
+  `eco2-d` the rerouted core reset copy kept meeting one held wire (`runs/eco2.rst`).
 - The ECO keeps the wire of the win_reset copy that it taps and routes only a branch from that
   wire's M4 segment to the new pin (`eco/route.py`), because that net reaches M5 and M6. The
   branch joins the kept wire on the segment that the scratch session gave as a pin. The
