@@ -142,9 +142,9 @@ Verilator 5, Icarus Verilog and Python 3.11. Nothing is fetched at build time.
 `build/` holds every result and is not committed.
 
 CI (`.ci/run`, which calls `make ci`) passed in 1,068 s on the landing of commit bf6d6b6, within
-the 20-minute aim, with the sign-off of the RTL running beside the flow. The sign-off of lock,
-design and bench on release 1.4's patched copy, added since, took CI_ECO2 s at four jobs on this
-machine.
+the 20-minute aim, with the sign-off of the RTL running beside the flow. With the sign-off of
+lock, design and bench on release 1.4's patched copy (31 s at four jobs), `.ci/run` passed in
+1,071 s on a clean clone of commit 13e5e4c on this machine.
 
 ## Targets checked by the project
 
