@@ -131,6 +131,11 @@ no_late_give_up        subframe 20: output still waits after the strobe of symbo
 releases_dropped       subframe 20, then the next subframe runs one strobe late
 =====================  ===================================================================
 
+The sign-off's own check of them, ``signoff run signoff/crg_eco2.toml --only faults``, passed 5
+of 5 once each ``[[fault]]`` named the cases of the copy under ``needs``. The cases are built
+files of over 1 MB, which a fault's copy of the project leaves out otherwise: without ``needs``
+the clean copy already failed five runs, and every fault failed to turn a passing item.
+
 With ``+late_strobes=0`` ``reset_lag`` still fails without the kept releases and passes without
 the new give-up, so the two halves of the release change are caught by different points of
 ``reset_cuts`` (20 and 22). Of 26 hand-made mutants of the changed expressions, 22 fail the run

@@ -168,26 +168,33 @@ plusargs = [
 ]
 
 # Release 1.3's fix left out must still fail the bench
+# The cases of the copy are built files over 1 MB, which a fault's copy of the project leaves
+# out unless needs lists them.
 [[fault]]
 patch = "eco/1.4/faults/unfixed_push.patch"
 fails = "bench"
+needs = ["build/eco2/src/tests/cases/*/*.hex"]
 
 # Each fix of release 1.4 left out must fail the bench
 [[fault]]
 patch = "eco/1.4/faults/no_cut_error.patch"
 fails = "bench"
+needs = ["build/eco2/src/tests/cases/*/*.hex"]
 
 [[fault]]
 patch = "eco/1.4/faults/starved_kept.patch"
 fails = "bench"
+needs = ["build/eco2/src/tests/cases/*/*.hex"]
 
 [[fault]]
 patch = "eco/1.4/faults/releases_dropped.patch"
 fails = "bench"
+needs = ["build/eco2/src/tests/cases/*/*.hex"]
 
 [[fault]]
 patch = "eco/1.4/faults/no_late_give_up.patch"
 fails = "bench"
+needs = ["build/eco2/src/tests/cases/*/*.hex"]
 
 # Aims of release 1.4: a metal-only change with the spares alone, routed on the changed nets
 # only, with the margins of release 1.2

@@ -59,8 +59,8 @@ The block as built by that run is signed off.
 
 Release 1.4 is not signed off. Its RTL change, bench and sign-off configuration
 (`signoff/crg_eco2.toml`) are complete, and on release 1.4's patched copy the bench, coverage and
-mutants pass (`signoff run --only lock,design,bench,coverage,mutants`), as does the seed sweep of
-`eco/1.4/sweep.sh`. Its layout was cut on the rebuilt database of release 1.3 (run `signoff13`)
+mutants pass (`signoff run --only lock,design,bench,coverage,mutants`), as do the faults check
+(`--only faults`, 5 of 5) and the seed sweep of `eco/1.4/sweep.sh`. Its layout was cut on the rebuilt database of release 1.3 (run `signoff13`)
 in four trials (`runs/eco2.rst`). The equivalence of the ECO's database with the patched
 synthesis, LVS, `frozen` and timing passed on the first trial, which made the first two fixes
 only. With all three fixes the ECO needs 22 more gates and 63 changed nets, and the router, which
