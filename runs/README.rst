@@ -107,6 +107,7 @@ eco2-a             2         ECO           +29.6     0         +31.7      \-   F
 eco2-b             2         ECO           +29.6     0         +31.7      \-   4 corner markers, trial
 eco2-c             2         ECO           \-        \-        \-         \-   17 corner markers, trial
 eco2-d             2         ECO           \-        \-        \-         \-   3 markers after 4 rounds
+eco2-e             2         ECO           \-        \-        \-         \-   3 markers after 5 rounds
 =================  ========  ============  ========  ========  =========  ===  ====================
 
 The figure in parentheses is the global placer's overflow; from the global route on, the overflow
@@ -115,7 +116,7 @@ run table, and hold is the flow's own figure at SS, except on the sign-off line,
 sign-off's worst setup (func, SS) and worst hold (shift, SS for freeze2, func, FF for signoff) on
 extracted parasitics. The ECO rows start from the routed database of ``signoff12`` (``eco2-*``
 from that of ``signoff13-eco``) and give the flow's own figures of the ECO's final database at SS
-(``eco/final.tcl``), except the sign-off rows. ``eco2-c`` and ``eco2-d`` ended before a final
+(``eco/final.tcl``), except the sign-off rows. ``eco2-c`` to ``eco2-e`` ended before a final
 database. The DRC column
 counts the detailed router's violations.
 
@@ -204,5 +205,5 @@ Records
 - ``eco2-faults.rst``: the bench changes of release 1.4, the seed sweep of release 1.3's RTL with
   them, the causes of the faults E6, E8 and E10, the RTL change of release 1.4 and its change at
   the register boundary.
-- ``eco2.rst``: the trials ``eco2-a`` to ``eco2-d`` of the ECO of release 1.4 on the database of
+- ``eco2.rst``: the trials ``eco2-a`` to ``eco2-e`` of the ECO of release 1.4 on the database of
   ``signoff13-eco``. ``eco2.png`` draws trial ``eco2-a``.

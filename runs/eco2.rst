@@ -1,4 +1,4 @@
-Trials eco2-a to eco2-d: the ECO of release 1.4
+Trials eco2-a to eco2-e: the ECO of release 1.4
 ================================================
 
 Each trial starts from the rebuilt database of release 1.3 (run ``signoff13-eco``, which equals
@@ -68,8 +68,16 @@ keep-out as small as the marker only moves a corner, and one core reset copy,
 ``fanout_split_81_0_net8470``, met the held wire of ``_037142_`` in every round. In release 1.3
 that copy ran on M2 past the pin between two stubs of ``_037142_``. Routed again, its M2 ends at
 the pin, 18 nm from the stubs' corners, and the keep-outs at last pushed it into one of them.
-Keep-outs grown by the spacing around the marker, or guides taken from the net's old wire, are
-the next trials.
+eco2-e: grown keep-outs
+-----------------------
+
+The same patch, with each keep-out grown by 18 nm (the M2 and M3 spacing) on every side, in a
+copy of ``eco/1.4/drc.tcl`` that is not committed. Five rounds found 19, 13, 6, 3 and 3 markers,
+and a sixth had not ended at the stop. The last markers were the same two corners of
+``fanout_split_81_0_net8470`` beside ``_037142_`` at its pin, and one corner of
+``fanout_split_89_2_net8496``, so growing the keep-outs does not remove them. The next trial keeps
+the old wire of that core reset copy and cuts only its stubs to the five pins that move, so that
+the net is not routed anew at that pin.
 
 What was not run
 ----------------

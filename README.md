@@ -61,7 +61,7 @@ Release 1.4 is not signed off. Its RTL change, bench and sign-off configuration
 (`signoff/crg_eco2.toml`) are complete, and on release 1.4's patched copy the bench, coverage and
 mutants pass (`signoff run --only lock,design,bench,coverage,mutants`), as do the faults check
 (`--only faults`, 5 of 5) and the seed sweep of `eco/1.4/sweep.sh`. Its layout was cut on the rebuilt database of release 1.3 (run `signoff13`)
-in four trials (`runs/eco2.rst`). The equivalence of the ECO's database with the patched
+in five trials (`runs/eco2.rst`). The equivalence of the ECO's database with the patched
 synthesis, LVS, `frozen` and timing passed on the first trial, which made the first two fixes
 only. With all three fixes the ECO needs 22 more gates and 63 changed nets, and the router, which
 checks no corner spacing against the wiring that it holds, left corner spacing markers beside
@@ -221,7 +221,7 @@ are not counted.
 - The ECO of release 1.4 routes its nets in a scratch session with every other wire held as
   special wiring, and the router checks no corner or end-of-line spacing against that wiring.
   `eco/1.4/drc.tcl` therefore checks the result in place and feeds keep-outs back, but in trial
-  `eco2-d` the rerouted core reset copy kept meeting one held wire (`runs/eco2.rst`).
+  `eco2-d` and `eco2-e` the rerouted core reset copy kept meeting one held wire (`runs/eco2.rst`).
 - The ECO keeps the wire of the win_reset copy that it taps and routes only a branch from that
   wire's M4 segment to the new pin (`eco/route.py`), because that net reaches M5 and M6. The
   branch joins the kept wire on the segment that the scratch session gave as a pin. The
