@@ -108,6 +108,12 @@ eco2-b             2         ECO           +29.6     0         +31.7      \-   4
 eco2-c             2         ECO           \-        \-        \-         \-   17 corner markers, trial
 eco2-d             2         ECO           \-        \-        \-         \-   3 markers after 4 rounds
 eco2-e             2         ECO           \-        \-        \-         \-   3 markers after 5 rounds
+eco2-f             2         ECO           \-        \-        \-         \-   24 markers, ties cut back
+eco2-g             2         ECO           \-        \-        \-         \-   8 markers after 2 rounds
+eco2-h             2         ECO           \-        \-        \-         \-   16 markers, bridge, stopped
+eco2-i             2         ECO           -33.7     -50.6     +31.7      \-   clean in place; late
+eco2-j             2         ECO           -66.1     -114.5    +31.7      \-   clean in place; late
+eco2-k             2         ECO           +1.5      0         +31.7      \-   clean in place; late
 =================  ========  ============  ========  ========  =========  ===  ====================
 
 The figure in parentheses is the global placer's overflow; from the global route on, the overflow
@@ -116,7 +122,7 @@ run table, and hold is the flow's own figure at SS, except on the sign-off line,
 sign-off's worst setup (func, SS) and worst hold (shift, SS for freeze2, func, FF for signoff) on
 extracted parasitics. The ECO rows start from the routed database of ``signoff12`` (``eco2-*``
 from that of ``signoff13-eco``) and give the flow's own figures of the ECO's final database at SS
-(``eco/final.tcl``), except the sign-off rows. ``eco2-c`` to ``eco2-e`` ended before a final
+(``eco/final.tcl``), except the sign-off rows. ``eco2-c`` to ``eco2-h`` ended before a final
 database. The DRC column
 counts the detailed router's violations.
 

@@ -1,4 +1,4 @@
-Trials eco2-a to eco2-e: the ECO of release 1.4
+Trials eco2-a to eco2-k: the ECO of release 1.4
 ================================================
 
 Each trial starts from the rebuilt database of release 1.3 (run ``signoff13-eco``, which equals
@@ -78,6 +78,107 @@ and a sixth had not ended at the stop. The last markers were the same two corner
 ``fanout_split_89_2_net8496``, so growing the keep-outs does not remove them. The next trial keeps
 the old wire of that core reset copy and cuts only its stubs to the five pins that move, so that
 the net is not routed anew at that pin.
+
+eco2-f: the core reset copy keeps its wire
+------------------------------------------
+
+``fanout_split_81_0_net8470`` only loses pins (the five ``starved_cycles`` D gates move to the
+clear), and so do the spare groups' ties. Each such net is no longer routed: ``eco/1.4/route.py``
+splits its old wire, as the DEF gives it, into pieces at every point where two statements meet,
+and cuts every end that touches no pin that the net keeps, until none is left; the script fails if
+the kept pieces do not join every kept pin. The core reset copy kept 73 of 78 pieces and 77 of 86
+vias. The check in place found 24 markers in round 1 (19 in eco2-d), among them shorts between
+new nets and the cut ties inside the groups, where a tie's wire runs among the pins of the spares
+that the change takes. Stopped after round 1.
+
+eco2-g: only the core reset copy cut back
+-----------------------------------------
+
+The ties are routed again whole, as before. Round 1 found 15 markers and round 2 eight; no
+marker named the core reset copy, but the clear (``eco_clear``) met ``_042157_`` in a short at
+(69.457, 47.124) um every round: one of the five pins lies under the copy's M2 trunk, so the
+clear had no free track into it. Stopped after round 2.
+
+eco2-h: a bridge where the copy passes over a lost pin
+------------------------------------------------------
+
+Where the cut wire still passes over a pin that the net lost, the pieces that meet there are cut
+too, the ends are cut back again, and the two parts that this leaves are joined by a bridge: a
+scratch net between an anchor piece of each part (the M2 piece nearest the cut in one part, the
+M3 piece in the other), routed like a branch and copied back into the net. The copy kept 64 of
+78 pieces, 33.89 of 38.57 um. The short of the clear was gone, and the router's own report named
+no changed net, but round 1 still found 16 corner markers, two of them on
+``fanout_split_89_2_net8496`` at (79.115, 23.922) and (81.275, 24.732) um, a 14-pin reset copy
+that gains one spare pin and was routed again whole, far from the change. In round 2 the router
+left a short and two end-of-line errors on it. Stopped after round 2.
+
+eco2-i: large taps keep their wires, and settled nets are not routed again
+--------------------------------------------------------------------------
+
+Two changes. A tap that joined more than 12 pins keeps its wire and gains a branch, like a tap
+above M4 (``eco/1.4/patch.tcl``): the two reset copies of the spares, ``net7194``, ``net7653`` and
+``net7678``, eight branches in all. And a round routes again only the changed nets that the check
+in place named in a marker (``unsettled.txt``); every other changed net keeps the wire of the last
+round (``last_routes.txt``) and is held. Rounds of the check in place:
+
+==========  ===================  =======================  ==============================
+Round       Nets routed whole    Markers on changed nets  Nets that the markers name
+==========  ===================  =======================  ==============================
+1           54                   13                       9
+2           9                    5                        4
+3           4                    4                        ``net7724`` (a branch)
+4           0 (branches only)    0                        \-
+==========  ===================  =======================  ==============================
+
+Round 4 passed: no marker on a changed net beyond those of release 1.3's database. The router's
+own report named no changed net in any round, beside the joints of the branches and the bridge
+(10). Keep-outs push some new nets far round: ``eco_carry_low`` is 57.5 um, ``eco_strobe`` 56.4 um
+and ``eco_strobe_low`` 53.9 um long, since the release change takes spares of four groups.
+
+The routing was clean, but the flow's own timing at SS was not: setup -33.7 ps into
+``release_count[0]`` and -16.9 ps into ``release_count[1]`` (``make eco2_timing``: +92.9 and
++71.4 ps in release 1.3). The path is release 1.3's own: the output FIFO's read pointer through
+the old D logic, an OA21 (``_081274_``, ``_117481_``), then the multiplexer of the change, an
+AOI22 and an INV, which the greedy choice put in ``spare_2_0`` (36 um away) and ``spare_2_2``
+(18 um). Read from the report for ``release_count[1]``: the OA21 now drives 4.5 fF of wire to the
+group (+15 ps), the AOI22 takes 33 ps, the INV 32 ps back over 3.8 fF, and the D's slower edge
+costs setup time, 88 ps in all. A nearer group would save only the wire (``spare_2_1``, the
+nearest, is 15 um away and its cells are taken by the first change), so the multiplexer could
+not fit in the 46 ps that ``release_count[1]`` had to spare at any spare group.
+
+eco2-j: the change moved into the OA21's other inputs
+-----------------------------------------------------
+
+The OA21, (A1 | A2) & B, has one input with little slack (A2: 92.9 ps for bit 0, 71.4 ps for
+bit 1, the read pointer path) and two with more. With s = si & !rs, the A input with more slack
+takes A | s (a NOR2 and an INV) and B takes s ? Q + inc : B (three NAND2s, an AOI22 or OAI22 with
+two inputs on the tie serving as a NAND2), so that the OA21 gives Q + inc while s is high and its
+old value otherwise, and the read pointer path keeps its gates. ``eco/1.4/patch.tcl`` finds the
+OA21 by query, checks its kind, and takes the A input with more slack; the gates that end at the
+OA21 take the spares nearest it first. Two further changes: a tap keeps its wire whenever it
+joined more than 12 pins or reaches above M4, also when it loses a pin (cut back, then branched);
+and a tie is routed again whole however large. 70 nets changed pins; the router's check in place
+passed in round 3 (19, 5, 0 markers).
+
+The read pointer paths kept their slack (A2 at +66.7 and +91.7 ps), but the change itself was
+late: setup -66.1 ps into ``release_count[0]`` and -48.4 ps into ``release_count[1]``, through
+the strobe term. Its core reset came from the copy nearest the release count,
+``net7653``, the fourth buffer of the reset tree (arrival 651 ps, 31 loads), and the NOR2 of
+the strobe drove 23.5 fF over four groups (193 ps), then the INV of its inverse (112 ps).
+
+eco2-k: the strobe term from the first copy of the core reset
+------------------------------------------------------------
+
+The strobe term takes the core reset from the high copy with the fewest buffers after the
+register (``_035028_``, the INV ``_080043_`` next to the register at (80.7, 61.8) um, arrival
+445 ps), and its NOR2 went to ``spare_2_2`` beside it. The check in place passed in round 3 (12,
+3, 0 markers; 70 nets). The flow's worst setup at SS was +1.5 ps, into ``release_count[1]``
+through B: the OA211 before it drives 4.2 fF to ``spare_2_2`` (57.7 ps), the NAND2 takes 25.7 ps
+and the second NAND2, an AOI22 with two inputs on the tie because the group's only free NAND2
+was taken, 48.6 ps into the wire back with a 89 ps slope, which slows the OA21 to 50.7 ps. The
+forced A1 of ``release_count[0]`` had +27.2 ps, the strobe term +209.3 ps, and the read pointer
+paths +67.2 and +92.0 ps. The two gates of each of these paths are in ``spare_2_2``, since the
+nearest group, ``spare_2_1``, holds the eight spares of the first change.
 
 What was not run
 ----------------

@@ -12,11 +12,11 @@ METRICS_OPENROAD := openroad -no_init -exit -threads $(THREADS)
 	$(SIGNOFF_OWN_STEPS)) slvt_share outline idle_power clock_power
 
 # Rebuild release 1.2, apply the ECOs of releases 1.3 and 1.4, and sign off all three
-# Each sign-off peaks at about 17 GB, so no more than two run at once, and the project's own
-# checks run beside one sign-off only. The order is: the flow, with both patched syntheses beside
-# it; the sign-off of release 1.2 beside the first ECO, then that of release 1.3 beside the
-# second ECO; the sign-off of release 1.4 once release 1.2's has ended, and the project's checks
-# once release 1.3's has ended. A background step keeps its output in a log under
+# Each sign-off peaks at about 17 GB, so no more than two run at once, and the ECOs and the
+# project's own checks run beside one sign-off only. The order is: the flow, with both patched
+# syntheses beside it; the sign-off of release 1.2 beside both ECOs; that of release 1.3 once both
+# ECOs have ended; that of release 1.4 once release 1.2's has ended, and the project's checks once
+# release 1.3's has ended. A background step keeps its output in a log under
 # $(SIGNOFF_LOG_DIR) until it is collected. Every step runs even after a failure, and the run
 # fails at the end. The project's checks run with RUN set to the folder of release 1.4.
 signoff:
@@ -45,8 +45,8 @@ signoff:
 	collect_step synth $$synth_pid; \
 	start_step signoff $(SIGNOFF_RUN); first_pid=$$!; \
 	run_step eco_layout $(SIGNOFF_RUN); \
-	start_step eco_signoff $(SIGNOFF_RUN); second_pid=$$!; \
 	run_step eco2_layout $(SIGNOFF_RUN); \
+	start_step eco_signoff $(SIGNOFF_RUN); second_pid=$$!; \
 	collect_step signoff $$first_pid; \
 	start_step eco2_signoff $(SIGNOFF_RUN); first_pid=$$!; \
 	collect_step eco_signoff $$second_pid; \

@@ -3,7 +3,8 @@
 # The detailed router's own check runs over the area of the changed nets, on the routed ECO
 # database (DRC_STEP eco) and on the database of release 1.3 (DRC_STEP start). The step compare
 # keeps each marker of the ECO that names a changed net and is not in the start database, and
-# writes it as a keep-out for the next round of eco/1.4/route.py. It fails while any is left.
+# writes it as a keep-out for the next round of eco/1.4/route.py, with the changed nets that it
+# names, which that round routes again. It fails while any is left.
 
 set eco_dir $::env(ECO_DIR)
 set step $::env(DRC_STEP)
@@ -55,10 +56,13 @@ proc wire_box {net} {
 }
 
 # Read the changed nets
+# A net cut back to the pins that it keeps may have no wire left, if it keeps one pin.
 set changed {}
+set trims {}
 set channel [open $eco_dir/changed_nets.txt]
 while {[gets $channel line] >= 0} {
     if {[llength $line] > 0} { lappend changed [lindex $line 0] }
+    if {[lindex $line 1] eq "trim"} { lappend trims [lindex $line 0] }
 }
 close $channel
 
@@ -72,6 +76,7 @@ switch $step {
             set box ""
             foreach name $changed {
                 set net [$block findNet $name]
+                if {$net ne "NULL" && [$net getWire] eq "NULL" && $name in $trims && [llength [$net getITerms]] <= 1} continue
                 if {$net eq "NULL" || [$net getWire] eq "NULL"} { fail "$name has no wire" }
                 set edges [wire_box $net]
                 if {$edges eq ""} continue
@@ -101,6 +106,15 @@ switch $step {
     compare {
         set start [markers $eco_dir/drc_start.rpt]
         set found 0
+        set unsettled {}
+        # A marker that comes back where an earlier round's keep-out stands shows that the
+        # router cannot see that rule there, so its keep-out is grown by two M2 spacings (36 nm).
+        set earlier {}
+        if {[file exists $eco_dir/keepouts.txt]} {
+            set channel [open $eco_dir/keepouts.txt]
+            while {[gets $channel line] >= 0} { lappend earlier $line }
+            close $channel
+        }
         set channel [open $eco_dir/keepouts.txt a]
         foreach marker [markers $eco_dir/drc_eco.rpt] {
             lassign $marker kind layer box nets
@@ -110,11 +124,25 @@ switch $step {
             }
             if {!$ours || $marker in $start} continue
             incr found
+            foreach net $nets {
+                if {$net in $changed && $net ni $unsettled} { lappend unsettled $net }
+            }
             puts "eco drc: $kind on $layer at $box between [join $nets { and }]"
-            puts $channel [concat $layer [lmap value $box { expr {round($value * 1000)} }]]
+            set keepout [concat $layer [lmap value $box { expr {round($value * 1000)} }]]
+            if {$keepout in $earlier} {
+                lassign $keepout layer x1 y1 x2 y2
+                set keepout [list $layer [expr {$x1 - 36}] [expr {$y1 - 36}] [expr {$x2 + 36}] [expr {$y2 + 36}]]
+                puts "eco drc: the marker comes back at a keep-out, which is grown to $keepout"
+            }
+            puts $channel $keepout
         }
         close $channel
-        if {$found > 0} { fail "$found markers on the changed nets, written as keep-outs" }
+        # The changed nets named in a marker are routed again in the next round; the others keep
+        # their wires (eco/1.4/route.py).
+        set channel [open $eco_dir/unsettled.txt w]
+        foreach net $unsettled { puts $channel $net }
+        close $channel
+        if {$found > 0} { fail "$found markers on the changed nets, written as keep-outs; [llength $unsettled] nets to route again" }
         puts "eco drc: PASS no marker on the changed nets beyond those of the start database"
     }
     default {

@@ -63,14 +63,18 @@ $(ECO2_DIR)/1_patched.odb: $(ECO_DIR)/final.odb eco/1.4/patch.tcl $(STAGE_DEPS)
 	cp $(RUN_DIR)/reports/scan_chains.txt $(ECO2_DIR)/reports/
 	RUN_DIR=$(ECO_DIR) ECO_DIR=$(ECO2_DIR) $(OPENROAD) eco/1.4/patch.tcl 2>&1 | tee $(ECO2_DIR)/logs/1_patched.log
 
+# The router's result depends on its thread count, so the rounds run at the count of the trials
+ECO2_ROUTE_THREADS := 8
+
 # Route the changed nets with every other wire held, as in release 1.3, and check them in place
 # The router checks no corner spacing against held wiring, so each corner that the check finds
-# on a changed net becomes a keep-out, and the nets are routed again, four rounds at most.
+# on a changed net becomes a keep-out, and the nets that it names are routed again while the
+# others keep their wires, eight rounds at most.
 $(ECO2_DIR)/2_routed.odb: $(ECO2_DIR)/1_patched.odb eco/1.4/route.py eco/1.4/drc.tcl
-	rm -f $(ECO2_DIR)/keepouts.txt $(ECO2_DIR)/logs/2_routed.log
-	for round in 1 2 3 4; do \
+	rm -f $(ECO2_DIR)/keepouts.txt $(ECO2_DIR)/unsettled.txt $(ECO2_DIR)/last_routes.txt $(ECO2_DIR)/logs/2_routed.log
+	for round in 1 2 3 4 5 6 7 8; do \
 		echo "eco: routing round $$round" | tee -a $(ECO2_DIR)/logs/2_routed.log; \
-		ECO_DIR=$(ECO2_DIR) openroad -python -no_init -exit eco/1.4/route.py 2>&1 | tee -a $(ECO2_DIR)/logs/2_routed.log || exit 1; \
+		ECO_DIR=$(ECO2_DIR) THREADS=$(ECO2_ROUTE_THREADS) openroad -python -no_init -exit eco/1.4/route.py 2>&1 | tee -a $(ECO2_DIR)/logs/2_routed.log || exit 1; \
 		ECO_DIR=$(ECO2_DIR) DRC_STEP=eco $(OPENROAD) eco/1.4/drc.tcl 2>&1 | tee -a $(ECO2_DIR)/logs/2_routed.log || exit 1; \
 		RUN_DIR=$(ECO_DIR) ECO_DIR=$(ECO2_DIR) DRC_STEP=start $(OPENROAD) eco/1.4/drc.tcl 2>&1 | tee -a $(ECO2_DIR)/logs/2_routed.log || exit 1; \
 		if ECO_DIR=$(ECO2_DIR) DRC_STEP=compare tclsh eco/1.4/drc.tcl 2>&1 | tee -a $(ECO2_DIR)/logs/2_routed.log; then exit 0; fi; \

@@ -11,8 +11,8 @@
 #   nor2_1 = NOR2(nand2_0, clear)    aoi22 = AOI22(old, old, nor2_1, !rs)    inv_1 = INV(aoi22)
 # nor2_1 is high for a cut in the states 1 to 4 while rs or wr is high, and the AOI22 takes
 # the rs case out again, so no separate copy of wr high is needed. The spares take the core
-# reset from copies of their own, because the copy on the starved_cycles D gates, which is routed
-# again whole, left two M3 corner spacing errors beside held wires where it entered the group.
+# reset from copies of their own, so that the copy on the starved_cycles D gates only loses
+# pins and keeps its wire; routed into the group, it left corner spacing errors beside held wires.
 
 proc fail {message} {
     puts "eco: FAIL $message"
@@ -117,6 +117,15 @@ load_stage final SS
 read_spef $::env(RUN_DIR)/final.spef
 set block [ord::get_db_block]
 set prefix u_mapper.u_window_read
+
+# Keep every net's pins, so that the nets whose pins change are found at the end
+proc pin_names {net} {
+    return [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set pins_before [$net getName] [pin_names $net] }
+}
 
 # Find the registers of the change
 set sect_flop [find_flop "$prefix.sect_error\$_SDFF_PP0_"]
@@ -245,6 +254,18 @@ set groups {}
 foreach inst [$block getInsts] {
     if {[regexp {^(spare_[0-9]+_[0-9]+)_aoi22$} [$inst getName] -> group]} { lappend groups $group }
 }
+# The paths of the second change into the release count have about 100 ps of setup slack, those
+# of this change several hundred, so this change leaves the group nearest the release count's
+# D gates to the second (trial eco2-k).
+set release_d_points [lmap bit {0 1} { pin_point [[find_flop "u_mapper.u_strobe.release_count\\\[$bit\\\]\$_SDFFE_PP0P_"] findITerm D] }]
+set reserved ""
+foreach group $groups {
+    set length 0
+    foreach point $release_d_points { incr length [distance [pin_point [[$block findInst ${group}_aoi22] findITerm Y]] $point] }
+    if {$reserved eq "" || $length < [lindex $reserved 0]} { set reserved [list $length $group] }
+}
+set reserved [lindex $reserved 1]
+puts "eco: group $reserved is left to the release change"
 set best ""
 set old_point [pin_point [driver_of $old_net]]
 set flop_point [pin_point [$sect_flop findITerm D]]
@@ -263,7 +284,7 @@ foreach group $groups {
         }
         dict set spares $role [pin_point [$spare findITerm Y]]
     }
-    if {!$free} continue
+    if {!$free || $group eq $reserved} continue
     if {[info exists ::env(ECO_GROUP)] && $group ne $::env(ECO_GROUP)} continue
     set length 0
     set chosen {}
@@ -374,6 +395,14 @@ set rerouted [concat [list $old_net $reset_net $tie_net] $created]
 #   starved_late.D  = old.D | (!rs & cz & (sc >= 3) & (Q != d))
 # Each gate takes the nearest free spare of its kind. An inverter may be a NAND2 or a NOR2
 # with both inputs on one net, and Q != d is the NOR2 of two XORs.
+# Each release count's old D gate is an OA21, (A1 | A2) & B, whose A input with the least setup
+# slack carries the output FIFO's read pointer. A multiplexer after it cost 88 to 127 ps
+# (trial eco2-i), so the change goes into its other two inputs instead and leaves that path
+# alone: with s = si & !rs, the A input with more slack takes A | s and B takes s ? Q + inc : B,
+# so that the gate gives Q + inc while s is high and old.D otherwise. B's multiplexer is three
+# NAND2s; an AOI22 or an OAI22 with two inputs left on the tie is a NAND2 too, but a slow one
+# (48.6 ps into the wire back in trial eco2-k), so the two NAND2s on bit 1's B path, which has
+# the least slack, are NAND2 cells.
 set release_flops [lmap bit {0 1} { find_flop "u_mapper.u_strobe.release_count\\\[$bit\\\]\$_SDFFE_PP0P_" }]
 set done_flops [lmap bit {0 1} { find_flop "u_mapper.u_out_fifo.done_count\\\[$bit\\\]\$_SDFF_PP0_" }]
 set count_flops [lmap bit {0 1 2 3} { find_flop "u_mapper.u_strobe.symbol_count\\\[$bit\\\]\$_SDFFE_PP1P_" }]
@@ -423,6 +452,31 @@ foreach iterm [[[driver_of $starved_old] getInst] getITerms] {
 if {$empty_net eq ""} { fail "no input of the starved_late D gate is the empty output FIFO" }
 puts "eco: symbol count <= 1 on [$low_count getName], empty output FIFO on [$empty_net getName]"
 
+# Find each release count's OA21 D gate, the A input to force and the B input
+proc pin_slack {iterm} {
+    set pin [get_pins [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]]
+    set paths [find_timing_paths -through $pin -path_delay max]
+    if {[llength $paths] == 0} { return 1.0 }
+    return [[lindex $paths 0] slack]
+}
+set release_gates {}
+set force_pins {}
+set select_pins {}
+foreach flop $release_flops {
+    set gate [[driver_of [[$flop findITerm D] getNet]] getInst]
+    if {![string match OA21x* [[$gate getMaster] getName]]} {
+        fail "the D gate [$gate getName] of [$flop getName] is a [[$gate getMaster] getName], not an OA21"
+    }
+    set a1 [$gate findITerm A1]
+    set a2 [$gate findITerm A2]
+    set force [expr {[pin_slack $a1] >= [pin_slack $a2] ? $a1 : $a2}]
+    lappend release_gates $gate
+    lappend force_pins $force
+    lappend select_pins [$gate findITerm B]
+    puts [format "eco: [$flop getName] D gate [$gate getName], A1 %.1f ps, A2 %.1f ps, B %.1f ps of setup slack; [[$force getMTerm] getName] is forced" \
+        [expr {[pin_slack $a1] * 1e12}] [expr {[pin_slack $a2] * 1e12}] [expr {[pin_slack [$gate findITerm B]] * 1e12}]]
+}
+
 # List the gates: name, kinds, output net, and pin and net pairs
 # A net is a new net named here or an existing one, given as a database object.
 set q0 [copy_of [lindex $release_flops 0] high]
@@ -434,11 +488,28 @@ set d1_low [copy_of [lindex $done_flops 1] low]
 set skip_low [copy_of $skip_flop low]
 set subframe_low [copy_of $subframe_flop low]
 set symbol_low [copy_of $symbol_flop low]
-set reset_high [copy_of $core_reset_flop high]
+# The strobe term takes the core reset from the high copy with the fewest buffers after the
+# register: through the deep copy nearest the release count, the reset reached the release
+# count's D 66 ps late (trial eco2-j).
+set reset_high ""
+foreach copy [copies_of $core_reset_flop] {
+    lassign $copy net polarity
+    if {$polarity eq "high"} {
+        set reset_high $net
+        break
+    }
+}
+if {$reset_high eq ""} { fail "the core reset has no high copy" }
+puts "eco: core reset high for the strobe term from [$reset_high getName], driven by [[[driver_of $reset_high] getInst] getName]"
 set reset_high_2 [copy_of $core_reset_flop high $reset_high]
 set count_low [lmap flop $count_flops { copy_of $flop low }]
-set release_old [lmap flop $release_flops { [$flop findITerm D] getNet }]
+set force_old [lmap iterm $force_pins { $iterm getNet }]
+set select_old [lmap iterm $select_pins { $iterm getNet }]
 set gates [list \
+    [list select_1_old  nand2 {A B} [list strobe_low [lindex $select_old 1]]] \
+    [list force_0_low   nor2  {A B} [list [lindex $force_old 0] strobe]] \
+    [list release_1     nand2 {A B} [list select_1_new select_1_old]] \
+    [list force_0       inv   {A} [list force_0_low]] \
     [list hold_low      nand2 {A B} [list $skip_low $low_count]] \
     [list increment     nand2 {A B} [list $subframe_low hold_low]] \
     [list carry_low     nand2 {A B} [list increment $q0]] \
@@ -446,10 +517,12 @@ set gates [list \
     [list next_1        xor2  {A B} [list $q1_low carry_low]] \
     [list strobe        nor2  {A B} [list $symbol_low $reset_high]] \
     [list strobe_low    inv   {A} [list strobe]] \
-    [list release_0_low mux   {A1 A2 B1 B2} [list strobe next_0 strobe_low [lindex $release_old 0]]] \
-    [list release_0     inv   {A} [list release_0_low]] \
-    [list release_1_low mux   {A1 A2 B1 B2} [list strobe next_1 strobe_low [lindex $release_old 1]]] \
-    [list release_1     inv   {A} [list release_1_low]] \
+    [list select_0_old  nand  {A B} [list strobe_low [lindex $select_old 0]]] \
+    [list select_0_new  nand  {A B} [list strobe next_0]] \
+    [list select_1_new  nand  {A B} [list strobe next_1]] \
+    [list release_0     nand  {A B} [list select_0_new select_0_old]] \
+    [list force_1_low   nor2  {A B} [list [lindex $force_old 1] strobe]] \
+    [list force_1       inv   {A} [list force_1_low]] \
     [list differ_0      xor   {A B} [list $q0_low $d0_low]] \
     [list differ_1      xor2  {A B} [list $q1_low $d1_low]] \
     [list released_low  nor2  {A B} [list differ_0 differ_1]] \
@@ -492,13 +565,13 @@ dict for {group cells} $free {
     }
     lappend ranked [list [distance [list [expr {$x / [llength $cells]}] [expr {$y / [llength $cells]}]] $center] $group]
 }
-set allowed_kinds {inv {inv nand2 nor2} mux {aoi22 oai22} xor {xor2 oai22} nand2 nand2 nor2 nor2 xor2 xor2 aoi22 aoi22}
+set allowed_kinds {inv {inv nand2 nor2} mux {aoi22 oai22} xor {xor2 oai22} nand {nand2 aoi22 oai22} nand2 nand2 nor2 nor2 xor2 xor2 aoi22 aoi22}
 proc covers {cells gates} {
     set used {}
     foreach pass {1 2 3} {
         foreach gate $gates {
             set kind [lindex $gate 1]
-            set rank [dict get {nand2 1 nor2 1 xor2 1 aoi22 1 mux 2 xor 2 inv 3} $kind]
+            set rank [dict get {nand2 1 nor2 1 xor2 1 aoi22 1 mux 2 xor 2 nand 2 inv 3} $kind]
             if {$rank != $pass} continue
             set found 0
             foreach allow [dict get $::allowed_kinds $kind] {
@@ -531,12 +604,15 @@ puts "eco: release change in groups [join $chosen_groups {, }]"
 set gate_names [lmap gate $gates {lindex $gate 0}]
 set assigned [dict create]
 set connections [dict create]
-set sinks [dict create release_0 [pin_point [[lindex $release_flops 0] findITerm D]] \
-    release_1 [pin_point [[lindex $release_flops 1] findITerm D]] starved [pin_point [$starved_flop findITerm D]]]
+set sinks [dict create starved [pin_point [$starved_flop findITerm D]]]
+foreach bit {0 1} {
+    set point [pin_point [lindex $select_pins $bit]]
+    foreach name [list release_$bit force_$bit select_${bit}_old] { dict set sinks $name $point }
+}
 foreach pass {1 2 3} {
     foreach gate $gates {
         lassign $gate name kind pins sources
-        if {[dict get {nand2 1 nor2 1 xor2 1 aoi22 1 mux 2 xor 2 inv 3} $kind] != $pass} continue
+        if {[dict get {nand2 1 nor2 1 xor2 1 aoi22 1 mux 2 xor 2 nand 2 inv 3} $kind] != $pass} continue
         set points {}
         foreach source $sources {
             if {$source in $gate_names} {
@@ -555,6 +631,7 @@ foreach pass {1 2 3} {
             incr y [lindex $point 1]
         }
         set target [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+        # A nand takes the nearest of its kinds; the other kinds go in the order of preference.
         set best ""
         foreach allow [dict get $allowed_kinds $kind] {
             foreach cell $chosen_cells {
@@ -563,7 +640,7 @@ foreach pass {1 2 3} {
                 set length [distance $point $target]
                 if {$best eq "" || $length < [lindex $best 0]} { set best [list $length $spare $point] }
             }
-            if {$best ne ""} break
+            if {$best ne "" && $kind ne "nand"} break
         }
         if {$best eq ""} { fail "no free spare for $name ($kind)" }
         dict set assigned used [lindex $best 1] 1
@@ -594,6 +671,14 @@ foreach gate $gates {
         set pins {A B}
         set sources [list [lindex $sources 0] [lindex $sources 0]]
     }
+    if {$kind eq "nand" && [string match AOI22* $master]} {
+        # AOI22(a, b, 0, 0) = !(a & b)
+        set pins {A1 A2}
+    }
+    if {$kind eq "nand" && [string match OAI22* $master]} {
+        # OAI22(a, 0, b, 0) = !(a & b)
+        set pins {A1 B1}
+    }
     if {$kind eq "xor" && [string match OAI22* $master]} {
         # OAI22(a, !b, !a, b) = a ^ b
         set pins {A1 A2 B1 B2}
@@ -623,45 +708,56 @@ dict for {name pairs} $connections {
     }
 }
 
-# Move the registers' D to the new gates
-foreach flop [concat $release_flops [list $starved_flop]] name {release_0 release_1 starved} {
-    set d [$flop findITerm D]
-    set old [$d getNet]
-    $d disconnect
-    $d connect [$block findNet eco_$name]
+# Move starved_late's D, and the forced A and the B of each release count's D gate, to the new gates
+foreach iterm [concat [list [$starved_flop findITerm D]] $force_pins $select_pins] name {starved force_0 force_1 release_0 release_1} {
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [$block findNet eco_$name]
     if {$old ni $rerouted} { lappend rerouted $old }
 }
 
-# Drop the wires of every net whose pins changed but the taps above M4
-# A tap whose wire stays on M1 to M4 is routed again whole. One that reaches above keeps its
-# wire, and only a branch to its one new pin is routed, so it may gain no more.
-set rerouted_names [lmap net $rerouted {$net getName}]
-set branches {}
-dict for {name pins} $gained {
-    if {$name in $rerouted_names} continue
-    set net [$block findNet $name]
-    if {[stays_low $net]} {
-        lappend rerouted $net
-        lappend rerouted_names $name
-    } elseif {[llength $pins] == 1} {
-        lappend branches $net [lindex $pins 0]
-    } else {
-        fail "$name gains [llength $pins] pins and reaches above M4"
-    }
-}
+# Sort the nets whose pins changed
+# A new net, or a small net whose wire stays on M1 to M4, loses its wire and is routed again
+# whole. A net that joined more than 12 pins, or whose wire reaches above M4, keeps its wire: cut
+# back to the pins that it keeps if it lost any (trim), with a branch to each pin that it gained.
+# Routed again whole, such a net's tree moved past held wires far from the change and left corner
+# spacing errors there (trials eco2-d to eco2-h). A spare group's tie is routed again whole
+# however large, since its wire runs among the pins of the spares that the change takes: cut
+# back, it left the new nets no way into them (trial eco2-f).
 set channel [open $eco_dir/changed_nets.txt w]
-foreach {net pin} $branches {
-    puts $channel "[$net getName] branch [[$pin getInst] getName]/[[$pin getMTerm] getName]"
-    puts "eco: net [$net getName] has [llength [$net getITerms]] pins and keeps its wire, a branch to [[$pin getInst] getName] is added"
-}
-foreach net $rerouted {
+set changed_count 0
+set kept_count 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set after [pin_names $net]
+    if {[dict exists $pins_before $name]} {
+        set before [dict get $pins_before $name]
+        if {$before eq $after} continue
+        set lost [lmap pin $before { if {$pin in $after} continue; set pin }]
+        set gained [lmap pin $after { if {$pin in $before} continue; set pin }]
+    } else {
+        set before {}
+        set lost {}
+        set gained $after
+    }
+    incr changed_count
     set wire [$net getWire]
+    set driver [driver_of $net]
+    set tie [expr {$driver ne "" && [string match TIELO* [[[$driver getInst] getMaster] getName]]}]
+    if {[llength $before] > 0 && $wire ne "NULL" && !$tie && ([llength $before] > 12 || ![stays_low $net])} {
+        incr kept_count
+        if {[llength $lost] > 0} { puts $channel "$name trim" }
+        foreach pin $gained { puts $channel "$name branch $pin" }
+        puts "eco: net $name had [llength $before] pins, loses [llength $lost] and gains [llength $gained]; it keeps its wire"
+        continue
+    }
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    puts $channel [$net getName]
-    puts "eco: net [$net getName] has [llength [$net getITerms]] pins and no wire"
+    puts $channel $name
+    puts "eco: net $name has [llength $after] pins and no wire"
 }
 close $channel
-puts "eco: [expr {[llength $branches] / 2 + [llength $rerouted]}] nets changed pins"
+puts "eco: $changed_count nets changed pins, $kept_count of them keep their wires"
 
 # Write the patched database without the changed wires
 write_db $eco_dir/1_patched.odb
