@@ -1,4 +1,4 @@
-Trials eco2-a to eco2-k: the ECO of release 1.4
+Trials eco2-a to eco2-l: the ECO of release 1.4
 ================================================
 
 Each trial starts from the rebuilt database of release 1.3 (run ``signoff13-eco``, which equals
@@ -179,6 +179,32 @@ was taken, 48.6 ps into the wire back with a 89 ps slope, which slows the OA21 t
 forced A1 of ``release_count[0]`` had +27.2 ps, the strobe term +209.3 ps, and the read pointer
 paths +67.2 and +92.0 ps. The two gates of each of these paths are in ``spare_2_2``, since the
 nearest group, ``spare_2_1``, holds the eight spares of the first change.
+
+eco2-l: the nearest group left to the release change (the ECO of release 1.4)
+-----------------------------------------------------------------------------
+
+The first change, whose paths have several hundred ps of slack, no longer takes the group nearest
+the release count's D gates: ``eco/1.4/patch.tcl`` leaves ``spare_2_1`` to the second change, and
+the first takes ``spare_1_1`` (382.0 um of connections against 225.2 um). The two NAND2s on bit
+1's B path must be NAND2 cells. The gates that end at the OA21s then all sit in ``spare_2_1``,
+14 to 15 um from them: bit 1's B multiplexer (``spare_2_1_nand2_0``, ``spare_2_1_nand2_1``), bit
+0's forced A1 (``spare_2_1_nor2_0``, ``spare_2_1_inv_0``), the strobe term and its inverse
+(``spare_2_1_nor2_1``, ``spare_2_1_inv_1``) and bit 0's B multiplexer (``spare_2_1_aoi22``,
+``spare_2_1_oai22``). 71 nets changed pins, 9 of them keeping their wires.
+
+The rounds of the check in place found 14, 9, 2, 1, 5 and 5 markers. In rounds 2, 5 and 6
+``eco_released_low`` met the end of a held wire of ``fanout_split_123_1_net8610`` at its NOR2
+in ``spare_1_2`` at the same place, (46.175, 62.784) um, since a keep-out as small as the marker
+does not move the router's pin access. ``eco/1.4/drc.tcl`` now grows a keep-out by 36 nm when its
+marker comes back in the round right after the one that wrote it (rounds 5 and 6 here), and
+``eco/1.4/eco2.mk`` runs eight rounds. This trial was continued by hand with a seventh round
+under that rule (the keep-outs of round 6 replaced by the grown ones that the rule writes; rounds
+1 to 5 write the same under both), which passed: no marker on a changed net beyond those of
+release 1.3. ``make eco2_layout`` now runs the same rounds by itself at 8 threads; the release run
+will show whether it repeats this result exactly.
+
+The flow's worst setup at SS is +28.6 ps and its worst hold +31.7 ps (release 1.3: +29.6 and
++31.7 ps), cell area 14,713 um2 as before.
 
 What was not run
 ----------------

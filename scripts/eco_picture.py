@@ -218,12 +218,12 @@ def draw_ticks(canvas, view, step):
     canvas.text(view.right - text_width(unit), view.bottom + 44, unit, GREY)
 
 
-def draw_plan_labels(canvas, view, cells):
+def draw_plan_labels(canvas, view, cells, labelled=('used', 'joined')):
     """Name the cells of the change in the gutters, joined to them by leader lines."""
     middle = 0.5 * (view.box[0] + view.box[2])
     sides = {'left': [], 'right': []}
     for role, kind, master, name, box in cells:
-        if role not in ('used', 'joined'):
+        if role not in labelled:
             continue
         x, y = centre(box)
         if not view.inside(x, y):
@@ -317,7 +317,12 @@ def main():
 
     # Give the plan room for the cell labels beside it
     # A change along one row gives a flat window, and its labels would then run off the top.
-    labels = len([cell for cell in dump['cells'] if cell[0] in ('used', 'joined')])
+    # A large change names only its spare cells in the plan, since hundreds of joined cells would
+    # stretch it far beyond the change.
+    labelled = ('used', 'joined')
+    if len([cell for cell in dump['cells'] if cell[0] in labelled]) > 60:
+        labelled = ('used',)
+    labels = len([cell for cell in dump['cells'] if cell[0] in labelled])
     height = max(window[3] - window[1], 3.2 * labels)
     middle = 0.5 * (window[1] + window[3])
     window = (window[0], middle - 0.5 * height, window[2], middle + 0.5 * height)
@@ -362,7 +367,7 @@ def main():
         if role in ('used', 'joined'):
             taken.append(plan.rect(box, 5) or (0, 0, 0, 0))
     named = draw_net_names(canvas, plan, dump, taken)
-    draw_plan_labels(canvas, plan, dump['cells'])
+    draw_plan_labels(canvas, plan, dump['cells'], labelled)
     draw_ticks(canvas, plan, 10)
     print('eco_picture: plan %.1f x %.1f \u00b5m at %g pixels per \u00b5m, nets named %s' % (
         window[2] - window[0], window[3] - window[1], PLAN_SCALE, ', '.join(named)))

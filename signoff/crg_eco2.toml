@@ -214,15 +214,15 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# 70 nets change pins, as eco/1.4/patch.tcl counts them (every net whose pins differ from release
-# 1.3's) and lists them in changed_nets.txt (trial eco2-k): 36 new nets out of the spares, the
+# 71 nets change pins, as eco/1.4/patch.tcl counts them (every net whose pins differ from release
+# 1.3's) and lists them in changed_nets.txt (trial eco2-l): 36 new nets out of the spares, the
 # ties of the five groups used, 21 small nets routed again whole (taps, the old sect_error D,
-# and the OA21 inputs that move), and 8 nets that keep their wires: the core reset copy of the
-# starved_cycles D gates cut back to the pins that it keeps, and seven taps with a branch (one of
-# them also cut back).
+# and the OA21 inputs that move), and 9 nets that keep their wires: the core reset copy of the
+# starved_cycles D gates cut back to the pins that it keeps, and eight taps with a branch (one of
+# them, a core reset copy that loses an OA21 input, also cut back).
 [[goal]]
 figure = "nets_rerouted"
-max = 70
+max = 71
 
 [[goal]]
 figure = "setup_slack_ns"

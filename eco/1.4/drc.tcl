@@ -107,14 +107,16 @@ switch $step {
         set start [markers $eco_dir/drc_start.rpt]
         set found 0
         set unsettled {}
-        # A marker that comes back where an earlier round's keep-out stands shows that the
-        # router cannot see that rule there, so its keep-out is grown by two M2 spacings (36 nm).
+        # A marker that comes back where the last round's keep-out stands shows that the router
+        # cannot see that rule there, so its keep-out is grown by two M2 spacings (36 nm).
+        # keepouts_last.txt holds the keep-outs that the last round wrote.
         set earlier {}
-        if {[file exists $eco_dir/keepouts.txt]} {
-            set channel [open $eco_dir/keepouts.txt]
+        if {[file exists $eco_dir/keepouts_last.txt]} {
+            set channel [open $eco_dir/keepouts_last.txt]
             while {[gets $channel line] >= 0} { lappend earlier $line }
             close $channel
         }
+        set written {}
         set channel [open $eco_dir/keepouts.txt a]
         foreach marker [markers $eco_dir/drc_eco.rpt] {
             lassign $marker kind layer box nets
@@ -135,7 +137,11 @@ switch $step {
                 puts "eco drc: the marker comes back at a keep-out, which is grown to $keepout"
             }
             puts $channel $keepout
+            lappend written [concat $layer [lmap value $box { expr {round($value * 1000)} }]]
         }
+        close $channel
+        set channel [open $eco_dir/keepouts_last.txt w]
+        foreach keepout $written { puts $channel $keepout }
         close $channel
         # The changed nets named in a marker are routed again in the next round; the others keep
         # their wires (eco/1.4/route.py).

@@ -71,7 +71,7 @@ ECO2_ROUTE_THREADS := 8
 # on a changed net becomes a keep-out, and the nets that it names are routed again while the
 # others keep their wires, eight rounds at most.
 $(ECO2_DIR)/2_routed.odb: $(ECO2_DIR)/1_patched.odb eco/1.4/route.py eco/1.4/drc.tcl
-	rm -f $(ECO2_DIR)/keepouts.txt $(ECO2_DIR)/unsettled.txt $(ECO2_DIR)/last_routes.txt $(ECO2_DIR)/logs/2_routed.log
+	rm -f $(ECO2_DIR)/keepouts.txt $(ECO2_DIR)/keepouts_last.txt $(ECO2_DIR)/unsettled.txt $(ECO2_DIR)/last_routes.txt $(ECO2_DIR)/logs/2_routed.log
 	for round in 1 2 3 4 5 6 7 8; do \
 		echo "eco: routing round $$round" | tee -a $(ECO2_DIR)/logs/2_routed.log; \
 		ECO_DIR=$(ECO2_DIR) THREADS=$(ECO2_ROUTE_THREADS) openroad -python -no_init -exit eco/1.4/route.py 2>&1 | tee -a $(ECO2_DIR)/logs/2_routed.log || exit 1; \
