@@ -522,8 +522,19 @@ when it is run on a routed block, so ``eco/route.py`` routes the touched nets in
 read from the DEF, with every other net held as special wiring, and copies only their new wires
 into the patched database. A touched net that reaches above M4 keeps its wire and gets a branch
 from its nearest M2 to M4 segment to its new pin. ``eco/patch.tcl`` is the script of release 1.3
-and shows the queries. Release 1.3 used ``spare_2_2_inv_0`` and ``spare_2_2_nand2_0``, so group
-``spare_2_2`` has one INV and one NAND2 left, and 49 groups are whole.
+and shows the queries. Release 1.3 used ``spare_2_2_inv_0`` and ``spare_2_2_nand2_0``.
+
+Release 1.4 (``eco/1.4/patch.tcl``, ``runs/eco2.rst``) used 36 more spares in five groups: eight
+of ``spare_1_1`` (its OAI22 and BUF are left), nine of ``spare_2_1`` (its BUF is left), eight of
+``spare_1_2`` (its ``inv_1`` and BUF are left), six of ``spare_2_2`` (its OAI22 and BUF are left)
+and five of ``spare_2_0`` (its AOI22, OAI22, ``nand2_0``, ``inv_0`` and BUF are left). 45 groups
+are whole.
+Its router works as release 1.3's with three additions, since the router checks no corner or
+end-of-line spacing against the held wiring: a net that joined more than 12 pins or reaches above
+M4 keeps its wire, cut back to the pins that it keeps, with a branch to each new pin (and a
+bridge where the cut splits it); the router's own check runs in place after each round
+(``eco/1.4/drc.tcl``), each marker on a changed net becomes a keep-out of the next round, grown
+by 36 nm if it comes back; and the nets that met no marker keep their wires in the next round.
 
 
 SRAM figures

@@ -114,6 +114,8 @@ eco2-h             2         ECO           \-        \-        \-         \-   1
 eco2-i             2         ECO           -33.7     -50.6     +31.7      \-   clean in place; late
 eco2-j             2         ECO           -66.1     -114.5    +31.7      \-   clean in place; late
 eco2-k             2         ECO           +1.5      0         +31.7      \-   clean in place; late
+eco2-l             2         ECO           +28.6     0         +31.7      \-   clean in place (round 7)
+signoff13-eco2     2         sign-off      +28.6     0         +9.1       \-   PASS (crg_eco2), trial eco2-l
 =================  ========  ============  ========  ========  =========  ===  ====================
 
 The figure in parentheses is the global placer's overflow; from the global route on, the overflow
@@ -211,5 +213,5 @@ Records
 - ``eco2-faults.rst``: the bench changes of release 1.4, the seed sweep of release 1.3's RTL with
   them, the causes of the faults E6, E8 and E10, the RTL change of release 1.4 and its change at
   the register boundary.
-- ``eco2.rst``: the trials ``eco2-a`` to ``eco2-e`` of the ECO of release 1.4 on the database of
-  ``signoff13-eco``. ``eco2.png`` draws trial ``eco2-a``.
+- ``eco2.rst``: the trials ``eco2-a`` to ``eco2-l`` of the ECO of release 1.4 on the database of
+  ``signoff13-eco``, and the sign-off of ``eco2-l``. ``eco2.png`` draws trial ``eco2-l``.

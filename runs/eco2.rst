@@ -206,9 +206,40 @@ will show whether it repeats this result exactly.
 The flow's worst setup at SS is +28.6 ps and its worst hold +31.7 ps (release 1.3: +29.6 and
 +31.7 ps), cell area 14,713 um2 as before.
 
+Sign-off of trial eco2-l
+------------------------
+
+The trial's folder was renamed ``build/flow/signoff13-eco2`` (trial eco2-a's became
+``signoff13-eco2a``), and ``signoff run signoff/crg_eco2.toml -D run=signoff13 --record`` ended::
+
+   SIGNOFF PASS crg_eco2: 30 passed; not applicable: antenna, rebuilt, levels, record
+   frozen: ports, pins, pin_order, outline, clock_tree, base_layers, M5 to M7, V4 to V6: 0 changes
+   goals: cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0, nets_rerouted 71 (at most 71),
+          setup_slack_ns 0.028558, hold_slack_ns 0.009114, cell_area_um2 14733
+   faults: 5 of 5 items passed
+
+``record`` wrote the figures of ``crg_eco2`` into ``runs/signoff.csv`` (its first row). Beside it,
+on the same database: ``make eco2_gate_seeds`` passed all 14 runs (both ECOs' failing runs) on the
+netlist, ``make views views_check`` built the views and read each Liberty model back at SS, TT and
+FF (the abstract is the same file as release 1.3's), and ``make eco2_timing`` gave for the changed
+registers (setup / hold in ps, release 1.3 then release 1.4):
+
+=====================  ===============  ===============  ===============  ===============
+D pin                  SS, 1.3          SS, 1.4          FF, 1.3          FF, 1.4
+=====================  ===============  ===============  ===============  ===============
+sect_error             318.3 / 115.2    205.1 / 202.8    583.1 / 50.0     529.6 / 94.7
+release_count[0]       92.9 / 148.1     33.8 / 166.4     459.4 / 71.8     435.2 / 78.7
+release_count[1]       71.4 / 137.3     34.3 / 180.1     449.4 / 64.0     432.9 / 90.4
+starved_late           420.4 / 93.0     281.7 / 225.7    640.5 / 25.2     576.8 / 94.0
+whole design           29.6 / 31.7      28.6 / 31.7      200.1 / 8.0      200.0 / 8.0
+=====================  ===============  ===============  ===============  ===============
+
 What was not run
 ----------------
 
-No trial with all three fixes reached a clean check in place, so none was signed off, and the
-release run of ``make signoff`` was not made. The gate seeds and the timing of the changed paths
-were not run on eco2-c or eco2-d.
+The release run of ``make signoff`` from a clean checkout, which rebuilds release 1.2 and applies
+both ECOs, has not been made, so release 1.4 is not released. The sign-off above is of the hand
+continued trial eco2-l on the rebuilt database of release 1.3. A run of ``make eco2_layout`` by
+itself on the same database (``signoff13-eco2replay``) was started to see whether it repeats
+eco2-l; its outcome is in the next record. The gate seeds and the timing of the changed paths
+were not run on eco2-c to eco2-k.

@@ -39,3 +39,23 @@ crg_eco,setup_slack_ns,0.029581
 crg_eco,synth_cells,70630
 crg_eco,timed_endpoints,95330
 crg_eco,wire_length_um,868595
+crg_eco2,bench_code_time_ns,2442.4
+crg_eco2,bench_cycles,257132
+crg_eco2,bench_full_load_end_ns,57347.9
+crg_eco2,bench_full_load_start_ns,4039.9
+crg_eco2,bench_idle_end_ns,76902.7
+crg_eco2,bench_idle_start_ns,59124.9
+crg_eco2,bench_symbol_latency_cycles,3
+crg_eco2,cell_area_um2,14733
+crg_eco2,core_area_um2,36345.7
+crg_eco2,die_area_um2,38059.4
+crg_eco2,excepted_endpoints,792
+crg_eco2,exceptions,26
+crg_eco2,hold_slack_ns,0.009114
+crg_eco2,max_delays_ns,17.4489
+crg_eco2,period_ns,0.888889
+crg_eco2,power_mw,73.9962
+crg_eco2,setup_slack_ns,0.028558
+crg_eco2,synth_cells,70547
+crg_eco2,timed_endpoints,95330
+crg_eco2,wire_length_um,870053

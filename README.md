@@ -22,13 +22,15 @@ added, moved, resized or removed, and M5 to M7 and the vias above M4 are unchang
 masks of M1 to M4 and their vias change. Release 1.3 is built by run `signoff13`, which rebuilds
 release 1.2 in `build/flow/signoff13` and writes the ECO to `build/flow/signoff13-eco`.
 
-Release 1.4, a second metal-only ECO on the database of release 1.3, is in progress and not
+Release 1.4, a second metal-only ECO on the database of release 1.3, is cut but not yet
 released. It closes the reset cases of the design review (E6 to E10): a section cut by `rst_fh_n`
 now sets SECT_ERROR, a starved-cycle count no longer survives the window reset, and a symbol 2
 whose section the reset cleared no longer delays every later symbol by one strobe
 (`runs/eco2-faults.rst`). Its RTL and bench changes are patches in `eco/1.4`, applied after those
-of release 1.3 by `make eco2_src`, and its ECO (`eco/1.4/patch.tcl`) rewires spare cells of four
-groups. The layout is not signed off yet (see Status).
+of release 1.3 by `make eco2_src`, and its ECO (`eco/1.4/patch.tcl`) rewires 36 spare cells of
+five groups and changes the pins of 71 nets, with no cell added, moved, resized or removed
+(`runs/eco2.rst`, trial `eco2-l`). Its release run of `make signoff` has not been made yet (see
+Status).
 
 Release 1.2 (tag `v1.2`, run `signoff12`, `runs/release-1.2.rst`) stays buildable from its tag.
 Against release 1.1 (tag `v1.1`, run `signoff6`, `runs/release-1.1.rst`), its scan chains are
@@ -57,16 +59,19 @@ ended FAIL on that step alone; run again alone on the same build, it ended **SIG
 `crg` with `record` passing against the figures of `signoff12`. `signoff/pending` holds no row.
 The block as built by that run is signed off.
 
-Release 1.4 is not signed off. Its RTL change, bench and sign-off configuration
-(`signoff/crg_eco2.toml`) are complete, and on release 1.4's patched copy the bench, coverage and
-mutants pass (`signoff run --only lock,design,bench,coverage,mutants`), as do the faults check
-(`--only faults`, 5 of 5) and the seed sweep of `eco/1.4/sweep.sh`. Its layout was cut on the rebuilt database of release 1.3 (run `signoff13`)
-in five trials (`runs/eco2.rst`). The equivalence of the ECO's database with the patched
-synthesis, LVS, `frozen` and timing passed on the first trial, which made the first two fixes
-only. With all three fixes the ECO needs 22 more gates and 63 changed nets, and the router, which
-checks no corner spacing against the wiring that it holds, left corner spacing markers beside
-held wires that the keep-out rounds of `eco/1.4/drc.tcl` had not removed when this landed. The
-release run of `make signoff` has therefore not been made, and `v1.4` is not tagged.
+Release 1.4 is not released yet: its release run of `make signoff` has not been made, and `v1.4`
+is not tagged. Its RTL change, bench and sign-off configuration (`signoff/crg_eco2.toml`) are
+complete; on release 1.4's patched copy the bench, coverage and mutants pass, as do the faults
+check (5 of 5) and the seed sweep of `eco/1.4/sweep.sh`. Its ECO was cut on the rebuilt database
+of release 1.3 (run `signoff13`) in twelve trials (`runs/eco2.rst`). The last, `eco2-l`, signed
+off: `signoff run signoff/crg_eco2.toml -D run=signoff13 --record` ended **SIGNOFF PASS** for
+`crg_eco2` with `frozen`, `equiv`, `lvs`, `drc`, `routing`, `faults` and every goal passing
+(setup +28.6 ps, hold +9.1 ps, cell area 14,733 um², 71 nets rerouted, no cell added, moved,
+resized or removed), and on the same database both ECOs' failing runs pass on the netlist (14 of
+14), the views were built and read back, and the changed registers keep +33.8 ps of setup or
+more at SS. That trial's last routing round was run by hand under the keep-out rule that
+`make eco2_layout` now applies by itself (see Known weaknesses), so it is judged again by the
+release run.
 
 The integration guide describes release 1.3, with the views that `make views` built from the
 ECO's database.
@@ -126,7 +131,7 @@ Verilator 5, Icarus Verilog and Python 3.11. Nothing is fetched at build time.
 | `make eco_picture RUN=<run>` | draws `runs/eco.png`: the spares used, the patch wires and the cells that they join |
 | `make eco2_src`, `make eco2_tree` | the copy of release 1.4 in `build/eco2/src` (release 1.3's patches, then `eco/1.4/rtl.patch` and `eco/1.4/tests.patch`, and the cases written by the patched model), and a tree of links onto it in `build/eco2/tree` |
 | `make eco2_synth RUN=<run>` | synthesis of release 1.4's patched RTL with the frozen script, into `build/flow/<run>-eco2-synth` |
-| `make eco2_layout RUN=<run>` | the ECO of release 1.4 on `build/flow/<run>-eco/final.odb`: `eco/1.4/patch.tcl` rewires the spares, `eco/1.4/route.py` and `eco/1.4/drc.tcl` route the changed nets with every other wire held and check them in place, up to four rounds, and `eco/final.tcl` and `flow/gds.sh` write the results in `build/flow/<run>-eco2` |
+| `make eco2_layout RUN=<run>` | the ECO of release 1.4 on `build/flow/<run>-eco/final.odb`: `eco/1.4/patch.tcl` rewires the spares, `eco/1.4/route.py` and `eco/1.4/drc.tcl` route the changed nets with every other wire held and check them in place, up to eight rounds at 8 threads, and `eco/final.tcl` and `flow/gds.sh` write the results in `build/flow/<run>-eco2` |
 | `make eco2_sweep` | seeds 1 to 40 of every seeded test and new case on release 1.4's RTL with its bench (`eco/1.4/sweep.sh`; `ECO2_SWEEP_RTL=build/eco/src/rtl` plays release 1.3's RTL) |
 | `make eco2_gate_seeds RUN=<run>` | both ECOs' failing runs on release 1.4's netlist |
 | `make eco2_timing RUN=<run>` | the paths into the changed registers before and after the ECO of release 1.4, at SS and FF |
@@ -220,8 +225,17 @@ are not counted.
   release 1.3.
 - The ECO of release 1.4 routes its nets in a scratch session with every other wire held as
   special wiring, and the router checks no corner or end-of-line spacing against that wiring.
-  `eco/1.4/drc.tcl` therefore checks the result in place and feeds keep-outs back, but in trial
-  `eco2-d` and `eco2-e` the rerouted core reset copy kept meeting one held wire (`runs/eco2.rst`).
+  `eco/1.4/drc.tcl` therefore runs the router's own check in place after each round and turns
+  each marker on a changed net into a keep-out of the next round (`runs/eco2.rst`). In trial
+  `eco2-l` one marker came back at the same pin in two rounds, and the rule that grows such a
+  keep-out was written after them; the seventh round that passed was run by hand under that
+  rule. `make eco2_layout` runs the same rounds by itself, and a run of it on the same database
+  was started beside the sign-off (see Status).
+- Nine nets of release 1.4 keep their old wires: the core reset copy of the `starved_cycles` D
+  gates is cut back to the pins that it keeps, with a bridge where the cut splits it, and eight
+  large taps get a branch to their new pin (one of them also cut back). Each bridge and branch is
+  a net of its own in the scratch session, so the router never saw it joined to its old wire;
+  the sign-off's DRC, LVS and routing checks judge the joined result.
 - The ECO keeps the wire of the win_reset copy that it taps and routes only a branch from that
   wire's M4 segment to the new pin (`eco/route.py`), because that net reaches M5 and M6. The
   branch joins the kept wire on the segment that the scratch session gave as a pin. The
