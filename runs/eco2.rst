@@ -239,7 +239,10 @@ What was not run
 
 The release run of ``make signoff`` from a clean checkout, which rebuilds release 1.2 and applies
 both ECOs, has not been made, so release 1.4 is not released. The sign-off above is of the hand
-continued trial eco2-l on the rebuilt database of release 1.3. A run of ``make eco2_layout`` by
-itself on the same database (``signoff13-eco2replay``) was started to see whether it repeats
-eco2-l; its outcome is in the next record. The gate seeds and the timing of the changed paths
-were not run on eco2-c to eco2-k.
+continued trial eco2-l on the rebuilt database of release 1.3. ``make eco2_layout`` then ran by
+itself on the same database (``ECO2_RUN=signoff13-eco2replay``, 8 threads): its rounds found 14,
+9, 2, 1, 5 and 5 markers, grew the five keep-outs of round 6, and passed in round 7, and its
+``final.def``, ``final.v`` and ``keepouts.txt`` are identical to eco2-l's (+28.6 ps at SS). The two
+GDS files have the same size and differ in 1,158 bytes, the first of them in the library's time
+stamp; they were not compared shape by shape, and the replay was not signed off itself. The gate
+seeds and the timing of the changed paths were not run on eco2-c to eco2-k.

@@ -70,8 +70,8 @@ off: `signoff run signoff/crg_eco2.toml -D run=signoff13 --record` ended **SIGNO
 resized or removed), and on the same database both ECOs' failing runs pass on the netlist (14 of
 14), the views were built and read back, and the changed registers keep +33.8 ps of setup or
 more at SS. That trial's last routing round was run by hand under the keep-out rule that
-`make eco2_layout` now applies by itself (see Known weaknesses), so it is judged again by the
-release run.
+`make eco2_layout` now applies by itself; run by itself on the same database, `make eco2_layout`
+wrote the same DEF and netlist (see Known weaknesses). The release run judges it again.
 
 The integration guide describes release 1.3, with the views that `make views` built from the
 ECO's database.
@@ -149,7 +149,8 @@ Verilator 5, Icarus Verilog and Python 3.11. Nothing is fetched at build time.
 CI (`.ci/run`, which calls `make ci`) passed in 1,068 s on the landing of commit bf6d6b6, within
 the 20-minute aim, with the sign-off of the RTL running beside the flow. With the sign-off of
 lock, design and bench on release 1.4's patched copy (31 s at four jobs), `.ci/run` passed in
-1,071 s on a clean clone of commit 13e5e4c on this machine.
+1,071 s on a clean clone of commit 13e5e4c on this machine, and in 1,077 s on a clean clone of
+commit 43062bf with an empty HOME.
 
 ## Targets checked by the project
 
@@ -229,8 +230,9 @@ are not counted.
   each marker on a changed net into a keep-out of the next round (`runs/eco2.rst`). In trial
   `eco2-l` one marker came back at the same pin in two rounds, and the rule that grows such a
   keep-out was written after them; the seventh round that passed was run by hand under that
-  rule. `make eco2_layout` runs the same rounds by itself, and a run of it on the same database
-  was started beside the sign-off (see Status).
+  rule. `make eco2_layout` run by itself on the same database then wrote the same DEF, netlist
+  and keep-outs (`runs/eco2.rst`). The rounds depend on the router's thread count, which
+  `eco/1.4/eco2.mk` pins at 8.
 - Nine nets of release 1.4 keep their old wires: the core reset copy of the `starved_cycles` D
   gates is cut back to the pins that it keeps, with a bridge where the cut splits it, and eight
   large taps get a branch to their new pin (one of them also cut back). Each bridge and branch is
