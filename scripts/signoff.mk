@@ -12,13 +12,15 @@ METRICS_OPENROAD := openroad -no_init -exit -threads $(THREADS)
 	$(SIGNOFF_OWN_STEPS)) slvt_share outline idle_power clock_power
 
 # Rebuild release 1.2, apply the ECOs of releases 1.3 and 1.4, and sign off all three
-# Each sign-off peaks at about 17 GB, so no more than two run at once, and the ECOs and the
-# project's own checks run beside one sign-off only. The order is: the flow, with both patched
-# syntheses beside it; the sign-off of release 1.2 beside both ECOs; that of release 1.3 once both
-# ECOs have ended; that of release 1.4 once release 1.2's has ended, and the project's checks once
-# release 1.3's has ended. A background step keeps its output in a log under
-# $(SIGNOFF_LOG_DIR) until it is collected. Every step runs even after a failure, and the run
-# fails at the end. The project's checks run with RUN set to the folder of release 1.4.
+# Each sign-off peaks at about 17 GB, and two of them side by side did not fit in 47 GB (run
+# signoff14: the kernel's out-of-memory killer ended one 6 minutes in), so the sign-offs run one
+# at a time. The order is: the flow, with both patched syntheses beside it; the sign-off of
+# release 1.2 beside the ECO of release 1.3 and then that of release 1.4; the sign-off of
+# release 1.3 once that of release 1.2 has ended, beside the rest of the ECO of release 1.4;
+# and the sign-off of release 1.4 once both have ended, beside the project's checks. A
+# background step keeps its output in a log under $(SIGNOFF_LOG_DIR) until it is collected.
+# Every step runs even after a failure, and the run fails at the end. The project's checks run
+# with RUN set to the folder of release 1.4.
 signoff:
 	@status=0; summary=""; \
 	mkdir -p $(SIGNOFF_LOG_DIR); \
@@ -45,11 +47,12 @@ signoff:
 	collect_step synth $$synth_pid; \
 	start_step signoff $(SIGNOFF_RUN); first_pid=$$!; \
 	run_step eco_layout $(SIGNOFF_RUN); \
-	run_step eco2_layout $(SIGNOFF_RUN); \
-	start_step eco_signoff $(SIGNOFF_RUN); second_pid=$$!; \
+	start_step eco2_layout $(SIGNOFF_RUN); layout_pid=$$!; \
 	collect_step signoff $$first_pid; \
+	start_step eco_signoff $(SIGNOFF_RUN); first_pid=$$!; \
+	collect_step eco2_layout $$layout_pid; \
+	collect_step eco_signoff $$first_pid; \
 	start_step eco2_signoff $(SIGNOFF_RUN); first_pid=$$!; \
-	collect_step eco_signoff $$second_pid; \
 	for step in $(SIGNOFF_OWN_STEPS); do \
 		run_step $$step $(SIGNOFF_ECO2_RUN); \
 	done; \

@@ -35,12 +35,16 @@ $(ECO2_SRC)/design.json: $(RTL_FILES) design.json $(ECO_PATCHES) $(ECO2_PATCHES)
 # Link a project tree onto the copy
 # The project's RTL checks read rtl/ under the root that their own path gives, so they run
 # from this tree on the patched RTL, with the patched bench and cases, and so do the scripts of
-# release 1.3 that take the bench from the root of their own tree.
+# release 1.3 that take the bench from the root of their own tree. The run list of the patched
+# design.json names its cases from the project root (build/eco2/src/tests/cases), so the tree
+# links that path too, for the checks that play the run list from the tree (C10).
 $(ECO2_TREE)/rtl: $(ECO2_SRC)/design.json
 	rm -rf $(ECO2_TREE)
 	mkdir -p $(ECO2_TREE)/build $(ECO2_TREE)/tests
 	for name in rtl design.json tb model; do ln -s ../src/$$name $(ECO2_TREE)/$$name; done
 	ln -s ../../src/tests/cases $(ECO2_TREE)/tests/cases
+	mkdir -p $(ECO2_TREE)/build/eco2
+	ln -s ../../../src $(ECO2_TREE)/build/eco2/src
 	for name in models scripts flow constraints eco; do ln -s $(PROJECT_DIR)/$$name $(ECO2_TREE)/$$name; done
 	for name in $$(ls tests); do [ -e $(ECO2_TREE)/tests/$$name ] || ln -s $(PROJECT_DIR)/tests/$$name $(ECO2_TREE)/tests/$$name; done
 
@@ -95,7 +99,7 @@ $(ECO2_DIR)/final.gds: $(ECO2_DIR)/final.odb flow/gds.sh
 ECO2_PINS := u_mapper.u_window_read.sect_error$$_SDFF_PP0_/D _088393_/C _088391_/A _088387_/B _088382_/B _115804_/B \
 	u_mapper.u_strobe.release_count\[0\]$$_SDFFE_PP0P_/D u_mapper.u_strobe.release_count\[1\]$$_SDFFE_PP0P_/D \
 	u_mapper.u_out_fifo.starved_late$$_SDFF_PP0_/D
-.PHONY: eco2_timing eco2_gate_seeds eco2_picture
+.PHONY: eco2_timing eco2_gate_seeds eco2_picture eco2_spares
 eco2_timing: $(ECO2_DIR)/final.odb
 	status=0; \
 	for corner in SS FF; do \
@@ -124,3 +128,7 @@ eco2_picture: $(ECO2_DIR)/final.odb
 	mkdir -p build/eco2
 	ODB=$(ECO2_DIR)/final.odb NETS=$(ECO2_DIR)/changed_nets.txt OUT=build/eco2/picture.txt $(OPENROAD) scripts/eco_dump.tcl
 	python3 scripts/eco_picture.py build/eco2/picture.txt runs/eco2.png
+
+# List the spares that the ECO took, with their places and the distances to the cells they join
+eco2_spares: $(ECO2_DIR)/final.odb
+	ODB=$(ECO2_DIR)/final.odb NETS=$(ECO2_DIR)/changed_nets.txt OUT=runs/eco2-spares.rst $(OPENROAD) scripts/eco_spares.tcl
