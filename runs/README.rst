@@ -116,6 +116,12 @@ eco2-j             2         ECO           -66.1     -114.5    +31.7      \-   c
 eco2-k             2         ECO           +1.5      0         +31.7      \-   clean in place; late
 eco2-l             2         ECO           +28.6     0         +31.7      \-   clean in place (round 7)
 signoff13-eco2     2         sign-off      +28.6     0         +9.1       \-   PASS (crg_eco2), trial eco2-l
+signoff14          2         repair        +30.1     0         +31.7      0    14,713 cells, as signoff12
+signoff14          2         sign-off      +30.1     0         +9.1       0    PASS (crg)
+signoff14-eco      2         ECO           +29.6     0         +31.7      \-   as signoff13-eco
+signoff14-eco      2         sign-off      +29.6     0         +9.1       0    PASS (crg_eco)
+signoff14-eco2     2         ECO           +28.6     0         +31.7      \-   as eco2-l, round 7
+signoff14-eco2     2         sign-off      +28.6     0         +9.1       0    PASS by hand, see eco2.rst
 =================  ========  ============  ========  ========  =========  ===  ====================
 
 The figure in parentheses is the global placer's overflow; from the global route on, the overflow
@@ -214,4 +220,9 @@ Records
   them, the causes of the faults E6, E8 and E10, the RTL change of release 1.4 and its change at
   the register boundary.
 - ``eco2.rst``: the trials ``eco2-a`` to ``eco2-l`` of the ECO of release 1.4 on the database of
-  ``signoff13-eco``, and the sign-off of ``eco2-l``. ``eco2.png`` draws trial ``eco2-l``.
+  ``signoff13-eco``, the sign-off of ``eco2-l``, and run ``signoff14``, the first ``make signoff``
+  of release 1.4 from a clean clone, which ended FAIL on the memory of two sign-offs side by side
+  and on the C10 check's case path. ``eco2.png`` draws trial ``eco2-l``. ``signoff14-signoff.txt``
+  holds the verdict lines of that run, ``signoff14-eco2-worst-paths.txt`` the worst paths of
+  ``signoff14-eco2``, and ``eco2-spares.rst`` (written by ``make eco2_spares``) the spares that
+  the ECO took.

@@ -234,15 +234,55 @@ starved_late           420.4 / 93.0     281.7 / 225.7    640.5 / 25.2     576.8 
 whole design           29.6 / 31.7      28.6 / 31.7      200.1 / 8.0      200.0 / 8.0
 =====================  ===============  ===============  ===============  ===============
 
+Release run signoff14
+---------------------
+
+``make signoff THREADS=12 SIGNOFF_RUN=signoff14`` ran on a fresh clone of commit 9961987 with an
+empty ``build/`` (4 h 39 min, 22:45 to 03:25). It ended FAIL on two steps of 23
+(``signoff14-signoff.txt``):
+
+- ``eco2_signoff``: the kernel's out-of-memory killer ended the sign-off of release 1.4 (a Python
+  process of about 10 GB) 6 minutes in, at 01:56, while the sign-off of release 1.3 ran beside it.
+  The order of that commit started the two side by side; each peaks at about 17 GB, and the
+  machine has 47 GB. Once the sign-off of release 1.3 had ended, the same command was run again by
+  hand in the same clone on the same build, beside the project's checks of the run:
+  ``SIGNOFF PASS crg_eco2: 31 passed; not applicable: antenna, rebuilt, levels``, with ``record``
+  (22 of 22 against the figures of trial ``eco2-l``), ``frozen`` (12 of 12), ``faults`` (5 of 5)
+  and every goal passing: no cell added, removed, moved or resized, ``nets_rerouted`` 71 (at most
+  71), setup 0.028558 ns, hold 0.009114 ns, cell area 14,733 um2. Its equivalence check notes that
+  8 of 69,636 compare points (bit 21 of the sequencer's queue entries) rest on 20,000 random cycles
+  rather than a proof.
+- ``c10``: the C10 check found no cases in the tree of release 1.4. The run list of release 1.4's
+  ``design.json`` names its cases from the project root (``build/eco2/src/tests/cases``), and the
+  check plays that run list from ``build/eco2/tree``, where the path did not exist, so each bench
+  run stopped at ``meta.hex unreadable`` and the check failed, as it must when it cannot run. No
+  earlier run had played C10 from that tree. ``make eco2_tree`` now links the path inside the tree;
+  with it, ``build/eco2/tree/tests/c10/run.sh`` passed all 12 runs on release 1.4's RTL in the
+  working build (not in the release clone).
+
+Every other step passed: the flow (its run table equals that of ``signoff13`` line by line), both
+patched syntheses, both ECO layouts, the sign-offs of release 1.2 (``crg``, 29 passed, ``record``
+22 of 22) and release 1.3 (``crg_eco``, 31 passed, ``record`` 22 of 22), and on release 1.4's
+database and RTL the scan shift, scan chain check, four-state, subframe, clock tree, SLVT share,
+outline, idle power, both seed sweeps, both gate seed runs and both timing steps.
+
+The ECO of release 1.4 repeated trial ``eco2-l`` exactly: its rounds found 14, 9, 2, 1, 5 and 5
+markers, grew the keep-outs of round 6, and passed in round 7, and ``final.def``, ``final.v``,
+``changed_nets.txt`` and ``keepouts.txt`` of ``signoff14-eco2`` are identical to eco2-l's (the GDS
+files have the same size). ``make eco2_spares`` wrote ``eco2-spares.rst`` from it, and
+``scripts/worst_paths.py`` wrote ``signoff14-eco2-worst-paths.txt`` from its sign-off. The worst
+setup path at SS (+28.6 ps, release 1.3: +29.6 ps) runs from the core reset register through
+``_080043_``, whose output net ``_035028_`` now also drives the strobe term's NOR2, to a clk_div2
+clock gate; it is release 1.3's path with the new load.
+
+Since that run, ``make signoff`` runs the sign-offs one at a time: release 1.2's beside both ECO
+layouts, release 1.3's beside the rest of the ECO of release 1.4, and release 1.4's beside the
+project's checks. With one sign-off beside the project's checks, the memory in use peaked at
+29.0 GB (sampled every 20 s from 02:27 to 03:25). That order has not yet run from end to end, so
+release 1.4 is still not released.
+
 What was not run
 ----------------
 
-The release run of ``make signoff`` from a clean checkout, which rebuilds release 1.2 and applies
-both ECOs, has not been made, so release 1.4 is not released. The sign-off above is of the hand
-continued trial eco2-l on the rebuilt database of release 1.3. ``make eco2_layout`` then ran by
-itself on the same database (``ECO2_RUN=signoff13-eco2replay``, 8 threads): its rounds found 14,
-9, 2, 1, 5 and 5 markers, grew the five keep-outs of round 6, and passed in round 7, and its
-``final.def``, ``final.v`` and ``keepouts.txt`` are identical to eco2-l's (+28.6 ps at SS). The two
-GDS files have the same size and differ in 1,158 bytes, the first of them in the library's time
-stamp; they were not compared shape by shape, and the replay was not signed off itself. The gate
-seeds and the timing of the changed paths were not run on eco2-c to eco2-k.
+A ``make signoff`` that passes from end to end with the order above. The gate seeds and the
+timing of the changed paths were not run on eco2-c to eco2-k.

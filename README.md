@@ -29,7 +29,8 @@ whose section the reset cleared no longer delays every later symbol by one strob
 (`runs/eco2-faults.rst`). Its RTL and bench changes are patches in `eco/1.4`, applied after those
 of release 1.3 by `make eco2_src`, and its ECO (`eco/1.4/patch.tcl`) rewires 36 spare cells of
 five groups and changes the pins of 71 nets, with no cell added, moved, resized or removed
-(`runs/eco2.rst`, trial `eco2-l`). Its release run of `make signoff` has not been made yet (see
+(`runs/eco2.rst`, trial `eco2-l`). Its first release run of `make signoff` ended FAIL on two
+steps, which are fixed, and a release run that passes from end to end is still to be made (see
 Status).
 
 Release 1.2 (tag `v1.2`, run `signoff12`, `runs/release-1.2.rst`) stays buildable from its tag.
@@ -59,19 +60,20 @@ ended FAIL on that step alone; run again alone on the same build, it ended **SIG
 `crg` with `record` passing against the figures of `signoff12`. `signoff/pending` holds no row.
 The block as built by that run is signed off.
 
-Release 1.4 is not released yet: its release run of `make signoff` has not been made, and `v1.4`
-is not tagged. Its RTL change, bench and sign-off configuration (`signoff/crg_eco2.toml`) are
-complete; on release 1.4's patched copy the bench, coverage and mutants pass, as do the faults
-check (5 of 5) and the seed sweep of `eco/1.4/sweep.sh`. Its ECO was cut on the rebuilt database
-of release 1.3 (run `signoff13`) in twelve trials (`runs/eco2.rst`). The last, `eco2-l`, signed
-off: `signoff run signoff/crg_eco2.toml -D run=signoff13 --record` ended **SIGNOFF PASS** for
-`crg_eco2` with `frozen`, `equiv`, `lvs`, `drc`, `routing`, `faults` and every goal passing
-(setup +28.6 ps, hold +9.1 ps, cell area 14,733 um², 71 nets rerouted, no cell added, moved,
-resized or removed), and on the same database both ECOs' failing runs pass on the netlist (14 of
-14), the views were built and read back, and the changed registers keep +33.8 ps of setup or
-more at SS. That trial's last routing round was run by hand under the keep-out rule that
-`make eco2_layout` now applies by itself; run by itself on the same database, `make eco2_layout`
-wrote the same DEF and netlist (see Known weaknesses). The release run judges it again.
+Release 1.4 is not released yet, and `v1.4` is not tagged. Its RTL change, bench and sign-off
+configuration (`signoff/crg_eco2.toml`) are complete, and its ECO was cut on the rebuilt database
+of release 1.3 in twelve trials (`runs/eco2.rst`; the last, `eco2-l`, signed off with `--record`).
+Its first release run, `signoff14` (`make signoff` of commit 9961987 from a clean clone, 4 h 39
+min, `runs/eco2.rst`), ended FAIL on two steps of 23: the sign-off of release 1.4 was killed by
+the out-of-memory killer beside that of release 1.3, and the C10 check found no cases in the
+tree of release 1.4. Every other step passed: the rebuild matched `signoff12`, **SIGNOFF PASS** for
+`crg` and for `crg_eco` with `record`, and the ECO of release 1.4 wrote the same DEF, netlist and
+keep-outs as trial `eco2-l`. Run again by hand on the same build, the sign-off of release 1.4
+ended **SIGNOFF PASS** for `crg_eco2` with `record`, `frozen`, `faults` (5 of 5) and every goal
+passing (setup +28.6 ps, hold +9.1 ps, cell area 14,733 um², 71 nets rerouted, no cell added,
+moved, resized or removed), and the C10 check, with the case path fixed, passed on release 1.4's
+RTL in the working build. `make signoff` now runs the sign-offs one at a time; it has not yet
+passed from end to end, which the release needs.
 
 The integration guide describes release 1.3, with the views that `make views` built from the
 ECO's database.
@@ -121,7 +123,7 @@ Verilator 5, Icarus Verilog and Python 3.11. Nothing is fetched at build time.
 | `make views` | the hand-off views in `build/flow/<run>/views`: GDS, LEF, netlist, SDC of each mode, and Liberty and SPEF of each corner, each corner in a session of its own |
 | `make views_check` | reads each corner's Liberty model back in OpenSTA against the netlist |
 | `make route` | the flow from synthesis to `final.odb` and `final.gds` (`RUN=name` picks the folder) |
-| `make signoff` | rebuilds release 1.2 in `build/flow/signoff` (`SIGNOFF_RUN=name` picks another folder), applies the ECO of release 1.3 into `build/flow/<run>-eco` and that of release 1.4 into `build/flow/<run>-eco2`, signs off all three against `runs/signoff.csv` (`signoff/crg.toml`, `crg_eco.toml`, `crg_eco2.toml`), no more than two at a time, and runs every own script below on release 1.4's database and patched RTL beside the last sign-off; fails at the end if any step failed. It needs about 40 GB of memory, since each sign-off peaks at about 17 GB |
+| `make signoff` | rebuilds release 1.2 in `build/flow/signoff` (`SIGNOFF_RUN=name` picks another folder), applies the ECO of release 1.3 into `build/flow/<run>-eco` and that of release 1.4 into `build/flow/<run>-eco2`, signs off all three against `runs/signoff.csv` (`signoff/crg.toml`, `crg_eco.toml`, `crg_eco2.toml`) one at a time, and runs every own script below on release 1.4's database and patched RTL beside the sign-off of release 1.3; fails at the end if any step failed. Each sign-off peaks at about 17 GB, and two side by side were too much for 47 GB (run `signoff14`); with one sign-off beside the own scripts the memory in use peaked at 29.0 GB, so it needs about 32 GB. Run `signoff14`, in the earlier order, took 4 h 39 min at 12 threads |
 | `make eco_src` | copies the RTL and `design.json` to `build/eco/src` and applies `eco/rtl.patch` and `eco/tests.patch` |
 | `make eco_layout RUN=<run>` | the ECO on `build/flow/<run>/final.odb`: `eco/patch.tcl` rewires the spares, `eco/route.py` routes the changed nets with every other wire held, and `eco/final.tcl` and `flow/gds.sh` write `final.odb`, `final.def`, `final.v`, `final.spef` and `final.gds` in `build/flow/<run>-eco` (give the rebuilt `final.odb` to make with `-o`) |
 | `make eco_synth RUN=<run>` | synthesis of the patched RTL with the frozen script, into `build/flow/<run>-eco-synth` |
@@ -136,6 +138,7 @@ Verilator 5, Icarus Verilog and Python 3.11. Nothing is fetched at build time.
 | `make eco2_gate_seeds RUN=<run>` | both ECOs' failing runs on release 1.4's netlist |
 | `make eco2_timing RUN=<run>` | the paths into the changed registers before and after the ECO of release 1.4, at SS and FF |
 | `make eco2_picture RUN=<run>` | draws `runs/eco2.png` |
+| `make eco2_spares RUN=<run>` | writes `runs/eco2-spares.rst`: the spares that the ECO of release 1.4 took, their centres and the distances to the cells that they join (`scripts/eco_spares.tcl`) |
 | `make clock_tree_report` | skew, insertion and the launch/capture pairs of the routed trees at SS and FF |
 | `make slvt_share`, `make outline`, `make idle_power` | SLVT share, starting utilization and outline, idle against full-load power |
 | `make clock_power` | clock power by tree segment at full load and idle, from the output of `make idle_power` (`TOP=N` lists the costliest cells); not part of `make signoff` |
@@ -176,9 +179,11 @@ when it cannot run.
 | `eco/gate_seeds.sh` from `build/eco2/tree` (`make eco2_gate_seeds`) | both ECOs' failing runs pass on release 1.4's netlist | release 1.4's `final.v`, with its bench |
 | `eco/1.4/drc.tcl` (in `make eco2_layout`) | the router's own check finds no marker on a changed net beyond those of release 1.3 | release 1.4's routed database |
 
-In `make signoff` the scan, clock tree, SLVT, outline and power scripts read the ECO's database, and
-the four-state, C10 and subframe checks run on the patched RTL from a tree of links in
-`build/eco/tree`. `eco/sweep.sh . DIR` fails on the frozen RTL (9 of 40 `reset_fh` seeds), and
+In `make signoff` the scan, clock tree, SLVT, outline and power scripts read the database of
+release 1.4, and the four-state, C10 and subframe checks run on release 1.4's patched RTL from a
+tree of links in `build/eco2/tree` (`build/eco/tree` for release 1.3). In run `signoff14` the C10
+check failed there because the tree lacked the case path of the run list; `make eco2_tree` now
+links it. `eco/sweep.sh . DIR` fails on the frozen RTL (9 of 40 `reset_fh` seeds), and
 `eco/gate_seeds.sh` fails seed 15 on the netlist of release 1.2.
 
 The SLVT share counts every standard cell that has a function, and leaves out taps, fill and
@@ -230,9 +235,12 @@ are not counted.
   each marker on a changed net into a keep-out of the next round (`runs/eco2.rst`). In trial
   `eco2-l` one marker came back at the same pin in two rounds, and the rule that grows such a
   keep-out was written after them; the seventh round that passed was run by hand under that
-  rule. `make eco2_layout` run by itself on the same database then wrote the same DEF, netlist
-  and keep-outs (`runs/eco2.rst`). The rounds depend on the router's thread count, which
-  `eco/1.4/eco2.mk` pins at 8.
+  rule. `make eco2_layout` run by itself on the same database, and again in run `signoff14` from
+  a clean clone, wrote the same DEF, netlist and keep-outs (`runs/eco2.rst`). The rounds depend
+  on the router's thread count, which `eco/1.4/eco2.mk` pins at 8.
+- The sign-off's equivalence check proves all but 8 of 69,636 compare points; those 8 (bit 21 of
+  the sequencer's queue entries) rest on 20,000 random cycles, in the sign-offs of releases 1.2,
+  1.3 and 1.4 alike (`runs/signoff14-signoff.txt`). No further proof of them was made.
 - Nine nets of release 1.4 keep their old wires: the core reset copy of the `starved_cycles` D
   gates is cut back to the pins that it keeps, with a bridge where the cut splits it, and eight
   large taps get a branch to their new pin (one of them also cut back). Each bridge and branch is
