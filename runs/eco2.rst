@@ -257,8 +257,8 @@ empty ``build/`` (4 h 39 min, 22:45 to 03:25). It ended FAIL on two steps of 23
   check plays that run list from ``build/eco2/tree``, where the path did not exist, so each bench
   run stopped at ``meta.hex unreadable`` and the check failed, as it must when it cannot run. No
   earlier run had played C10 from that tree. ``make eco2_tree`` now links the path inside the tree;
-  with it, ``build/eco2/tree/tests/c10/run.sh`` passed all 12 runs on release 1.4's RTL in the
-  working build (not in the release clone).
+  with it, ``make eco2_tree`` and ``build/eco2/tree/tests/c10/run.sh`` passed all 12 runs on
+  release 1.4's RTL in a clean clone of commit 39e2ff9 (not in the clone of the release run).
 
 Every other step passed: the flow (its run table equals that of ``signoff13`` line by line), both
 patched syntheses, both ECO layouts, the sign-offs of release 1.2 (``crg``, 29 passed, ``record``

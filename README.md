@@ -71,8 +71,8 @@ tree of release 1.4. Every other step passed: the rebuild matched `signoff12`, *
 keep-outs as trial `eco2-l`. Run again by hand on the same build, the sign-off of release 1.4
 ended **SIGNOFF PASS** for `crg_eco2` with `record`, `frozen`, `faults` (5 of 5) and every goal
 passing (setup +28.6 ps, hold +9.1 ps, cell area 14,733 um², 71 nets rerouted, no cell added,
-moved, resized or removed), and the C10 check, with the case path fixed, passed on release 1.4's
-RTL in the working build. `make signoff` now runs the sign-offs one at a time; it has not yet
+moved, resized or removed), and the C10 check, with the case path fixed, passed all 12 runs on
+release 1.4's RTL in a clean clone of commit 39e2ff9. `make signoff` now runs the sign-offs one at a time; it has not yet
 passed from end to end, which the release needs.
 
 The integration guide describes release 1.3, with the views that `make views` built from the
@@ -152,8 +152,9 @@ Verilator 5, Icarus Verilog and Python 3.11. Nothing is fetched at build time.
 CI (`.ci/run`, which calls `make ci`) passed in 1,068 s on the landing of commit bf6d6b6, within
 the 20-minute aim, with the sign-off of the RTL running beside the flow. With the sign-off of
 lock, design and bench on release 1.4's patched copy (31 s at four jobs), `.ci/run` passed in
-1,071 s on a clean clone of commit 13e5e4c on this machine, and in 1,077 s on a clean clone of
-commit 43062bf with an empty HOME.
+1,071 s on a clean clone of commit 13e5e4c on this machine, in 1,077 s on a clean clone of
+commit 43062bf with an empty HOME, and in 1,147 s on a clean clone of commit 39e2ff9 with an
+empty HOME.
 
 ## Targets checked by the project
 
