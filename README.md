@@ -72,8 +72,8 @@ keep-outs as trial `eco2-l`. Run again by hand on the same build, the sign-off o
 ended **SIGNOFF PASS** for `crg_eco2` with `record`, `frozen`, `faults` (5 of 5) and every goal
 passing (setup +28.6 ps, hold +9.1 ps, cell area 14,733 um², 71 nets rerouted, no cell added,
 moved, resized or removed), and the C10 check, with the case path fixed, passed all 12 runs on
-release 1.4's RTL in a clean clone of commit 39e2ff9. `make signoff` now runs the sign-offs one at a time; it has not yet
-passed from end to end, which the release needs.
+release 1.4's RTL in a clean clone of commit 39e2ff9. `make signoff` now runs the sign-offs one
+at a time; in that order it has not yet run from end to end, which the release needs.
 
 The integration guide describes release 1.3, with the views that `make views` built from the
 ECO's database.
