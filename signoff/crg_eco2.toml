@@ -17,7 +17,7 @@ gds = "build/flow/$run-eco2/final.gds"
 start = "build/flow/$run-eco/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["M5", "M6", "M7", "V4", "V5", "V6"]
-reason = "a metal-only ECO on the base layers of release 1.3, with its patch on M1 to M4: spare cells of four groups are rewired and only the nets whose pins change are routed again"
+reason = "a metal-only ECO on the base layers of release 1.3, with its patch on M1 to M4: spare cells of five groups are rewired and only the nets whose pins change are routed again"
 
 [[mode]]
 name = "func"
