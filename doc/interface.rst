@@ -247,11 +247,32 @@ TIMER write the first ``tmr_subframe`` starts subframe 1. TIMER is a command
 and is not sent again after a reset, so after ``rst_core_n`` you must write it
 again to realign the counter with the DU.
 
-Strobes on air are 71 µs apart, far more than the block needs. Symbol strobes
-of symbols 0 to 3 must be at least (enabled carriers × 1,200 + 64) clk_core
-cycles apart, and the testbench uses this spacing to keep its runs short. The
-block needs the strobes of symbols 3 to 13 too: the strobe of symbol 3 ends the
-wait for a symbol 2 section that never comes (see Section checks).
+Strobes on air are 71 µs apart, far more than the block needs. The block
+supports the shortest spacings below at every carrier count, and the testbench
+runs at them. Strobes of symbols 0 to 3 that come closer are kept, as
+`Concurrent requests`_ describes, and the 16-cycle bound then does not apply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From the strobe of
+     - To
+     - Shortest spacing in clk_core cycles
+   * - symbol 0, 1 or 2
+     - the next strobe
+     - enabled carriers × 1,200 + 64
+   * - symbol 3 to 12
+     - the next strobe
+     - 128
+   * - symbol 13
+     - the next ``tmr_subframe``
+     - enabled carriers × 1,200 + 64
+
+The strobe of symbol 13 may come while an ``out_tready`` stall holds symbol 2,
+but not while the output of symbol 2 still waits for section data, because the
+next subframe's sections may arrive from that strobe on. The block needs the
+strobes of symbols 3 to 13: the strobe of symbol 3 ends the wait for a symbol 2
+section that never comes (see Section checks).
 
 
 Descriptor stream
@@ -318,7 +339,8 @@ A set is the header, then the words of each carrier in increasing carrier
 index. Within a carrier the PHICH words come first, in strictly increasing
 g0, then the DCI pairs in increasing first CCE. A DCI's first CCE must be a
 multiple of L, and first CCE + L must not exceed N_CCE. DCIs of one carrier must
-not overlap. Groups without a PHICH word have no enabled sequence.
+not overlap. Groups without a PHICH word have no enabled sequence. Each word is
+checked against the last word kept, and a dropped word does not count.
 
 The parser checks each word and drops what fails, and each reaction sets a
 STATUS bit:
@@ -337,14 +359,14 @@ STATUS bit:
        first CCE misaligned, overlapping or beyond N_CCE
      - the word or DCI pair is dropped
      - DESC_ERROR
-   * - a PHICH word with g0 at or above N_group and a non-zero group field
+   * - a PHICH word with a non-zero field for a group at or above N_group
      - the word is dropped
      - DESC_ERROR
    * - a DCI header followed by ``desc_tlast``
      - the header is dropped, the set is judged as usual
      - DESC_ERROR
-   * - a header with sf above 9, CFI 0 for an enabled carrier, or extended
-       PHICH duration with CFI other than 3
+   * - a header with sf above 9, or for an enabled carrier CFI 0 or the
+       extended PHICH duration with CFI other than 3
      - the whole set is dropped
      - DESC_ERROR
    * - a set that does not begin with a header
@@ -368,7 +390,7 @@ Acceptance
 
 A complete set for subframe n is accepted when it completes while subframe
 n − 1 is the current subframe, that is when n is the number that the next
-``tmr_subframe`` starts. A set for the current subframe or any other number is
+``tmr_subframe`` starts. With a TIMER write pending, n is the value written. A set for the current subframe or any other number is
 discarded and sets LATE_SET. Only one set is accepted per subframe, and a
 second set for the same n is discarded with DESC_ERROR. The decision is taken
 at the set's last word.
@@ -452,7 +474,8 @@ In a symbol below CFI the section holds the CRS subcarriers, those with
 k mod 3 = v_shift mod 3, v_shift = cell ID mod 6. In a symbol at or above CFI
 it holds all 1,200 subcarriers. The sections of a carrier-symbol may arrive from
 one symbol before its strobe, and must start before the strobe of the next
-symbol. The window holds 384 beats, and ``sect_tready`` is low while it is
+symbol. A section that a full window holds back may start as soon as
+``sect_tready`` is high. The window holds 384 beats, and ``sect_tready`` is low while it is
 full.
 
 Section checks
@@ -474,8 +497,9 @@ starts a section only after its tag has been matched:
 
 A missing section can only be seen when the next section arrives, so the
 output waits (``out_tvalid`` low) until it does. The wait also ends when the
-strobe of a later symbol has come and the output has had nothing to send for
-32 clk_core cycles. The expected section is then missing as above. This ends
+strobe of a later symbol has come and the block has had no RE of its own left
+to send for 32 clk_core cycles since then. Cycles of an ``out_tready`` stall
+count, so the zero fill can follow the last RE within a cycle. The expected section is then missing as above. This ends
 the wait for a section that ``rst_fh_n`` removed from the window when the DU
 sends nothing more for that subframe. Tags carry no subframe number, so a
 section that comes after it was given up is taken for the next carrier-symbol
@@ -540,7 +564,9 @@ registers and ignores ``ahb_haddr[1:0]``. Only word transfers (``ahb_hsize`` 2)
 are allowed, and other sizes get an ERROR response. Unmapped addresses read 0
 and ignore writes with OKAY. A transfer has one wait state, so its data
 phase takes two hclk cycles. An ERROR response takes two cycles, with
-``ahb_hreadyout`` low in the first, as AHB-Lite requires. A transfer that
+``ahb_hreadyout`` low in the first, as AHB-Lite requires. A write refused for
+its data (TIMER above 9, a locked CARRIER_CFG field) has its usual wait state
+first, so its data phase takes three cycles. A transfer that
 starts while the registers are still in reset after ``hresetn`` rises is held
 in wait states until the reset ends, and it is then completed as usual.
 
@@ -701,7 +727,9 @@ reset has been released, four clk_core edges after ``rst_core_n`` rises.
 
 After ``rst_core_n`` the configuration comes back by itself, the REG maps are
 rebuilt, and the first output is of the subframe whose set is accepted after
-the next ``tmr_subframe``. You must write TIMER again. After ``rst_fh_n`` the
+the next ``tmr_subframe``. You must write TIMER again. The subframe that the
+first ``tmr_subframe`` after ``rst_core_n`` starts has no enabled carrier and
+sets no MISSED_SUBFRAME. After ``rst_fh_n`` the
 DU starts again with a new descriptor set and with the next section in order.
 When the resets overlap, the block starts from reset values with carriers
 disabled.
@@ -736,10 +764,12 @@ Concurrent requests
    * - a subframe still being coded at its first strobe
      - its coding is aborted, it is not output, and MISSED_SUBFRAME is set
    * - a symbol strobe while the previous symbol is still being output (an
-       ``out_tready`` stall or strobes closer than the minimum spacing)
-     - the strobe is kept (up to three are held), and the next symbol starts
-       right after the last RE of the previous one. The 16-cycle bound does
-       not apply. A strobe of symbols 3 to 13 drops kept strobes that no symbol
-       in progress uses, and ``tmr_subframe`` restarts the count
+       ``out_tready`` stall or strobes closer than the shortest spacing)
+     - the strobe is kept (up to three are held), and the first RE of the
+       next symbol leaves within 16 clk_core cycles after the last RE of the
+       previous one, while its data REs are in the window. The 16-cycle bound
+       from the strobe does not apply. Strobes of symbols 3 to 13 add no
+       release and drop none, and ``tmr_subframe`` adds the next subframe's
+       symbol 0 to the kept releases
    * - a set for the current subframe against one for the next
      - only the set for the next subframe can be accepted
