@@ -24,9 +24,10 @@ all: place
 -include model/vectors.mk
 
 # Later stages, scan and sign-off
-# The ECO of release 1.4 builds on the variables of release 1.3's
+# The ECO of release 1.4 builds on the variables of release 1.3's, and release 1.5 on both
 include $(sort $(wildcard flow/*.mk tests/*/*.mk scripts/*.mk eco/*.mk))
 include $(sort $(wildcard eco/*/*.mk))
+include $(sort $(wildcard release/*/*.mk))
 
 # Synthesis
 # The platform's own DONT_USE_CELLS is replaced on the command line, so it is repeated here.
@@ -88,8 +89,10 @@ clean_flow:
 	rm -rf $(RUN_DIR)
 
 # Checks
+EARLY_CONFIG ?= signoff/crg.toml
+
 early: $(RUN_DIR)/6_1_stitch.odb
-	signoff run signoff/crg.toml -j $(THREADS) -D run=$(RUN) --early build/flow/$(RUN)/6_1_stitch.odb
+	signoff run $(EARLY_CONFIG) -j $(THREADS) -D run=$(RUN) --early build/flow/$(RUN)/6_1_stitch.odb
 
 check: $(RUN_DIR)/6_1_stitch.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(RUN_DIR)/logs/check_floorplan.log
@@ -100,37 +103,32 @@ lint:
 	verilator --lint-only -Wall --top-module crg $(RTL_FILES) models/fakeram7_128x64.v models/fakeram_256x64.v models/fakeregfile_128x64.v models/ICGx1_ASAP7_75t_R.v
 
 # Run every CI step even after a failure, and fail at the end
-# The sign-off of the RTL runs beside the flow, with its output held in a log until the flow
-# ends, because the two in a row took 22 minutes at eight threads.
+# CI checks release 1.5: its RTL checks and six-carrier runs in the tree of the patched copy, and
+# the flow through scan stitching from that tree into build/flow/main. The sign-off of the RTL
+# runs beside the flow, with its output held in a log until the flow ends, because the two in a
+# row took 22 minutes at eight threads.
 CI_LOG := build/ci_signoff.log
+CI_TREE_MAKE := $(MAKE) --no-print-directory -C $(REL15_TREE)
 ci:
 	status=0; \
+	echo "ci: patched copy of release 1.5 and its tree"; \
+	$(MAKE) rel15_src rel15_tree || exit 1; \
 	echo "ci: lint of the RTL"; \
-	$(MAKE) lint || status=1; \
-	echo "ci: design review case C10 and the TIMER subframe reads"; \
-	$(MAKE) c10 || status=1; \
-	tests/subframe/run.sh || status=1; \
-	echo "ci: sign-off of lock, design and bench on the patched copies of releases 1.3 and 1.4"; \
-	if $(MAKE) eco_src; then \
-		signoff run signoff/crg_eco.toml -j 4 --only lock,design,bench --out build/signoff/crg_eco_ci || status=1; \
-	else \
-		status=1; \
-	fi; \
-	if $(MAKE) eco2_src; then \
-		signoff run signoff/crg_eco2.toml -j 4 --only lock,design,bench --out build/signoff/crg_eco2_ci || status=1; \
-	else \
-		status=1; \
-	fi; \
+	$(CI_TREE_MAKE) lint || status=1; \
+	echo "ci: design review case C10, the TIMER subframe reads and the six-carrier runs"; \
+	(cd $(REL15_TREE) && tests/c10/run.sh) || status=1; \
+	(cd $(REL15_TREE) && tests/subframe/run.sh) || status=1; \
+	(cd $(REL15_TREE) && tests/six_carriers/run.sh) || status=1; \
 	mkdir -p build; \
 	echo "ci: sign-off of lock, design, bench, coverage and mutants, beside the flow, log in $(CI_LOG)"; \
-	signoff run signoff/crg.toml -j 4 --only lock,design,bench,coverage,mutants >$(CI_LOG) 2>&1 & \
+	signoff run signoff/crg_rel15.toml -j 4 --only lock,design,bench,coverage,mutants >$(CI_LOG) 2>&1 & \
 	signoff_pid=$$!; \
 	echo "ci: flow through scan stitching"; \
-	if $(MAKE) stitch; then \
+	if $(CI_TREE_MAKE) stitch RUN=main; then \
 		echo "ci: early sign-off of the placed database"; \
-		$(MAKE) early || status=1; \
+		$(MAKE) early RUN=main EARLY_CONFIG=signoff/crg_rel15.toml -o $(PROJECT_DIR)/build/flow/main/6_1_stitch.odb || status=1; \
 		echo "ci: floorplan and scan chain check"; \
-		$(MAKE) check || status=1; \
+		$(CI_TREE_MAKE) check RUN=main || status=1; \
 	else \
 		status=1; \
 	fi; \

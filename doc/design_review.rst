@@ -83,9 +83,10 @@ Findings of the review
        reads n's half at CFI 3, and stale PCFICH REs leave at each subframe
        start.
      - serious
-     - The pre-run waits until the new subframe is coded and the read half,
-       CFI, M_quad and PHICH signs are switched. A subframe not coded by its
-       first strobe is not output and sets MISSED_SUBFRAME.
+     - The pre-run waits until the new subframe is coded, its maps are built
+       and its CFI, M_quad, PHICH signs and store slots are switched. A
+       subframe not ready at its first strobe is not output and sets
+       MISSED_SUBFRAME.
      - ``+test=workload``, consecutive subframes with different CFI, Ng and
        cell ID (passes)
    * - D7
@@ -721,3 +722,161 @@ patch.
      - None needed. The set wins over the clear and ``irq`` rises in the next
        cycle. The text now says so.
      - ``+test=reset_fh`` seeds 216 and 1677 (reviewer's probe)
+
+Cases closed for release 1.5
+----------------------------
+
+Release 1.5 mends ten faults that top-level simulations of release 1.4 showed
+at two and six carriers (F1 to F10), and one of the AHB slave, whose crossing
+waiver rested on a reason that did not hold (F11). W1 is a weakness found
+while testing the mends, and it stays open. Each run named below fails on the
+RTL of release 1.4 for its own fault. On the RTL of release 1.5, in RTL
+simulation, the twelve runs of the run list, the runs under
+``[[extra_bench]]`` of ``signoff/crg_rel15.toml``, seeds 1 to 40 of
+``eco/1.4/sweep.sh``, and ``tests/six_carriers/run.sh``
+pass. The netlists of release 1.5 have not been
+simulated. Subframes named below are those of the run's case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Two carriers. Among the sections of a subframe comes one tagged
+       symbol 3, carrier 7, symbol 2 of a carrier at CFI 3, or a carrier
+       that is not enabled. The job that meets it takes it for a later
+       carrier-symbol, zero-fills and leaves it, and so does every later job,
+       until the window stays full and only a reset ends it.
+     - serious
+     - Each job carries its subframe's section map. A tag outside the map is
+       dropped whole with SECT_ERROR, and only a tag of the map with a later
+       key means a missing section.
+     - ``+test=section_errors``, subframes 4 and 6 to 8
+   * - F2
+     - The last section of a subframe comes after its job, either resent
+       after ``rst_fh_n`` cut the waiting job or as a copy before the strobe
+       of symbol 13. The first job of the next subframe takes it for a later
+       carrier-symbol, and that subframe's data REs come out as 0 (3,997 of
+       4,000 at two carriers).
+     - serious
+     - The read side marks the sections in the window at the strobe of
+       symbol 13 and drops a marked section whole with SECT_ERROR. A
+       missing-section decision before a subframe's first strobe waits for
+       that strobe or the strobe of symbol 13. A late section with the tag of the next
+       subframe's first carrier-symbol that is reached before the strobe is
+       still taken, as the interface description states.
+     - ``+test=reset_fh +case=reset_cuts +seed=6``, subframes 29 to 32;
+       ``+test=window +seed=4``, subframes 5 to 8
+   * - F3
+     - Two carriers. ``out_tready`` holds symbol 2 of subframe n from 100
+       cycles after its strobe until 300 to 1,200 cycles after the
+       ``tmr_subframe`` of n + 1, and the set of n + 2 arrives meanwhile. Its
+       coding starts into the half that n is still read from, and the held
+       symbol 2 leaves with several hundred wrong REs (684 and 736 in the
+       stalls run) and no status.
+     - serious
+     - The store is a ring of eight 192-word slots. A slot is given back
+       when its carrier's last symbol 2 group has been issued, the coder
+       holds each carrier until its slot is free, and a write that meets a
+       read of the same macro waits one clk_div2 cycle.
+     - ``+test=stalls +seed=3``, subframes 5 to 10
+   * - F4
+     - Six carriers, all newly enabled, and a set that ends 8 µs before the
+       first strobe. The map builds start only after the coding, and the
+       first RE leaves 679 to about 2,300 cycles after the strobe, with no
+       MISSED_SUBFRAME. At two carriers a lead just above the coding time
+       gives a first RE up to 182 cycles after the strobe.
+     - serious
+     - Map builds run beside the coding. At the first strobe the output
+       checks the pre-run, and a subframe handed over without it passes
+       muted with MISSED_SUBFRAME. Ready 7.41 µs after the last descriptor
+       beat at six carriers.
+     - ``+test=workload``, coding-time trials in 10 ns steps across the
+       threshold (every pass 3 cycles after the strobe);
+       ``tests/six_carriers/run.sh``, workload subframe 1 and handover
+       subframes 1 and 6
+   * - F5
+     - Six carriers. ``out_tready`` holds symbol 2 of n from its first RE
+       until 300 cycles after the ``tmr_subframe`` of n + 1, whose set came
+       30 µs early. The store is one buffer, so n + 1 can be coded only after
+       the whole output of n, and it is missed.
+     - moderate
+     - The slot ring lets n + 1 code into the slots that n frees. A
+       subframe whose first strobe finds the previous one still in output
+       follows it when its set is coded or waits for slots.
+     - ``tests/six_carriers/run.sh``, handover subframes 3 and 4
+   * - F6
+     - A set dropped whole (header sf 13, CFI 0 for an enabled carrier, or a
+       DCI header first) whose first DCI payload equals a valid header. The
+       payload opens a new set, which is accepted and output.
+     - moderate
+     - In a dropped set every DCI header still takes the next word as its
+       payload, and a set that opens on a DCI header expects one.
+     - ``+test=descriptor_errors``, case ``descriptor_sets``, subframes 16
+       to 18
+   * - F7
+     - Sets of 129 and 131 words whose last word is of unknown type or a
+       DCI header with ``desc_tlast``. STATUS shows DESC_ERROR only, and a
+       word dropped among the first 128 lets word 129 be kept.
+     - minor
+     - The parser counts every word of a set from its header. Words from
+       the 129th on are dropped, and DESC_OVERFLOW is reported at the set's
+       end when its header is good.
+     - ``descriptor_sets``, subframes 11 to 14
+   * - F8
+     - ``rst_fh_n`` cuts a set after 8 or more of its words, and no
+       DESC_ERROR is set.
+     - minor
+     - The FIFO reset reports DESC_ERROR when it finds a word of a set in
+       the parser or at the FIFO output.
+     - ``descriptor_sets``, subframes 4 and 5
+   * - F9
+     - Carrier 1 is enabled at the boundary of m, and the set of m + 1
+       starts before that boundary and ends 1 to 2 µs after it. Every word
+       was checked on arrival, so carrier 1's DCIs sent before the boundary
+       are dropped with DESC_ERROR.
+     - moderate
+     - A word that fails only a check of the settings is stored, and the
+       parser checks an open set again when a boundary changes the settings.
+       The replay takes up to 0.68 µs, and ``desc_tready`` can fall
+       meanwhile.
+     - ``descriptor_sets``, subframes 6 to 10
+   * - F10
+     - A second set for n + 1, or a set for a passed number, right behind
+       the accepted set for n + 1. Its DESC_ERROR or LATE_SET comes 4.8 to
+       5.2 µs after its last word, and the parser takes no word meanwhile.
+     - minor
+     - A set that cannot be accepted is judged in the clk_div2 cycle after
+       its last word.
+     - ``descriptor_sets``, subframes 1 to 3
+   * - F11
+     - A write to CTRL, CARRIER_CFG or TIMER is presented in the last cycles
+       of ``hresetn``. The slave takes it, and when the synchronized reset
+       falls it commits whatever ``ahb_hwdata`` then holds, with OKAY. A
+       release near an edge can also split the slave's registers, which
+       take the raw level through paths bounded only to 4 ns.
+     - moderate
+     - One register, ``taken``, decides from the raw ``hresetn`` whether a
+       transfer is taken. The other slave registers see the raw level only
+       as their reset and are idle at the release, and the SDC holds the
+       raw paths to the four registers within 1 ns, with their hold check.
+     - ``+test=config +case=config_resets``, 24 ``hresetn`` steps before the
+       case; the split at the release cannot be reached in RTL simulation,
+       and the 1 ns bound is timed by the sign-off of the layout (planned)
+   * - W1
+     - Five or six carriers. A subframe that is not output and whose
+       sections are not sent queues 15 or 18 discard jobs, each of which
+       waits up to one strobe for a section that never comes. The jobs still
+       queued in the next subframe drop its sections with their tags, and
+       that subframe's data REs come out as 0.
+     - moderate
+     - No fix in release 1.5, a known weakness. The interface description
+       asks the DU to send the sections of a subframe that is not output and
+       states the outcome when it does not.
+     - not covered; ``tests/six_carriers/run.sh`` runs the workload with
+       ``+no_trials``, because its coding-time trials meet the case

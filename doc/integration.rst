@@ -42,6 +42,17 @@ tree, M5 to M7 and the vias above M4 are those of release 1.2. The pins, the out
 abstract are those of release 1.2, as the views of run ``signoff13-eco`` were compared (see
 Views and rebuilding). The timing models of release 1.3 follow the extracted wires of the ECO.
 
+Radio timer and fronthaul
+-------------------------
+
+The chip's radio timer and DU must keep the timing rules of the interface description. The timer
+sends the strobes of all 14 symbols of every subframe, because the strobe of symbol 3 ends a wait
+for a lost symbol 2 section and the strobe of symbol 13 separates the late sections of a subframe
+from the sections of the next (Radio timer). The DU starts the sections of symbol 0 only after
+that strobe (Data sections). Your descriptor path must also allow for ``desc_tready`` low for up
+to about 0.7 µs after a subframe boundary that changes a carrier's enable, Ng or PHICH duration
+while a descriptor set is open (Order and checks).
+
 Outline and pins
 ----------------
 
@@ -328,7 +339,10 @@ Every minimum delay is 0. Setup uncertainty is 3% of each period and hold uncert
 5% OCV derates on cells and nets and 10% on the SRAMs. ``test_mode`` and ``scan_en`` must be held
 at 0 in this mode. The resets are asynchronous. Each path from a reset port is bounded to one
 period of the clock that samples it (888.889 ps into the core family, 2,560 ps into clk_fh, 4,000
-ps into hclk), without a hold check.
+ps into hclk), without a hold check. The exception is ``hresetn`` into the four registers of the
+AHB slave that take its raw level, which is bounded to 1,000 ps with a minimum delay of 0 and a
+hold check (specification, Crossings). These bounds lie inside the block, so you may still
+release ``hresetn`` at any time against ``hclk``.
 
 .. list-table:: ``shift`` mode, all three clocks at 10,000 ps
    :header-rows: 1

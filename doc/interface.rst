@@ -271,8 +271,9 @@ runs at them. Strobes of symbols 0 to 3 that come closer are kept, as
 The strobe of symbol 13 may come while an ``out_tready`` stall holds symbol 2,
 but not while the output of symbol 2 still waits for section data, because the
 next subframe's sections may arrive from that strobe on. The block needs the
-strobes of symbols 3 to 13: the strobe of symbol 3 ends the wait for a symbol 2
-section that never comes (see Section checks).
+strobes of symbols 3 to 13. The strobe of symbol 3 ends the wait for a symbol 2
+section that never comes, and the strobe of symbol 13 separates the late
+sections of a subframe from the sections of the next (see `Section checks`_).
 
 
 Descriptor stream
@@ -343,7 +344,11 @@ not overlap. Groups without a PHICH word have no enabled sequence. Each word is
 checked against the last word kept, and a dropped word does not count.
 
 The parser checks each word and drops what fails, and each reaction sets a
-STATUS bit:
+STATUS bit. A word that fails only a check against the settings (a disabled
+carrier, a group at or above N_group, first CCE + L beyond N_CCE, or a header
+CFI that the enable or duration forbids) sets its DESC_ERROR when the set ends,
+at its last word or where it is cut. Every other check sets DESC_ERROR at the
+word.
 
 .. list-table::
    :header-rows: 1
@@ -375,30 +380,49 @@ STATUS bit:
    * - a header inside a set (a set cut short by ``rst_fh_n``)
      - the partial set is dropped, and the header opens a new set
      - DESC_ERROR
-   * - more than 128 words, header included
+   * - more than 128 words, header included, with dropped words counted
      - the first 128 are kept and the rest dropped (a DCI pair that does not
-       fit whole is dropped)
-     - DESC_OVERFLOW
+       fit whole is dropped). A set dropped whole sets no DESC_OVERFLOW
+     - DESC_OVERFLOW, and DESC_ERROR for a word after the 128th that fails
+       its own check
 
 A PHICH word with g0 at or above N_group whose group fields are all zero has no
-effect. The enable, cell ID, Ng and duration against which a set is checked are
-those applied at the ``tmr_subframe`` before the set completes (see
-`Configuration timing`_).
+effect. In a set that is dropped whole, every DCI header still takes the next
+word as its payload, so a payload word never opens a set.
+
+The enable, cell ID, Ng and duration against which a set is checked are those
+applied at the ``tmr_subframe`` before the set completes (see `Configuration
+timing`_). When a ``tmr_subframe`` changes the enable, Ng or duration while a
+set is open, the parser checks the words received so far again under the new
+values. This takes up to 384 clk_div2 cycles (0.68 µs), and the parser takes no
+word meanwhile, so ``desc_tready`` can fall. Words after the 128th are checked
+under the values at their arrival. In a set that also breaks an order rule,
+the words kept can differ from those that the new values alone would keep, and
+DESC_ERROR is set.
 
 Acceptance
 ~~~~~~~~~~
 
 A complete set for subframe n is accepted when it completes while subframe
 n − 1 is the current subframe, that is when n is the number that the next
-``tmr_subframe`` starts. With a TIMER write pending, n is the value written. A set for the current subframe or any other number is
-discarded and sets LATE_SET. Only one set is accepted per subframe, and a
-second set for the same n is discarded with DESC_ERROR. The decision is taken
-at the set's last word.
+``tmr_subframe`` starts. With a TIMER write pending, n is the value written. A
+set for the current subframe or any other number is discarded and sets
+LATE_SET. Only one set is accepted per subframe, and a second set for the same
+n is discarded with DESC_ERROR. A set that cannot be accepted is discarded in
+the clk_div2 cycle after its last word. A set for the next subframe is
+accepted at its last word, unless the set accepted before it still waits to
+follow a held subframe (see `Concurrent requests`_). It then waits too, the
+parser takes no word meanwhile, and a ``tmr_subframe`` that comes first makes
+it a late set (LATE_SET).
 
 The last descriptor word of subframe n must arrive at least 8 µs before the
-subframe's first strobe. Coding then ends in time at any carrier count. A
-subframe that is not coded by its first strobe is not output and sets
-MISSED_SUBFRAME, which also happens when no set has been accepted for it.
+subframe's first strobe. The subframe is then ready at that strobe at any
+carrier count, which means that its coding, the REG map builds that it needs
+and the pre-run of its symbol 0 have ended. A subframe that is not ready at its first strobe is
+not output, no RE of it reaches the port, and MISSED_SUBFRAME is set. The same
+happens when no set has been accepted for it. A subframe whose first strobe
+comes while the previous subframe is still being output is the exception, as
+`Concurrent requests`_ describes.
 
 Capacity
 ~~~~~~~~
@@ -474,9 +498,11 @@ In a symbol below CFI the section holds the CRS subcarriers, those with
 k mod 3 = v_shift mod 3, v_shift = cell ID mod 6. In a symbol at or above CFI
 it holds all 1,200 subcarriers. The sections of a carrier-symbol may arrive from
 one symbol before its strobe, and must start before the strobe of the next
-symbol. A section that a full window holds back may start as soon as
-``sect_tready`` is high. The window holds 384 beats, and ``sect_tready`` is low while it is
-full.
+symbol. The sections of symbol 0 therefore start after the strobe of symbol 13
+of the previous subframe, and one that starts earlier can be dropped as a late
+section of that subframe (see `Section checks`_). A section that a full window
+holds back may start as soon as ``sect_tready`` is high. The window holds 384
+beats, and ``sect_tready`` is low while it is full.
 
 Section checks
 ~~~~~~~~~~~~~~
@@ -490,10 +516,15 @@ starts a section only after its tag has been matched:
   Both set SECT_ERROR.
 * When the tag belongs to a carrier-symbol that comes later in the subframe,
   the expected section is missing. Its data REs are output as 0, SECT_ERROR is
-  set, and the section stays for its turn.
+  set, and the section stays for its turn. Before the subframe's first strobe
+  this decision waits for that strobe or for the strobe of symbol 13 of the
+  previous subframe, whichever comes first, because until then the section
+  may be a late one of the previous subframe.
 * When the tag belongs to a carrier-symbol that has already passed, or to none
   of this subframe, the section is dropped whole, SECT_ERROR is set, and the
-  next section is examined.
+  next section is examined. A tag belongs to none of the subframe when its
+  symbol is 3, its carrier is not enabled in the subframe (a carrier at or
+  above ``NUM_CARRIERS`` included), or it is symbol 2 of a carrier at CFI 3.
 
 A missing section can only be seen when the next section arrives, so the
 output waits (``out_tvalid`` low) until it does. The wait also ends when the
@@ -501,17 +532,35 @@ strobe of a later symbol has come and the block has had no RE of its own left
 to send for 32 clk_core cycles since then. Cycles of an ``out_tready`` stall
 count, so the zero fill can follow the last RE within a cycle. The expected section is then missing as above. This ends
 the wait for a section that ``rst_fh_n`` removed from the window when the DU
-sends nothing more for that subframe. Tags carry no subframe number, so a
-section that comes after it was given up is taken for the next carrier-symbol
-with its tag, which may be in a later subframe. Sections must therefore start
-before the strobe of the next symbol.
+sends nothing more for that subframe. A section that comes after its
+carrier-symbol was given up has then passed, and is dropped.
+
+Tags carry no subframe number, so the block takes the strobe of symbol 13 of a
+subframe as the boundary between its sections and those of the next subframe.
+A section that started before that strobe and is still in the window when the
+read side reaches it for the next subframe is dropped whole with SECT_ERROR,
+whatever its tag. The one exception is a late section with the tag of the next
+subframe's first carrier-symbol, which the read side takes for that
+carrier-symbol if it reaches the section before the strobe. A section that
+starts after the strobe is taken as one of the next subframe. Sections must
+therefore start before the strobe of the next symbol.
 
 In a subframe that is not output, each enabled carrier and symbol 0 to 2 in
-turn waits for the start of the oldest section in the window, from the strobe
-of its symbol until the next strobe. It drops that section when its tag is
-that carrier-symbol, and otherwise leaves it and goes on. No status bit is set
-for this. The DU still sends the sections of such a subframe at the CFI it
-intended, and each must start before the strobe that follows its symbol.
+turn waits for the start of the oldest section in the window. The wait begins
+at the strobe of its symbol or at the end of the wait before it, whichever is
+later, and ends at the next strobe. It drops that section when its tag is that
+carrier-symbol, and otherwise leaves it and goes on. No status bit is set for
+this. The DU still sends the sections of such a subframe at the CFI it
+intended, and each must start before the strobe that follows its symbol. When
+sections of such a subframe do not come, each missing one holds the
+carrier-symbols after it for a strobe. Up to 18 carrier-symbols (six carriers)
+can then wait against 14 strobes in a subframe, and a carrier-symbol still
+waiting in the next subframe drops that subframe's section with its tag.
+
+A subframe that misses its first strobe only because its symbol 0 pre-run has
+not ended passes the output with no RE at the port (see `Concurrent
+requests`_). Its sections are checked as in a subframe that is output, so
+SECT_ERROR can be set.
 
 
 Output stream
@@ -566,9 +615,14 @@ and ignore writes with OKAY. A transfer has one wait state, so its data
 phase takes two hclk cycles. An ERROR response takes two cycles, with
 ``ahb_hreadyout`` low in the first, as AHB-Lite requires. A write refused for
 its data (TIMER above 9, a locked CARRIER_CFG field) has its usual wait state
-first, so its data phase takes three cycles. A transfer that
-starts while the registers are still in reset after ``hresetn`` rises is held
-in wait states until the reset ends, and it is then completed as usual.
+first, so its data phase takes three cycles.
+
+A transfer whose address phase is sampled while ``hresetn`` is low has no
+effect, and its data phase ends at once with OKAY. One sampled more than 1 ns
+after ``hresetn`` rises is taken. While the registers are still in reset it is
+held in wait states until the reset ends, and it is then completed as usual.
+One sampled within 1 ns of the release is either taken whole in this way or
+has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -635,17 +689,18 @@ Status and interrupt
        than the next
    * - 1
      - DESC_ERROR
-     - a word or set is dropped by a check, or a second set arrives for the
-       same subframe
+     - a word or set is dropped by a check or cut short, or a second set
+       arrives for the same subframe (see `Order and checks`_ for the time)
    * - 2
      - DESC_OVERFLOW
-     - a set is longer than 128 words
+     - a set that is not dropped whole is longer than 128 words
    * - 3
      - SECT_ERROR
      - a data section is short, long, wrongly tagged or missing
    * - 4
      - MISSED_SUBFRAME
-     - a subframe with an enabled carrier is not coded by its first strobe
+     - a subframe with an enabled carrier is not ready at its first strobe
+       (see `Acceptance`_)
    * - 5
      - OUT_UNDERRUN
      - reserved, reads 0
@@ -665,8 +720,9 @@ subframe m governs the set accepted during m, so it is used to check, code and
 output subframe m + 1. A write reaches the output at the second subframe
 boundary after it, and a carrier enabled at the start of m has no output in m.
 A change of cell ID, Ng or PHICH duration, with any disable and enable in
-between, rebuilds the carrier's REG map after the last symbol 2 output of m and
-before m + 1 is output.
+between, rebuilds the carrier's REG map before m + 1 is output. The build runs
+beside the coding of m + 1, and it starts no earlier than the output of symbol 2
+of m, the last output that uses the old map.
 
 
 Resets
@@ -682,7 +738,7 @@ transfer while the logic behind it is in reset:
 * ``out_tvalid`` is ANDed with ``rst_core_n`` and is 0 at each clk_core edge
   where it is low.
 * While ``hresetn`` is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY,
-  as AHB-Lite requires.
+  as AHB-Lite requires, and a transfer has no effect (see `Registers`_).
 
 These paths from the reset ports are combinational and are bounded in the
 SDC. After the last of ``rst_fh_n`` and ``rst_core_n`` rises, the readies stay
@@ -709,7 +765,11 @@ reset has been released, four clk_core edges after ``rst_core_n`` rises.
        ``sect_tready`` low until the FIFO reset is released on clk_fh
    * - ``rst_fh_n``
      - descriptor FIFO and window, both sides, with the boundary FIFO
-     - the parser drops a descriptor set that is cut short, with DESC_ERROR.
+     - the parser drops a descriptor set that is cut short, with DESC_ERROR
+       (and DESC_OVERFLOW when it had passed 128 words). A complete set that
+       waits to be accepted is not cut, and a set whose words all entered less
+       than about three clk_core cycles before the reset can be cleared
+       without an event.
        Each output carrier-symbol whose section is cut or cleared, or whose
        job waited for its section during the reset, has its unread data REs
        output as 0 and sets SECT_ERROR, and a section sent after the reset for
@@ -761,8 +821,11 @@ Concurrent requests
      - the order is free. Either LATE_SET is set, or the set is accepted too
        late to be coded and MISSED_SUBFRAME is set. The subframe is not output
        in either case
-   * - a subframe still being coded at its first strobe
-     - its coding is aborted, it is not output, and MISSED_SUBFRAME is set
+   * - a subframe not ready at its first strobe (see `Acceptance`_)
+     - it is not output, and MISSED_SUBFRAME is set. When only the pre-run of
+       its symbol 0 was late, it passes the output with no RE at the port.
+       Otherwise any coding of it is aborted and its sections are discarded.
+       The next row gives the exception
    * - a symbol strobe while the previous symbol is still being output (an
        ``out_tready`` stall or strobes closer than the shortest spacing)
      - the strobe is kept (up to three are held), and the first RE of the
@@ -770,6 +833,13 @@ Concurrent requests
        previous one, while its data REs are in the window. The 16-cycle bound
        from the strobe does not apply. Strobes of symbols 3 to 13 add no
        release and drop none, and ``tmr_subframe`` adds the next subframe's
-       symbol 0 to the kept releases
+       symbol 0 to the kept releases.
+       A subframe whose first strobe comes in this case is output after the
+       previous one, once it is ready, when its set has been coded by then or
+       its coding has waited for store space that the previous subframe still
+       holds (at five or six carriers). Otherwise it is not ready, as in the
+       row above. A REG map that it needs rebuilt is built once the previous
+       subframe has finished reading the old map, so its first RE can then
+       leave up to about 0.5 µs after the last RE of the previous one
    * - a set for the current subframe against one for the next
      - only the set for the next subframe can be accepted

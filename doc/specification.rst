@@ -92,12 +92,13 @@ need a read-modify-write for each.
      - ``crg_desc_parser``, ``crg_desc_store``
      - clk_div2
      - order and field checks, acceptance of a set, writes the free descriptor
-       half and a directory per carrier
+       half and a directory per carrier, checks an open set again when the
+       settings change
    * - Carrier scheduler
      - ``crg_scheduler``
      - clk_div2, clk_div4
      - subframe counter, configuration at subframe boundaries, map builds,
-       coding order, half swaps, output jobs
+       coding order, store slots, first-strobe decision, output jobs
    * - Channel coder
      - ``crg_coder``, ``crg_coder_dci``, ``crg_coder_rate_match``,
        ``crg_coder_gold``, ``crg_coder_phich``, ``crg_coder_layout``
@@ -121,8 +122,8 @@ need a read-modify-write for each.
    * - Merge and output
      - ``crg_merge``, ``crg_out_fifo``, ``crg_window_read``, ``crg_strobe``
      - clk_core
-     - strobe registers, 128-bit merge registers, section checks, 20-entry
-       output FIFO, AXI4-Stream master
+     - strobe registers and mute decision, 128-bit merge registers, section
+       checks, 20-entry output FIFO, AXI4-Stream master
    * - Window
      - ``crg_window``, ``crg_window_write``, ``crg_window_fetch``
      - clk_fh, clk_core
@@ -146,30 +147,71 @@ Data flow and rates
 
 Descriptors for subframe n arrive on clk_fh during subframe n − 1 and are
 written into the free descriptor half. At the last word of the set the parser
-decides whether the set is accepted, and the coder then codes the enabled
-carriers in turn into the free quadruplet half. The coder writes all lanes of a
-carrier, <NIL> quadruplets included, at one lane per clk_div2 cycle.
+decides whether the set is accepted. The coder then codes the enabled carriers
+in turn, each into a slot of the quadruplet store, and the builder rebuilds
+beside it any REG map that the subframe needs. The coder writes all lanes of a
+carrier, <NIL> quadruplets included, at one lane per clk_div2 cycle. Once the
+coding and the builds have ended, the scheduler hands the subframe to the
+output, and the symbol 0 pre-run fills the output FIFO (see `Output pipeline
+and the strobe bound`_). The subframe is ready when the pre-run has ended, and
+it must be ready at its first strobe, which comes at least 8 µs after the last
+descriptor word.
 
 A carrier has at most 701 − N_group lanes (698 at Ng 1/6, see `Quadruplet
 store`_). Coding is budgeted at 700 clk_div2 cycles a carrier, so the per-DCI
 and per-carrier set-up must overlap the lane output. At six carriers the margin
-is about 50 clk_div2 cycles a carrier.
+is about 50 clk_div2 cycles a carrier. A map build takes about 0.41 µs a
+carrier, less than the coding of a carrier, so builds beside the coding add no
+time. The pre-run takes 183 clk_core cycles (0.16 µs) after the hand-over and
+counts against the 8 µs.
 
-.. list-table:: Coding time
+.. list-table:: Readiness budget
    :header-rows: 1
 
    * - Carriers
-     - Time (700 × 1.778 ns a carrier)
+     - Coding (700 × 1.778 ns a carrier)
+     - With the pre-run
      - Margin against 8 µs
    * - 2
      - 2.49 µs
-     - 5.51 µs
+     - 2.65 µs
+     - 5.35 µs
    * - 4
      - 4.98 µs
-     - 3.02 µs
+     - 5.14 µs
+     - 2.86 µs
    * - 6
      - 7.47 µs
-     - 0.53 µs
+     - 7.63 µs
+     - 0.37 µs
+
+The times below were measured in directed simulations of the RTL at full load
+(every carrier at CFI 3, Ng 2, every CCE used) with every carrier newly
+enabled, from the last descriptor beat. Four carriers were not measured. The
+testbench's workload run measures 2,615.8 ns at two carriers
+(``code_time_ns``).
+
+.. list-table:: Measured readiness
+   :header-rows: 1
+
+   * - Carriers
+     - Coding
+     - Map builds, beside the coding
+     - Hand-over
+     - Ready
+     - Margin against 8 µs
+   * - 2
+     - 2,426 ns
+     - 824 ns
+     - 2,442 ns
+     - 2,604 ns
+     - 5.40 µs
+   * - 6
+     - 7,232 ns
+     - 2,472 ns
+     - 7,247 ns
+     - 7,410 ns
+     - 0.59 µs
 
 On each strobe of symbols 0 to 2 the mapper outputs the enabled carriers in
 increasing index, 1,200 REs each, one RE (all four ports) per clk_core cycle.
@@ -210,7 +252,7 @@ Memories
      - ``fakeram_256x64``
      - 6
      - clk_div2
-     - 1,536 words, four 16-bit lanes a word
+     - 1,536 words in eight slots of 192, four 16-bit lanes a word
    * - Data-section window
      - ``crg_sram_window``
      - ``fakeregfile_128x64``
@@ -229,21 +271,69 @@ estimates.
 Descriptor halves
 ~~~~~~~~~~~~~~~~~
 
-Half h is macro h. The parser writes the accepted words of a set in arrival
-order, and the directory it keeps per carrier (first address and count of the
-PHICH words and of the DCI pairs) lets the coder read each carrier without a
-search. 128 words are the descriptor capacity of one subframe for all carriers
-together, which the interface description breaks down into DCIs.
+Half h is macro h. The parser writes into its half every word among the first
+128 of a set that passes the checks that do not depend on the settings (type,
+carrier below ``NUM_CARRIERS``, order against the kept words, g0 and CCE
+alignment, A, a DCI header not followed by ``desc_tlast``, sf). A word that
+also passes the checks against the applied enable, Ng and duration is kept. It
+enters the directory that the parser keeps per carrier (first address and
+count of the PHICH words and of the DCI pairs) and updates the order state. A
+kept word that continues its carrier's run of PHICH words or DCI pairs is
+written right behind the kept words of the run, over any word stored since
+that was not kept, so every run is contiguous and the coder reads each carrier
+without a search. A word that fails only a check of the settings stays in the
+half outside the directory, and its DESC_ERROR is held until the set closes.
+
+The parser checks against its own copy of the applied enable, Ng and duration,
+which follows them while no set is open. When they change under an open set, at
+a ``tmr_subframe``, the parser stops taking words, reads the stored words of
+the set back from its half, and passes them through the same checks under the
+new values, rebuilding the directory, the order state and the held error. A
+word takes two clk_div2 cycles, or three when it is written back, so a replay
+of 128 words takes at most 384 cycles (0.68 µs). No word is taken while the
+copy differs from the applied values, so a word taken in the cycle of a
+boundary is never judged against the values before it. A rewind that writes
+over a stored word loses that word to a later replay, and only a set that
+breaks an order rule can cause one, so a replay after such a rewind sets
+DESC_ERROR at the end of the set.
+
+The parser counts every word of a set from its header, kept or not, so the
+128-word limit and DESC_OVERFLOW follow the words sent. A set that cannot be
+accepted is judged in the clk_div2 cycle after its last word, and only a set
+for the next subframe waits for the scheduler to take it. 128 words are the
+descriptor capacity of one subframe for all carriers together, which the
+interface description breaks down into DCIs.
 
 Quadruplet store
 ~~~~~~~~~~~~~~~~
 
-The store is word-addressed from 0 to 1535, word w in macro w / 256. At four
-carriers or fewer it is two halves. Half h is macros 3h to 3h + 2 (768 words),
-and carrier c owns words 192c to 192c + 191 of its half (768 lanes). At five or
-six carriers the macros form one buffer, carrier c owns macro c (256 words),
-and coding of subframe n + 1 waits until the last control RE of subframe n has
-been read.
+The store is word-addressed from 0 to 1535, word w in macro w / 256. At every
+carrier count it is a ring of eight slots of 192 words (768 lanes), slot s at
+words 192s to 192s + 191, and a slot holds one carrier of one subframe. At the
+start of a subframe's coding the scheduler gives each enabled carrier the next
+slot of the ring, in carrier order. A slot is given back when the sequencer
+issues the last group of its carrier's symbol 2, which is the last read of the
+slot. Slots are taken and given back in the same order, so the scheduler keeps
+a head and a tail position, counted modulo 32, and a slot is free while its
+position is less than eight ahead of the tail. The coder starts a carrier only
+when its slot is free, so no write overtakes a read of an earlier subframe,
+whatever the stalls and the strobe spacing. A coding that is cancelled gives
+its positions back.
+
+At most three subframes use the store at once: the one in output, the one
+handed to the output behind it, and the one being coded. At two carriers they
+fit the ring, so coding never waits for a slot. At three or four carriers the
+coding of the subframe after next can wait for slots, and at five or six
+carriers the coding of the next subframe waits carrier by carrier for the slots
+that the subframe in output frees during its symbol 2. At six carriers the last
+of them is free about 4,800 clk_core cycles after the strobe of symbol 2, and
+at the shortest strobe spacing that is at least 11,000 cycles (9.8 µs) before
+the next first strobe, so the wait ends before the 8 µs lead begins.
+
+A slot is three quarters of a macro, so a write can meet a read of the same
+macro. Such a write is held in a register for one clk_div2 cycle. Reads come on
+every other clk_div2 edge at most, and so do the coder's writes, so the held
+word always goes out at the next edge, before the coder's next write.
 
 Lane l of a carrier is in word l / 4, bits 16 × (l mod 4) + 15 to 16 ×
 (l mod 4). The lanes of a carrier are laid out as follows:
@@ -256,8 +346,7 @@ Lane l of a carrier is in word l / 4, bits 16 × (l mod 4) + 15 to 16 ×
 
 N_group is odd at 100 PRBs, so M_quad + 4 is always odd and one pad lane,
 written as 0, is always needed. The carrier then uses M_quad + 5 + 2 × N_group = 701 − N_group
-lanes at CFI 3, at most 698, or 175 words. Four carriers fit a half of 768
-words, and a fifth does not.
+lanes at CFI 3, at most 698, or 175 words, which fits a slot.
 
 .. list-table:: Lane formats
    :header-rows: 1
@@ -298,6 +387,64 @@ start entry (tag and beat index) at each section's first beat and an end entry
 read side only after the boundary entries written before or with it. At the
 375 M beats/s that a symbol below CFI needs, a full window covers 1,152 output
 cycles (1.02 µs).
+
+Each job in the read side's queue carries the section map of its subframe, two
+bits a carrier taken from the scheduler's output record: the carrier is enabled
+(it has sections in symbols 0 and 1), and it is enabled at a CFI other than 3
+(it has a section in symbol 2). A start entry whose tag is not in the map of
+the job's subframe is dropped whole. Only a tag of the map with a later key
+than the job's shows that the job's section is missing.
+
+Tags carry no subframe number, so the read side tells a late section of
+subframe n from the sections of n + 1 by the strobe of symbol 13 of n. It counts
+first strobes against the subframes that it enters, by taking a subframe's
+first job or by the skip of a subframe without jobs. The count is 0 while the
+first strobe of the current subframe has not come. A strobe of symbol 13 that
+comes then closes the previous subframe, and one that comes later closes the
+current subframe. At that strobe the read side takes the number of boundary entries in the window
+and marks that many entries at the head. A job of the following subframe drops
+a marked start entry whole, with SECT_ERROR. A missing-section decision that
+a job of a subframe meets before both the strobe of symbol 13 of the previous
+subframe and the subframe's own first strobe is held until one of them comes,
+because the later section may still turn out to be a late one.
+
+.. list-table:: Registers of the late-section check
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Register
+     - Bits
+     - Function
+   * - ``sf_sections``
+     - 2 × carriers
+     - section map of the job's subframe, copied from the queue entry
+   * - ``first_strobes``
+     - 2
+     - first strobes less subframes entered, 0 to 2
+   * - ``closing_seen``, ``stale_entries``
+     - 1, 4
+     - strobe of symbol 13 before the current subframe seen, and the marked
+       entries still in the window
+   * - ``next_closing_seen``, ``next_stale_entries``
+     - 1, 4
+     - the same for the next subframe, moved to the current one when it is
+       entered
+   * - ``boundary_taken``
+     - 4
+     - boundary entries popped since the window reset
+   * - ``written_at_strobe``
+     - 4
+     - boundary entries written, as seen on clk_core, held on the free clock
+       from the edge before the strobe toggles
+
+The entries in the window are the write count less ``boundary_taken``, both
+modulo 16 from the window reset. The write count is the binary of the
+synchronized Gray pointer of the boundary FIFO, and holding it from the edge
+before the strobe keeps a section that starts after the strobe out of the
+marks. A section whose first beat is taken less than about two clk_core cycles
+before the edge that samples the strobe can miss the marks and is then taken
+as one of the next subframe. The marks are counted down with every pop and
+cleared by ``win_reset``.
 
 
 REG maps
@@ -353,12 +500,14 @@ shift by the cell ID (3GPP TS 36.211, section 6.8.5).
 
 The builder runs when a carrier is newly enabled, and also when the
 configuration applied at a subframe boundary has a cell ID, Ng or duration
-that differs from the values the map was built with. Subframe m, which is still
-output with the old map, ends first. The build runs after the last symbol 2 job
-of m and before the symbol 0 pre-run of m + 1, when the store is idle and no
-job is outstanding. A carrier gets no job while its map is being built. After a set-up
-of a few cycles a build writes one row per clk_div4 cycle and takes about
-0.4 µs.
+that differs from the values the map was built with. The build for subframe
+m + 1 runs beside its coding, once its set has been accepted and no job of
+subframe m still has to read the carrier's map, that is when the sequencer has
+taken every job of m and neither of its two job banks holds a job of that
+carrier. The
+hand-over of m + 1 to the output waits for its builds, so a carrier gets no job
+while its map is being built. After a set-up of a few cycles a build writes one
+row per clk_div4 cycle and takes about 0.41 µs.
 
 
 Output pipeline and the strobe bound
@@ -419,17 +568,58 @@ release of the next subframe's symbol 0 on top of it. When the scheduler finds
 that a subframe has no jobs, the releases of its strobes are withdrawn, so that
 they cannot release the next subframe's output early.
 
-For symbol 0 the pre-run starts only after the new subframe has been coded and
-the read half, CFI, M_quad and PHICH signs have been switched to it, which
-happens after the last group of the previous subframe's symbol 2 has been
-issued. A subframe that is not coded by its first strobe is not output. Its
-jobs are issued as discard jobs, each of which passes a marker through the
-output FIFO, and the read side drops the matching section only when the marker
-is taken at the strobe. A section that arrives after the previous symbol's
-strobe is therefore still found. When no section has started by then, the
-discard job waits for the next start entry until the strobe toggle changes, so
-a section whose first beat is still crossing from clk_fh is not left behind to
-fill the window.
+The scheduler hands a subframe to the output once it has been coded and its
+maps built, and once the sequencer has taken every job of the subframe before
+it. The CFI, M_quad, PHICH signs and store slots of the output record then
+switch to it, and its symbol 0 pre-run starts. The previous subframe keeps its
+slots until its symbol 2 groups have been issued (see `Quadruplet store`_). No
+hand-over takes place in the clk_div4 cycle of a first strobe, so the record
+cannot change under the decision below.
+
+At the clk_core edge that counts the release of a ``tmr_subframe``, the strobe
+registers note two levels. The previous subframe is busy when a release is
+still pending for it and it had output of its own. When it is not busy, the new
+subframe is muted unless its pre-run has used up the issue credit of the output
+FIFO or waits for section data. The output FIFO drops the entries of a muted
+subframe's three symbols at full rate instead of loading them for the port. Its
+jobs still run, so that its sections leave the window in order. At the next
+clk_div4 edge the scheduler decides:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - State at the first strobe
+     - Outcome
+   * - handed to the output, not muted
+     - output
+   * - handed to the output, muted
+     - not output, MISSED_SUBFRAME
+   * - not handed over, previous subframe busy, and the set of this subframe
+       coded or held by the coder for store slots
+     - handed over when ready and output after the last RE of the previous
+       subframe
+   * - any other
+     - missed: the coding is cancelled, the jobs are discard jobs, and
+       MISSED_SUBFRAME is set when a carrier is enabled
+
+A subframe therefore reaches the port within the strobe bound or not at all,
+unless it follows a busy subframe, where the bound does not apply. A REG map
+that such a subframe needs rebuilt is built only when the busy subframe has
+finished reading the old map (see `REG maps`_). That build of about 0.41 µs and
+the first groups after the hand-over put the first RE up to about 0.5 µs after
+the last RE of the busy subframe.
+
+The jobs of a missed subframe are discard jobs, each of which passes a marker
+through the output FIFO, and the read side drops the matching section only when
+the marker is taken at the strobe. A section that arrives after the previous
+symbol's strobe is therefore still found. When no section has started by then,
+the discard job waits for the next start entry until the strobe toggle changes,
+so a section whose first beat is still crossing from clk_fh is not left behind
+to fill the window. Each discard job waits for a strobe of its own. When the
+sections of a missed subframe are not sent at five or six carriers, its 15 or
+18 waits therefore outlast the 14 strobes of the subframe, and a discard job
+still waiting drops a section of the next subframe that has its tag.
 
 The strobe pulse on clk_div4 keeps the clock wake request asserted until it has
 been sampled. Without this, an idle block would gate off the clk_div4 edge that
@@ -439,8 +629,10 @@ strobe.
 A job of the read side that is waiting for a start entry gives the section up
 after 32 clk_core cycles in which the output FIFO is empty and the strobe of a
 later symbol has come: a release of a later symbol is pending, or a symbol is
-released and the strobe of symbol 3 or a later one has come. Its data REs are output as 0 and SECT_ERROR is set,
-as for any missing section. This ends the wait for a section that ``rst_fh_n``
+released and the strobe of symbol 3 or a later one has come. Its data REs are
+output as 0 and SECT_ERROR is set, as for any missing section. A job that holds
+a missing-section decision (see `Data-section window`_) counts its starved
+cycles in the same way. This ends the wait for a section that ``rst_fh_n``
 removed from the window. Without it, the first section of the next subframe
 would look older than the awaited one, since tags carry no subframe number,
 and would be dropped.
@@ -679,7 +871,22 @@ The window and the descriptor FIFO cross between clk_fh and the core family
 with Gray pointers and two-flop synchronizers (``crg_sync``). Configuration
 crosses from hclk as held values under a request and acknowledge handshake, and
 status returns the same way. Each crossing and asynchronous input is bounded
-in the SDC with ``set_max_delay -ignore_clock_latency`` and a hold false path.
+in the SDC with ``set_max_delay -ignore_clock_latency`` and a hold false path,
+except the raw ``hresetn`` into the AHB slave.
+
+A transfer sampled at the first hclk edge after ``hresetn`` rises must be
+taken, which no synchronizer can decide in time, so the raw level reaches four
+registers of the slave. Only ``taken``, whose next state is the transfer ANDed
+with the raw ``hresetn``, decides whether a transfer is taken, so a
+release close to an edge takes a whole transfer or none. ``state``,
+``ready_out`` and ``response_error`` see the raw level only as their reset.
+While it is low they hold the idle state with the bus ready, and at the release
+both branches give them the same next state, because ``taken`` was 0 at the
+edge before. The address phase is captured on every transfer without a reset
+and has no effect unless ``taken`` is set. The SDC bounds the raw path to the
+four registers to 1 ns with a minimum delay of 0 and keeps its hold check, so
+they can disagree at one hclk edge at most, and a transfer sampled half an
+hclk period after the release is still taken.
 
 
 Resets
@@ -719,7 +926,8 @@ that the reset both asserts and releases synchronously in the receiving domain.
      - either ``rst_core_n`` or ``rst_fh_n``
      - clk_core
      - read sides of the descriptor FIFO, window and boundary FIFO, a partial
-       descriptor set in the parser, the beat count of the read side
+       descriptor set in the parser or at the FIFO output (reported with
+       DESC_ERROR), the beat count and the late-section marks of the read side
    * - ``u_fifo_reset_fh``
      - either ``rst_core_n`` or ``rst_fh_n``
      - clk_fh
@@ -749,7 +957,9 @@ queue.
   or drops an older section. The beats that it has not read are output as
   zero data REs, in their places, and SECT_ERROR is set. A section that the DU
   sends after the reset for a job that was cut while it waited is then older
-  than the next job's and is dropped as such, with SECT_ERROR.
+  than the next job's and is dropped as such, with SECT_ERROR. After the last
+  job of a subframe no such job follows, and the section is dropped because it
+  was in the window at the strobe of symbol 13 (see `Data-section window`_).
 * A job taken from the queue in a cycle of ``win_reset`` other than its last
   is cut in the next cycle, before it reads anything, so all its data REs are
   output as 0 and SECT_ERROR is set. A job taken in the last cycle starts after
@@ -1261,7 +1471,8 @@ closes a case that the plan left open.
        sequencer's issue state and credits in disagreement.
    * - The configuration applied at the ``tmr_subframe`` that starts subframe
        m governs the set accepted during m, and so the output of m + 1. The
-       scheduler keeps a copy of it for each half.
+       scheduler keeps a copy of it with the subframe being coded and with the
+       subframe in output.
      - The set of a subframe is coded before the subframe starts. Applying new
        values at its start would mix two configurations in one subframe.
    * - The phase counter is cleared in the last cycle of the core reset, not
@@ -1288,3 +1499,32 @@ closes a case that the plan left open.
        the tree left the family's latest sink over the 350 ps limit. From the
        east edge it is about 74 µm and one stage. The west edge is as near,
        but it abuts the fronthaul unpacker, which runs on clk_fh.
+   * - The quadruplet store is a ring of eight 192-word slots at every carrier
+       count. Slots are taken in order at the coding start and given back at
+       each carrier's last symbol 2 group, and the coder holds a carrier until
+       its slot is free.
+     - With two halves, the coding of subframe n + 2 could start into the half
+       from which an ``out_tready`` stall still held symbol 2 of n. With one
+       buffer at five or six carriers, the coding of n + 1 waited for the whole
+       output of n, so a legal stall over the boundary lost n + 1.
+   * - Map builds run beside the coding. At the first strobe the output checks
+       the pre-run, a subframe that missed it passes muted with
+       MISSED_SUBFRAME, and a subframe behind a busy one follows it.
+     - Builds after the coding did not fit the 8 µs lead at six carriers, and a
+       subframe coded before its strobe but not yet built or pre-run left its
+       first RE after the iFFT's fixed offset.
+   * - Each job of the window read side carries its subframe's section map, and
+       the strobe of symbol 13 marks the sections then in the window as late.
+     - A tag of no carrier-symbol of the subframe looked like a later one and
+       blocked the window, and a late section of a subframe's last
+       carrier-symbol was taken by the next subframe.
+   * - The parser stores words that fail only a check of the settings, checks
+       an open set again when the settings change, counts every word of a set
+       for its limit, and judges a set that cannot be accepted at once.
+     - A set that straddles a boundary must be checked under the later
+       settings, which arrive after some of its words.
+   * - The AHB slave takes a transfer in one register, gated by the raw
+       ``hresetn``, and the raw paths to the slave are held within 1 ns.
+     - A transfer taken while ``hresetn`` was low could commit later with
+       whatever data the bus held, and the slave's registers could split at
+       the release.
