@@ -23,11 +23,10 @@ all: place
 
 -include model/vectors.mk
 
-# Later stages, scan and sign-off
-# The ECO of release 1.4 builds on the variables of release 1.3's, and release 1.5 on both
-include $(sort $(wildcard flow/*.mk tests/*/*.mk scripts/*.mk eco/*.mk))
-include $(sort $(wildcard eco/*/*.mk))
-include $(sort $(wildcard release/*/*.mk))
+# Later stages, scan, release 1.5 and sign-off
+# The ECO scripts of releases 1.3 and 1.4 in eco/ are not part of this build. Release 1.5 takes
+# only their patches.
+include $(sort $(wildcard flow/*.mk tests/*/*.mk scripts/*.mk release/*/*.mk))
 
 # Synthesis
 # The platform's own DONT_USE_CELLS is replaced on the command line, so it is repeated here.

@@ -880,3 +880,169 @@ simulated. Subframes named below are those of the run's case.
        states the outcome when it does not.
      - not covered; ``tests/six_carriers/run.sh`` runs the workload with
        ``+no_trials``, because its coding-time trials meet the case
+
+Cases found in the review of release 1.5
+----------------------------------------
+
+The documents of release 1.5 were read against the requirements alone, and
+cases were worked through them. Each case below was then checked against the
+RTL of release 1.5, and the documents now state what the RTL does. The
+interface description and the specification were changed, and no RTL was.
+Figures marked as measured come from directed RTL simulations at two and six
+carriers, with a stall of ``out_tready`` ending at chosen points and the REG
+maps of the following subframe rebuilt. Those simulations used probe copies of
+the testbench and are not in the run list. The review's cycle figures were not
+simulated where no run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Two carriers, CFI 3, shortest spacing. ``out_tready`` falls 10 cycles
+       after the strobe of symbol 2 of n and rises just before the strobe of
+       symbol 2 of n + 1, which the stall rule allowed. Four releases are then
+       pending, and the release and finished-symbol counts are two bits each
+       (``release_count`` in ``crg_strobe``, ``done_count`` in
+       ``crg_out_fifo``), so the fourth is lost.
+     - serious
+     - Text. The documents now state that the output of each control symbol
+       must end, its last RE at the port, before the third strobe of symbols
+       0 to 2 after its own.
+     - none
+   * - V2
+     - Two carriers. The cell ID of carrier 1 changes by disable, write and
+       enable before the boundary that starts m, and a stall in symbol 2 of
+       m ends so that its last RE leaves shortly before the first strobe of
+       m + 1. The map of the last carrier of m is rebuilt only from its last
+       symbol 2 group, so m + 1 is not handed over, or not pre-run, at that
+       strobe, and m is no longer busy. Subframe m + 1 is missed or muted.
+     - serious
+     - No fix in release 1.5. The documents now state the outcome: m + 1 is
+       not output and sets MISSED_SUBFRAME when the last RE of m leaves less
+       than about 0.57 µs before its first strobe. Measured: missed or muted
+       at 556 ns and less, output at 583 ns (two carriers).
+     - none in the run list; directed simulation only
+   * - V3
+     - Six carriers, a set exactly 8 µs ahead and a 10,000-cycle stall in
+       symbol 2 of n. The coding of n + 1 waits for slots and then runs, and
+       at the first strobe of n + 1 it is neither coded nor waiting. The
+       documents said the subframe is missed.
+     - moderate
+     - Text. The RTL follows in this case, because ``pend_waited`` in
+       ``crg_scheduler`` is set by the first slot wait after the set is
+       accepted and cleared only by the next accepted set. The documents now
+       state that rule.
+     - none
+   * - V4
+     - CFI 1 or 2 at the shortest spacing. A data-only symbol is output at
+       the section rate, 3,456 clk_core cycles a carrier, not 1,200, and a
+       fourth release becomes pending by the third subframe. The slot wait
+       figure of the quadruplet store rested on 1,200 cycles as well.
+     - serious
+     - Text. The spacing after the strobe of symbol s is now 1,200 × C +
+       3,456 × D + 64, with D the carriers for which s is data-only. The last
+       slot at six carriers is free up to 13,824 cycles after the strobe of
+       symbol 2, which still leaves 11,008 cycles before the next first
+       strobe.
+     - none; the testbench delays a strobe while a symbol waits for section
+       data
+   * - V5
+     - The follow latency was given as up to about 0.5 µs. The review
+       estimated 1.5 µs with six maps rebuilt, assuming their builds start
+       about 1,230 cycles before the last RE.
+     - minor
+     - Text, about 0.56 µs. The last job of the busy subframe is taken about
+       two carrier-symbols before its last RE (2,145 ns at six carriers), so
+       the other maps are built before the last carrier's build starts, about
+       15 ns before the last RE. Measured 560 ns at two and 561 ns at six
+       carriers, with one and with every map rebuilt.
+     - none in the run list; directed simulation only
+   * - V6
+     - One enabled carrier. The shortest subframe is 6,336 cycles (5.63 µs),
+       so no set can complete during the previous subframe and 8 µs before
+       its own.
+     - minor
+     - Text. The documents now say that the shortest spacings apply from two
+       enabled carriers, and that at one carrier the subframe before a set's
+       own must last more than 8 µs.
+     - none
+   * - A1
+     - Whether a muted symbol waits for its release and takes one, and
+       whether a muted subframe has output of its own.
+     - none
+     - Text. A dropped symbol waits for its release and takes it
+       (``drop`` in ``crg_out_fifo``), and a muted subframe counts as
+       output (``prior_output``).
+     - none
+   * - A2
+     - A build running when its subframe is missed or cancelled.
+     - none
+     - Text. A started build completes, its values are recorded when the
+       builder takes the request, and no further build starts.
+     - none
+   * - A3
+     - A boundary that changes the settings between a DCI header and its
+       payload.
+     - minor
+     - No fix in release 1.5. The documents now state that a kept header is
+       checked again and takes the next word as its payload, while after a
+       header dropped by a form check the next word is judged by its type
+       and can open a new set.
+     - none
+   * - A4
+     - DESC_OVERFLOW for a set cut by ``rst_fh_n`` against "a set dropped
+       whole sets no DESC_OVERFLOW", and its time.
+     - none
+     - Text. Only a set whose header is dropped sets none, and the bit is set
+       at the last word or at the cut.
+     - ``descriptor_sets``, subframes 11 to 14 (overflow at the last word)
+   * - A5
+     - A last word at a boundary: the check values and the subframe counter
+       taken on different sides.
+     - none
+     - Text. The word is checked under the values when it is taken, the
+       number one clk_div2 cycle later, and a boundary between them makes
+       the set late.
+     - none
+   * - A6
+     - The first data-phase cycle of the AHB slave, and "the first hclk edge
+       after hresetn rises must be taken" against "either way within 1 ns".
+     - none
+     - Text. ``ahb_hreadyout`` and ``ahb_hresp`` come from ``taken`` and the
+       captured transfer kind in that cycle, and the specification now asks
+       for an edge more than 1 ns after the release.
+     - ``+test=config +case=config_resets``
+   * - A7
+     - Which subframe's enabled carriers the spacing table counts.
+     - none
+     - Text. Those of the subframe whose symbols the strobes start, and the
+       larger of two for the strobe of symbol 13.
+     - none
+   * - A8
+     - The 16-cycle bound against symbol 0 sections that start after the
+       first strobe.
+     - none
+     - Text. The bound holds when the first beats of the symbol's first
+       section are in the window at the strobe, and a later section delays
+       the first RE without muting the subframe.
+     - none
+   * - A9
+     - One store read per clk_div2 cycle against every other edge.
+     - none
+     - Text. Reads come only at the first clk_div2 edge of a clk_div4 cycle
+       (``first_edge`` in ``crg_quad_reader``).
+     - none
+   * - A10
+     - Order of ``boundary_taken`` and a pop at the strobe of symbol 13, and
+       what ``win_reset`` clears.
+     - none
+     - Text. The marks use ``boundary_taken`` before the edge and count a pop
+       at the same edge down at once. ``win_reset`` leaves
+       ``first_strobes`` and ``closing_seen``.
+     - none

@@ -25,9 +25,9 @@ It changes the read side of the window and the release of the control symbols. A
 output keeps its order and count with 0 in the data REs that were lost, and a symbol 2 whose
 section was cleared no longer delays the following subframes. For the chip, the strobes of
 symbols 3 to 13 on ``tmr_symbol`` are now needed (the interface description, Radio timer), the
-sections of a carrier-symbol must start before the strobe of the next symbol, and an
-``out_tready`` stall must end before the third control-symbol strobe after the one whose symbol
-it holds. You take a new netlist and a new GDS. The masks of M1 to M4 and their vias change
+sections of a carrier-symbol must start before the strobe of the next symbol, and the
+output of a symbol held by an ``out_tready`` stall must end before the third control-symbol strobe
+after its own (Output stream). You take a new netlist and a new GDS. The masks of M1 to M4 and their vias change
 around the spare groups that the ECO uses, and every cell, its place, the fill, the clock tree,
 M5 to M7 and the vias above M4 are those of release 1.3. The pins, the outline and the abstract
 are those of release 1.2.
@@ -49,7 +49,9 @@ The chip's radio timer and DU must keep the timing rules of the interface descri
 sends the strobes of all 14 symbols of every subframe, because the strobe of symbol 3 ends a wait
 for a lost symbol 2 section and the strobe of symbol 13 separates the late sections of a subframe
 from the sections of the next (Radio timer). The DU starts the sections of symbol 0 only after
-that strobe (Data sections). Your descriptor path must also allow for ``desc_tready`` low for up
+that strobe (Data sections). A data-only control symbol is output at the section rate, so the
+strobe after it must allow 3,456 clk_core cycles for each carrier at or above its CFI (Radio
+timer). Your descriptor path must also allow for ``desc_tready`` low for up
 to about 0.7 µs after a subframe boundary that changes a carrier's enable, Ng or PHICH duration
 while a descriptor set is open (Order and checks).
 

@@ -248,9 +248,9 @@ and is not sent again after a reset, so after ``rst_core_n`` you must write it
 again to realign the counter with the DU.
 
 Strobes on air are 71 µs apart, far more than the block needs. The block
-supports the shortest spacings below at every carrier count, and the testbench
-runs at them. Strobes of symbols 0 to 3 that come closer are kept, as
-`Concurrent requests`_ describes, and the 16-cycle bound then does not apply.
+supports the shortest spacings below from two enabled carriers on. Strobes of
+symbols 0 to 3 that come closer are kept, as `Concurrent requests`_ describes,
+and the 16-cycle bound then does not apply.
 
 .. list-table::
    :header-rows: 1
@@ -258,15 +258,33 @@ runs at them. Strobes of symbols 0 to 3 that come closer are kept, as
    * - From the strobe of
      - To
      - Shortest spacing in clk_core cycles
-   * - symbol 0, 1 or 2
+   * - symbol s = 0, 1 or 2
      - the next strobe
-     - enabled carriers × 1,200 + 64
+     - 1,200 × C + 3,456 × D + 64
    * - symbol 3 to 12
      - the next strobe
      - 128
    * - symbol 13
      - the next ``tmr_subframe``
      - enabled carriers × 1,200 + 64
+
+C counts the carriers enabled in the subframe whose CFI is above s, and D
+those whose CFI is s or less, for which symbol s is a data-only symbol. A
+carrier-symbol below CFI is output at one RE per clk_core cycle (1,200
+cycles). A data-only carrier-symbol follows the section rate of one beat per
+clk_fh cycle, 1,200 × 2.56 ns = 3,072 ns or 3,456 clk_core cycles, and the
+figure counts no beats sent ahead of the strobe. The carriers counted are
+those enabled for the subframe whose symbols the strobes start (see
+`Configuration timing`_), and for the strobe of symbol 13 the larger count of
+that subframe and the next. The testbench runs at the spacing of the first
+row with D = 0 and lets a data-only symbol wait for its sections.
+
+At the shortest spacings a subframe lasts 4 × (enabled carriers × 1,200 + 64) +
+1,280 cycles or more, which is 11,136 cycles (9.9 µs) at two carriers. At one
+enabled carrier it is 6,336 cycles (5.63 µs), shorter than the 8 µs by which a
+set must precede its subframe (see `Acceptance`_). A set completes while the
+subframe before its own is current, so at one carrier the strobes must be
+spaced to make that subframe last more than 8 µs.
 
 The strobe of symbol 13 may come while an ``out_tready`` stall holds symbol 2,
 but not while the output of symbol 2 still waits for section data, because the
@@ -367,7 +385,7 @@ word.
    * - a PHICH word with a non-zero field for a group at or above N_group
      - the word is dropped
      - DESC_ERROR
-   * - a DCI header followed by ``desc_tlast``
+   * - a DCI header that carries ``desc_tlast``
      - the header is dropped, the set is judged as usual
      - DESC_ERROR
    * - a header with sf above 9, or for an enabled carrier CFI 0 or the
@@ -382,9 +400,11 @@ word.
      - DESC_ERROR
    * - more than 128 words, header included, with dropped words counted
      - the first 128 are kept and the rest dropped (a DCI pair that does not
-       fit whole is dropped). A set dropped whole sets no DESC_OVERFLOW
-     - DESC_OVERFLOW, and DESC_ERROR for a word after the 128th that fails
-       its own check
+       fit whole is dropped). A set whose header is dropped sets no
+       DESC_OVERFLOW
+     - DESC_OVERFLOW when the set ends, at its last word or at the header or
+       ``rst_fh_n`` that cuts it, and DESC_ERROR for a word after the 128th
+       that fails its own check
 
 A PHICH word with g0 at or above N_group whose group fields are all zero has no
 effect. In a set that is dropped whole, every DCI header still takes the next
@@ -396,7 +416,13 @@ timing`_). When a ``tmr_subframe`` changes the enable, Ng or duration while a
 set is open, the parser checks the words received so far again under the new
 values. This takes up to 384 clk_div2 cycles (0.68 µs), and the parser takes no
 word meanwhile, so ``desc_tready`` can fall. Words after the 128th are checked
-under the values at their arrival. In a set that also breaks an order rule,
+under the values at their arrival. When the change falls between a DCI header
+and its payload, the header is checked again and the next word is taken as its
+payload. If the header had been dropped by a check that does not depend on the
+settings (order, alignment, A, or beyond the 128th word), the next word is
+judged as a typed word by its bits [63:60] instead. It is dropped with
+DESC_ERROR when that type is unknown, and with type 1 it cuts the set and opens
+a new one. In a set that also breaks an order rule,
 the words kept can differ from those that the new values alone would keep, and
 DESC_ERROR is set.
 
@@ -413,13 +439,18 @@ the clk_div2 cycle after its last word. A set for the next subframe is
 accepted at its last word, unless the set accepted before it still waits to
 follow a held subframe (see `Concurrent requests`_). It then waits too, the
 parser takes no word meanwhile, and a ``tmr_subframe`` that comes first makes
-it a late set (LATE_SET).
+it a late set (LATE_SET). The last word is checked under the values applied
+when it is taken, and the set's number is compared with the subframe counter
+one clk_div2 cycle later, or later while the set waits. A ``tmr_subframe``
+between the two also makes the set late.
 
 The last descriptor word of subframe n must arrive at least 8 µs before the
 subframe's first strobe. The subframe is then ready at that strobe at any
-carrier count, which means that its coding, the REG map builds that it needs
-and the pre-run of its symbol 0 have ended. A subframe that is not ready at its first strobe is
-not output, no RE of it reaches the port, and MISSED_SUBFRAME is set. The same
+carrier count, unless it needs a REG map rebuilt and the output of the subframe
+before it ends just before that strobe (see `Configuration timing`_). Ready
+means that its coding, the REG map builds that it needs and the pre-run of its
+symbol 0 have ended. A subframe that is not ready at its first strobe is not
+output, no RE of it reaches the port, and MISSED_SUBFRAME is set. The same
 happens when no set has been accepted for it. A subframe whose first strobe
 comes while the previous subframe is still being output is the exception, as
 `Concurrent requests`_ describes.
@@ -574,14 +605,18 @@ and CRS REs and all REs of symbols at or above CFI come from the section beats
 in order.
 
 The first RE of a symbol leaves at most 16 clk_core cycles after its strobe
-while ``out_tready`` is high. Within a carrier-symbol, ``out_tvalid`` stays
+while ``out_tready`` is high and the first beats of the symbol's first section
+are in the window at the strobe. A section that starts later, which is legal up
+to the strobe of the next symbol, delays the first RE until its beats arrive,
+and the subframe is still output. Within a carrier-symbol, ``out_tvalid`` stays
 high while ``out_tready`` is high and the data REs needed are in the window, so
 in a symbol below CFI the output runs at one RE per clk_core cycle. In a
 data-only symbol it follows the data-section rate. After an ``out_tready``
 stall the stream resumes at full rate, whichever clk_core phase the release
 falls in. The block keeps the releases of up to three strobes of symbols 0 to
-2 whose output has not ended, so a stall must end before the third such strobe
-after the one whose symbol it holds.
+2 whose output has not ended, and a fourth is lost. The output of each symbol
+must therefore end, with its last RE at the port, before the third strobe of
+symbols 0 to 2 after its own.
 
 Output values
 ~~~~~~~~~~~~~
@@ -693,7 +728,8 @@ Status and interrupt
        arrives for the same subframe (see `Order and checks`_ for the time)
    * - 2
      - DESC_OVERFLOW
-     - a set that is not dropped whole is longer than 128 words
+     - a set whose header is kept is longer than 128 words (see `Order and
+       checks`_ for the time)
    * - 3
      - SECT_ERROR
      - a data section is short, long, wrongly tagged or missing
@@ -720,9 +756,20 @@ subframe m governs the set accepted during m, so it is used to check, code and
 output subframe m + 1. A write reaches the output at the second subframe
 boundary after it, and a carrier enabled at the start of m has no output in m.
 A change of cell ID, Ng or PHICH duration, with any disable and enable in
-between, rebuilds the carrier's REG map before m + 1 is output. The build runs
-beside the coding of m + 1, and it starts no earlier than the output of symbol 2
-of m, the last output that uses the old map.
+between, rebuilds the carrier's REG map for m + 1. The builds run beside the
+coding of m + 1, one map at a time. The map of a carrier that m also outputs is
+rebuilt only after the last job of m has been taken and no job of that carrier
+is held, which for the last carrier of m is when its last REs of symbol 2 are
+on their way to the port. Subframe m + 1 is then ready up to about 0.57 µs (640
+clk_core cycles) after the last RE of m, whatever the number of maps rebuilt.
+At the shortest spacings the output of m ends long before that, but an
+``out_tready`` stall or a late section in symbol 2 of m can delay it. When the
+last RE of m leaves less than about 0.57 µs before the first strobe of m + 1,
+subframe m + 1 is not output, no RE of it reaches the port, and MISSED_SUBFRAME
+is set. When it leaves after that strobe, m + 1 follows m (see `Concurrent
+requests`_). The figure was measured in RTL simulation at two carriers, and at
+six carriers the hand-over came as long after the last RE of m (design review,
+section Cases found in the review of release 1.5).
 
 
 Resets
@@ -828,7 +875,8 @@ Concurrent requests
        The next row gives the exception
    * - a symbol strobe while the previous symbol is still being output (an
        ``out_tready`` stall or strobes closer than the shortest spacing)
-     - the strobe is kept (up to three are held), and the first RE of the
+     - the strobe is kept (up to three releases are held, see `Output
+       stream`_), and the first RE of the
        next symbol leaves within 16 clk_core cycles after the last RE of the
        previous one, while its data REs are in the window. The 16-cycle bound
        from the strobe does not apply. Strobes of symbols 3 to 13 add no
@@ -836,10 +884,13 @@ Concurrent requests
        symbol 0 to the kept releases.
        A subframe whose first strobe comes in this case is output after the
        previous one, once it is ready, when its set has been coded by then or
-       its coding has waited for store space that the previous subframe still
-       holds (at five or six carriers). Otherwise it is not ready, as in the
-       row above. A REG map that it needs rebuilt is built once the previous
-       subframe has finished reading the old map, so its first RE can then
-       leave up to about 0.5 µs after the last RE of the previous one
+       its coding has waited for store slots at any time since its set was
+       accepted (at five or six carriers). Otherwise it is not ready, as in
+       the row above. A subframe that was not output but passes the output
+       muted counts as still being output until its three symbols have
+       passed, each at its own release. A REG map that the following subframe
+       needs rebuilt is built once the previous subframe has finished reading
+       the old map, so its first RE can then leave up to about 0.56 µs after
+       the last RE of the previous one (see `Configuration timing`_)
    * - a set for the current subframe against one for the next
      - only the set for the next subframe can be accepted

@@ -217,7 +217,9 @@ On each strobe of symbols 0 to 2 the mapper outputs the enabled carriers in
 increasing index, 1,200 REs each, one RE (all four ports) per clk_core cycle.
 The sequencer issues one group of four subcarriers per clk_div4 cycle, so the
 pipeline runs at one RE per clk_core cycle. A group touches at most two
-REGs, and the reader makes at most one store read per clk_div2 cycle. It keeps
+REGs, and the reader makes at most one store read per group, at the first
+clk_div2 edge of its clk_div4 cycle, so reads never come on two successive
+clk_div2 edges. It keeps
 the words of the last REG it read, because a REG of symbols 0 and 1 spans two
 groups. The sequencer issues a group only when the output FIFO has room for it
 and the window holds its data REs, so the merge never stalls inside a group.
@@ -326,14 +328,21 @@ fit the ring, so coding never waits for a slot. At three or four carriers the
 coding of the subframe after next can wait for slots, and at five or six
 carriers the coding of the next subframe waits carrier by carrier for the slots
 that the subframe in output frees during its symbol 2. At six carriers the last
-of them is free about 4,800 clk_core cycles after the strobe of symbol 2, and
-at the shortest strobe spacing that is at least 11,000 cycles (9.8 µs) before
-the next first strobe, so the wait ends before the 8 µs lead begins.
+of them is the slot of carrier 3, free once the symbol 2 groups of carriers 0
+to 3 have been issued. That takes 4 × 1,200 = 4,800 clk_core cycles after the
+strobe of symbol 2 when symbol 2 is below CFI, and up to 4 × 3,456 = 13,824
+cycles when it is a data-only symbol output at the section rate. The shortest
+spacings of the interface description then still leave the output of carriers
+4 and 5, the strobes of symbols 3 to 13 and the spacing before the next
+``tmr_subframe``, at least 2 × 1,200 + 64 + 1,280 + 6 × 1,200 + 64 = 11,008
+cycles (9.8 µs), before the next first strobe, so the wait ends before the
+8 µs lead begins.
 
 A slot is three quarters of a macro, so a write can meet a read of the same
 macro. Such a write is held in a register for one clk_div2 cycle. Reads come on
-every other clk_div2 edge at most, and so do the coder's writes, so the held
-word always goes out at the next edge, before the coder's next write.
+the first clk_div2 edge of a clk_div4 cycle only, and the coder writes on
+every other clk_div2 edge at most, so the held word always goes out at the
+next edge, before the coder's next write.
 
 Lane l of a carrier is in word l / 4, bits 16 × (l mod 4) + 15 to 16 ×
 (l mod 4). The lanes of a carrier are laid out as follows:
@@ -396,17 +405,18 @@ the job's subframe is dropped whole. Only a tag of the map with a later key
 than the job's shows that the job's section is missing.
 
 Tags carry no subframe number, so the read side tells a late section of
-subframe n from the sections of n + 1 by the strobe of symbol 13 of n. It counts
-first strobes against the subframes that it enters, by taking a subframe's
-first job or by the skip of a subframe without jobs. The count is 0 while the
-first strobe of the current subframe has not come. A strobe of symbol 13 that
-comes then closes the previous subframe, and one that comes later closes the
-current subframe. At that strobe the read side takes the number of boundary entries in the window
-and marks that many entries at the head. A job of the following subframe drops
-a marked start entry whole, with SECT_ERROR. A missing-section decision that
-a job of a subframe meets before both the strobe of symbol 13 of the previous
-subframe and the subframe's own first strobe is held until one of them comes,
-because the later section may still turn out to be a late one.
+subframe n from the sections of n + 1 by the strobe of symbol 13 of n. It
+counts first strobes against the subframes that it enters, by taking a
+subframe's first job or by the skip of a subframe without jobs. The count is 0
+while the first strobe of the current subframe has not come. A strobe of symbol
+13 that comes then closes the previous subframe, and one that comes later
+closes the current subframe. At that strobe the read side takes the number of
+boundary entries in the window and marks that many entries at the head. A job
+of the following subframe drops a marked start entry whole, with SECT_ERROR. A
+missing-section decision that a job of a subframe meets before both the strobe
+of symbol 13 of the previous subframe and the subframe's own first strobe is
+held until one of them comes, because the later section may still turn out to
+be a late one.
 
 .. list-table:: Registers of the late-section check
    :header-rows: 1
@@ -443,8 +453,12 @@ synchronized Gray pointer of the boundary FIFO, and holding it from the edge
 before the strobe keeps a section that starts after the strobe out of the
 marks. A section whose first beat is taken less than about two clk_core cycles
 before the edge that samples the strobe can miss the marks and is then taken
-as one of the next subframe. The marks are counted down with every pop and
-cleared by ``win_reset``.
+as one of the next subframe. At the edge of the strobe the marks are the
+entries written less ``boundary_taken`` before that edge, so an entry popped at
+the same edge is counted as marked and is counted down at once. The marks are
+counted down with every pop. ``win_reset`` clears the marks,
+``boundary_taken`` and ``written_at_strobe``, and leaves ``first_strobes``,
+``closing_seen`` and ``next_closing_seen`` as they are.
 
 
 REG maps
@@ -499,15 +513,20 @@ section 5.1.4.2.1 to the quadruplets with <NULL> pruning and then the cyclic
 shift by the cell ID (3GPP TS 36.211, section 6.8.5).
 
 The builder runs when a carrier is newly enabled, and also when the
-configuration applied at a subframe boundary has a cell ID, Ng or duration
-that differs from the values the map was built with. The build for subframe
-m + 1 runs beside its coding, once its set has been accepted and no job of
-subframe m still has to read the carrier's map, that is when the sequencer has
-taken every job of m and neither of its two job banks holds a job of that
-carrier. The
+configuration applied at a subframe boundary has a cell ID, Ng or duration that
+differs from the values the map was built with. The build for subframe m + 1
+runs beside its coding, once its set has been accepted and no job of subframe m
+still has to read the carrier's map, that is when the sequencer has taken every
+job of m and neither of its two job banks holds a job of that carrier. The map
+of a carrier that m does not output is built as soon as the set has been
+accepted. Builds run one at a time, the lowest free carrier first. The
 hand-over of m + 1 to the output waits for its builds, so a carrier gets no job
 while its map is being built. After a set-up of a few cycles a build writes one
-row per clk_div4 cycle and takes about 0.41 µs.
+row per clk_div4 cycle and takes about 0.41 µs. The scheduler records the
+values a map is built with when the builder takes the request, and a build once
+started always completes. When m + 1 is missed or its coding cancelled, no
+further build starts for it, and a map built for it stays valid for a later
+subframe with the same values.
 
 
 Output pipeline and the strobe bound
@@ -560,13 +579,16 @@ that samples the strobe, 13 cycles inside the bound.
 
 Each strobe of symbols 0 to 2 adds one release, counted on the ungated clock,
 and the output takes one release for each symbol it finishes. A strobe that
-comes while the previous symbol is still being output is therefore held, and up
-to three releases are kept. A release stays until the output takes it. Strobes
-of symbols 3 to 13 add none and drop none, so a symbol that still waits for a
-section at a later strobe keeps its release, and ``tmr_subframe`` adds the
-release of the next subframe's symbol 0 on top of it. When the scheduler finds
-that a subframe has no jobs, the releases of its strobes are withdrawn, so that
-they cannot release the next subframe's output early.
+comes while the previous symbol is still being output is therefore held. The
+release count and the count of finished symbols are two bits each, so up to
+three pending releases are kept and a fourth wraps the count to none. A symbol
+counts as finished when its last RE enters the two-entry output stage. A
+release stays until the output takes it. Strobes of symbols 3 to 13 add none
+and drop none, so a symbol that still waits for a section at a later strobe
+keeps its release, and ``tmr_subframe`` adds the release of the next subframe's
+symbol 0 on top of it. When the scheduler finds that a subframe has no jobs,
+the releases of its strobes are withdrawn, so that they cannot release the next
+subframe's output early.
 
 The scheduler hands a subframe to the output once it has been coded and its
 maps built, and once the sequencer has taken every job of the subframe before
@@ -581,9 +603,11 @@ registers note two levels. The previous subframe is busy when a release is
 still pending for it and it had output of its own. When it is not busy, the new
 subframe is muted unless its pre-run has used up the issue credit of the output
 FIFO or waits for section data. The output FIFO drops the entries of a muted
-subframe's three symbols at full rate instead of loading them for the port. Its
-jobs still run, so that its sections leave the window in order. At the next
-clk_div4 edge the scheduler decides:
+subframe's three symbols at full rate instead of loading them for the port.
+Each muted symbol waits for its own release and takes it, like a symbol that is
+output, so the releases stay paired with their symbols. A muted subframe counts
+as having output of its own. Its jobs still run, so that its sections leave the
+window in order. At the next clk_div4 edge the scheduler decides:
 
 .. list-table::
    :header-rows: 1
@@ -596,7 +620,9 @@ clk_div4 edge the scheduler decides:
    * - handed to the output, muted
      - not output, MISSED_SUBFRAME
    * - not handed over, previous subframe busy, and the set of this subframe
-       coded or held by the coder for store slots
+       coded, or its coding has waited for store slots at any time since the
+       set was accepted (``pend_waited``, cleared only when the next set is
+       accepted)
      - handed over when ready and output after the last RE of the previous
        subframe
    * - any other
@@ -606,9 +632,20 @@ clk_div4 edge the scheduler decides:
 A subframe therefore reaches the port within the strobe bound or not at all,
 unless it follows a busy subframe, where the bound does not apply. A REG map
 that such a subframe needs rebuilt is built only when the busy subframe has
-finished reading the old map (see `REG maps`_). That build of about 0.41 µs and
-the first groups after the hand-over put the first RE up to about 0.5 µs after
-the last RE of the busy subframe.
+finished reading the old map (see `REG maps`_). The last job of the busy
+subframe is taken about two carrier-symbols before its last RE, so the maps of
+its other carriers are built by then, one at a time. The map of its last
+carrier is built from that carrier's last symbol 2 group, about 15 ns before
+the last RE. That build, the hand-over and the first groups put the first RE
+about 0.56 µs after the last RE of the busy subframe. This was measured in RTL
+simulation with the map of the last carrier and with every map rebuilt, at two
+and six carriers (560 and 561 ns).
+
+The same build can decide a subframe whose first strobe comes just after the
+previous subframe has ended. It is then not handed over, or handed over with
+its pre-run not ended, so it is missed or muted and MISSED_SUBFRAME is set. In
+RTL simulation at two carriers this happened when the last RE of the previous
+subframe left 556 ns or less before the first strobe, and not at 583 ns.
 
 The jobs of a missed subframe are discard jobs, each of which passes a marker
 through the output FIFO, and the read side drops the matching section only when
@@ -874,18 +911,22 @@ status returns the same way. Each crossing and asynchronous input is bounded
 in the SDC with ``set_max_delay -ignore_clock_latency`` and a hold false path,
 except the raw ``hresetn`` into the AHB slave.
 
-A transfer sampled at the first hclk edge after ``hresetn`` rises must be
-taken, which no synchronizer can decide in time, so the raw level reaches four
-registers of the slave. Only ``taken``, whose next state is the transfer ANDed
-with the raw ``hresetn``, decides whether a transfer is taken, so a
-release close to an edge takes a whole transfer or none. ``state``,
-``ready_out`` and ``response_error`` see the raw level only as their reset.
-While it is low they hold the idle state with the bus ready, and at the release
-both branches give them the same next state, because ``taken`` was 0 at the
-edge before. The address phase is captured on every transfer without a reset
-and has no effect unless ``taken`` is set. The SDC bounds the raw path to the
-four registers to 1 ns with a minimum delay of 0 and keeps its hold check, so
-they can disagree at one hclk edge at most, and a transfer sampled half an
+A transfer sampled at the first hclk edge that comes more than 1 ns after
+``hresetn`` rises must be taken, which no synchronizer can decide in time, so
+the raw level reaches four registers of the slave. Only ``taken``, whose next
+state is the transfer ANDed with the raw ``hresetn``, decides whether a
+transfer is taken, so a release close to an edge takes a whole transfer or
+none. ``state``, ``ready_out`` and ``response_error`` see the raw level only as
+their reset. While it is low they hold the idle state with the bus ready, and
+at the release both branches give them the same next state, because ``taken``
+was 0 at the edge before. The address phase is captured on every transfer
+without a reset and has no effect unless ``taken`` is set. In the first cycle
+of a data phase ``ahb_hreadyout`` is low and ``ahb_hresp`` is ERROR for a size
+other than a word, both decoded from ``taken`` and the captured transfer kind
+and gated by the raw ``hresetn``, so the state registers are not needed there
+and take the data phase over from the next edge. The SDC bounds the raw path to
+the four registers to 1 ns with a minimum delay of 0 and keeps its hold check,
+so they can disagree at one hclk edge at most, and a transfer sampled half an
 hclk period after the release is still taken.
 
 

@@ -3,7 +3,8 @@
 REL15_RUN ?= rel15
 REL15_SRC := build/rel15/src
 REL15_TREE := build/rel15/tree
-REL15_PATCHES := $(wildcard release/1.5/rtl.patch release/1.5/tests.patch release/1.5/constraints.patch)
+REL15_PATCHES := eco/rtl.patch eco/tests.patch eco/1.4/rtl.patch eco/1.4/tests.patch \
+	release/1.5/rtl.patch release/1.5/tests.patch release/1.5/constraints.patch
 REL15_CARRIERS := $(NUM_CARRIERS)
 
 .PHONY: rel15_src rel15_tree rel15_place rel15_route
@@ -15,13 +16,13 @@ rel15_tree: $(REL15_TREE)/Makefile
 # 1.4 and 1.5 in turn
 # The cases are written again by the patched model, and the paths of design.json move to the copy.
 $(REL15_SRC)/design.json: $(RTL_FILES) design.json constraints/func.sdc constraints/shift.sdc \
-		$(ECO_PATCHES) $(ECO2_PATCHES) $(REL15_PATCHES) $(wildcard tb/* model/*.py)
+		$(REL15_PATCHES) $(wildcard tb/* model/*.py)
 	rm -rf $(REL15_SRC)
 	mkdir -p $(REL15_SRC)/tests
 	cp -r rtl tb model constraints $(REL15_SRC)/
 	cp design.json $(REL15_SRC)/design.json
-	for patch in $(ECO_PATCHES) $(ECO2_PATCHES) $(REL15_PATCHES); do \
-		if [ -s $$patch ]; then patch -d $(REL15_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; fi; \
+	for patch in $(REL15_PATCHES); do \
+		patch -d $(REL15_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	$(PYTHON) $(REL15_SRC)/model/make_cases.py --carriers $(REL15_CARRIERS) --out $(REL15_SRC)/tests/cases
 	sed -i -e 's|"rtl/|"$(REL15_SRC)/rtl/|' -e 's|"tb/|"$(REL15_SRC)/tb/|' -e 's|"tb"|"$(REL15_SRC)/tb"|' \

@@ -20,5 +20,9 @@ bind crg crg_gate_monitor u_gate_monitor (
     .claimed_beats (u_mapper.u_sequencer.claimed_beats),
     .job_write     (u_mapper.u_window_read.job_write),
     .job_queue     ({u_mapper.u_window_read.job_queue[3], u_mapper.u_window_read.job_queue[2],
-                     u_mapper.u_window_read.job_queue[1], u_mapper.u_window_read.job_queue[0]})
+                     u_mapper.u_window_read.job_queue[1], u_mapper.u_window_read.job_queue[0]}),
+    .job_sections  ({u_mapper.u_window_read.job_sections[3], u_mapper.u_window_read.job_sections[2],
+                     u_mapper.u_window_read.job_sections[1], u_mapper.u_window_read.job_sections[0]}),
+    .skip_toggle   (u_scheduler.skip_toggle),
+    .sym_start     (u_mapper.u_strobe.sym_start)
 );

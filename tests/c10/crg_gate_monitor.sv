@@ -10,22 +10,26 @@ module crg_gate_monitor (
     input  wire [3:0]   issued_groups,
     input  wire [4:0]   claimed_beats,
     input  wire [2:0]   job_write,
-    input  wire [31:0]  job_queue
+    input  wire [31:0]  job_queue,
+    input  wire [15:0]  job_sections,
+    input  wire         skip_toggle,
+    input  wire         sym_start
 );
 
     localparam int REPORT_LIMIT = 10;
 
     // The merge takes one RE of a select at every clk_core edge of its clk_div4 period, so each
     // of those edges is a transfer, and select_valid qualifies the other select fields and the
-    // quadruplet bus. The counts and the job queue are levels that the clk_core side reads at
-    // the first edge after they change.
-    logic [43:0] levels;
-    logic [43:0] levels_seen;
+    // quadruplet bus. The symbol start pulse, which qualifies the symbol index, is a transfer at
+    // every edge where it is high. The counts, the job queue with its section maps and the skip
+    // toggle are levels that the clk_core side reads at the first edge after they change.
+    logic [60:0] levels;
+    logic [60:0] levels_seen;
     logic        armed = 1'b0;
     logic        started = 1'b0;
     logic        open_seen = 1'b1;
 
-    assign levels = {issued_groups, claimed_beats, job_write, job_queue};
+    assign levels = {issued_groups, claimed_beats, job_write, job_queue, job_sections, skip_toggle};
 
     longint edges = 0;
     longint closed_edges = 0;
@@ -33,6 +37,7 @@ module crg_gate_monitor (
     longint div2_edges = 0;
     longint div4_edges = 0;
     longint select_transfers = 0;
+    longint strobe_transfers = 0;
     longint level_transfers = 0;
     longint last_transfer = -1;
     longint last_closed = -1;
@@ -57,7 +62,7 @@ module crg_gate_monitor (
     always @(posedge clk_core) begin
         automatic logic checking = armed || (reset_core && gate_open);
         automatic logic level_change = started && (levels != levels_seen);
-        automatic logic transfer = select_valid || level_change;
+        automatic logic transfer = select_valid || sym_start || level_change;
 
         if (checking) begin
             edges++;
@@ -67,6 +72,8 @@ module crg_gate_monitor (
                 div4_edges++;
             if (select_valid)
                 select_transfers++;
+            if (sym_start)
+                strobe_transfers++;
             if (level_change)
                 level_transfers++;
 
@@ -86,6 +93,8 @@ module crg_gate_monitor (
 
             if (!gate_open && select_valid)
                 violation("a clk_div4 select (select_valid)");
+            if (!gate_open && sym_start)
+                violation("a clk_div4 symbol start (sym_start)");
             if (!gate_open && level_change)
                 violation($sformatf("a clk_div4 count or job entry (%h to %h)", levels_seen, levels));
         end
@@ -100,7 +109,8 @@ module crg_gate_monitor (
     final begin
         $display("c10: %0d clk_core edges, %0d clk_div2 edges, %0d clk_div4 edges", edges, div2_edges, div4_edges);
         $display("c10: core gate closed at %0d edges in %0d closings", closed_edges, closings);
-        $display("c10: %0d select transfers, %0d count or job transfers", select_transfers, level_transfers);
+        $display("c10: %0d select transfers, %0d symbol starts, %0d count, job or skip transfers", select_transfers,
+                 strobe_transfers, level_transfers);
         $display("c10: closed edge at least %0d edges after a transfer, transfer at least %0d edges after a closed edge",
                  nearest_after, nearest_before);
         if (violations != 0)

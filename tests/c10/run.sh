@@ -22,7 +22,8 @@ mkdir -p "$build"
 start=$(date +%s)
 
 # Registers that the monitor watches, by their flattened names
-# select_valid stands for the select fields and the quadruplet bus that it qualifies.
+# select_valid stands for the select fields and the quadruplet bus that it qualifies, and
+# sym_start for the symbol index.
 watched=(
     u_mapper.u_reader.quad_bus
     u_mapper.u_sequencer.select_valid
@@ -38,6 +39,13 @@ watched=(
     'u_mapper.u_window_read.job_queue[1]'
     'u_mapper.u_window_read.job_queue[2]'
     'u_mapper.u_window_read.job_queue[3]'
+    'u_mapper.u_window_read.job_sections[0]'
+    'u_mapper.u_window_read.job_sections[1]'
+    'u_mapper.u_window_read.job_sections[2]'
+    'u_mapper.u_window_read.job_sections[3]'
+    u_mapper.u_strobe.sym_start
+    u_mapper.u_strobe.sym_index
+    u_scheduler.skip_toggle
 )
 
 # Copy the RTL with the core gate closed after every clk_div4 edge, to show that the check can fail
