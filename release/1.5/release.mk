@@ -56,3 +56,8 @@ rel15_route: | $(REL15_TREE)/Makefile
 # Play seeds 1 to 40 of the seeded bench runs on the copy
 rel15_sweep: rel15_src
 	JOBS=$(THREADS) eco/1.4/sweep.sh $(REL15_SRC) build/rel15/sweep
+
+# Play the six-carrier runs in the tree
+.PHONY: rel15_sweep rel15_carriers
+rel15_carriers: | $(REL15_TREE)/Makefile
+	cd $(REL15_TREE) && THREADS=$(THREADS) tests/six_carriers/run.sh
