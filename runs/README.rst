@@ -122,6 +122,13 @@ signoff14-eco      2         ECO           +29.6     0         +31.7      \-   a
 signoff14-eco      2         sign-off      +29.6     0         +9.1       0    PASS (crg_eco)
 signoff14-eco2     2         ECO           +28.6     0         +31.7      \-   as eco2-l, round 7
 signoff14-eco2     2         sign-off      +28.6     0         +9.1       0    PASS by hand, see eco2.rst
+t14                2         global route  +10.5     0         +11.2      0    14,673 cells, release 1.4's RTL, stopped
+r15a               2         clock tree    +10.7     0         +10.0      \-   14,881 cells
+r15a               2         global route  +10.4     0         +10.0      0    14,839 cells
+r15a               2         detail route  +8.1      0         +2.0       0    14,894 cells
+r15a               2         repair        +27.0     0         +17.9      0    14,946 cells
+r15a               2         sign-off      +32.2     0         +4.4       0    FAIL goals (hold aim), see release-1.5.rst
+signoff16          2         detail route  +8.1      0         +2.0       0    14,894 cells, as r15a; stopped in the repair
 =================  ========  ============  ========  ========  =========  ===  ====================
 
 The figure in parentheses is the global placer's overflow; from the global route on, the overflow
@@ -226,3 +233,9 @@ Records
   holds the verdict lines of that run, ``signoff14-eco2-worst-paths.txt`` the worst paths of
   ``signoff14-eco2``, and ``eco2-spares.rst`` (written by ``make eco2_spares``) the spares that
   the ECO took.
+- ``release-1.5.rst``: the first cut of release 1.5 (the mends of ten functional faults and of the
+  AHB slave, laid out again): trial ``t14`` of the tree on release 1.4's RTL, layout run ``r15a``
+  with its sign-off by hand and the project's checks, and run ``signoff16``, the first ``make
+  signoff`` of release 1.5, stopped in the routed repair. ``r15a-signoff.txt`` holds the verdict
+  lines of the sign-off of ``r15a``, ``r15a-worst-paths.txt`` its worst paths, and
+  ``signoff.csv`` its ``crg_rel15`` figures (``--record``).
