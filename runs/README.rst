@@ -237,5 +237,6 @@ Records
   AHB slave, laid out again): trial ``t14`` of the tree on release 1.4's RTL, layout run ``r15a``
   with its sign-off by hand and the project's checks, and run ``signoff16``, the first ``make
   signoff`` of release 1.5, stopped in the routed repair. ``r15a-signoff.txt`` holds the verdict
-  lines of the sign-off of ``r15a``, ``r15a-worst-paths.txt`` its worst paths, and
+  lines of the sign-off of ``r15a``, ``r15a-worst-paths.txt`` its worst paths,
+  ``r15a-layout.png`` its routed layout, and
   ``signoff.csv`` its ``crg_rel15`` figures (``--record``).

@@ -212,6 +212,7 @@ record check.
 Not run
 -------
 
-The views of release 1.5 (``make views`` in the tree) were not built, and the integration
-guide's figures are still those of release 1.3. ``runs/layout.png`` and ``runs/floorplan.png``
-are still drawn from ``signoff12``.
+``r15a-layout.png`` draws the routed layout of ``r15a`` (``scripts/layout_picture.tcl`` on its
+``final.odb``, from the tree). The views of release 1.5 (``make views`` in the tree) were not
+built, and the integration guide's figures are still those of release 1.3. ``runs/layout.png``
+and ``runs/floorplan.png`` are still drawn from ``signoff12``.
