@@ -467,7 +467,11 @@ REG maps
 Each carrier has one REG map in flops, written only by the builder. The map
 depends on cell ID, Ng and PHICH duration, and not on CFI. A row per PRB holds
 the seven REGs of symbols 0 to 2 in the order of the table below, each as a
-2-bit class and a 7-bit tag, so a row is 63 bits and a map is 6,300 flops.
+2-bit class and a 7-bit tag, so a row is 63 bits. REGs 2 and 3 hold either
+PDCCH with a zero tag or PHICH repetition 1, so the low repetition bit of each
+(bits 20 and 29) equals its high class bit (bits 19 and 28). The builder leaves
+those two bits out and the map rebuilds them on reading, so a map stores 61 bits
+a row, 6,100 flops.
 
 .. list-table:: Map row, REG r at bits 9r + 8 to 9r
    :header-rows: 1
@@ -1490,6 +1494,11 @@ closes a case that the plan left open.
 
    * - Change
      - Reason
+   * - A REG map stores 61 bits a row, without the low repetition bits of REGs
+       2 and 3, which equal their class bits.
+     - The mends of release 1.5 raised the starting utilization in the frozen
+       outline to 53.74%. The 400 flops of two carriers bring it back to
+       53.11%.
    * - A descriptor set carries its subframe number, and a subframe counter
        set through TIMER decides acceptance.
      - Without it a late set for subframe n cannot be told from an early set
