@@ -129,6 +129,7 @@ r15a               2         detail route  +8.1      0         +2.0       0    1
 r15a               2         repair        +27.0     0         +17.9      0    14,946 cells
 r15a               2         sign-off      +32.2     0         +4.4       0    FAIL goals (hold aim), see release-1.5.rst
 signoff16          2         detail route  +8.1      0         +2.0       0    14,894 cells, as r15a; stopped in the repair
+r15b               2         scan          \-        \-        \-         \-   12,684 cells at 3_scan, 53.11%
 =================  ========  ============  ========  ========  =========  ===  ====================
 
 The figure in parentheses is the global placer's overflow; from the global route on, the overflow
@@ -235,8 +236,9 @@ Records
   the ECO took.
 - ``release-1.5.rst``: the first cut of release 1.5 (the mends of ten functional faults and of the
   AHB slave, laid out again): trial ``t14`` of the tree on release 1.4's RTL, layout run ``r15a``
-  with its sign-off by hand and the project's checks, and run ``signoff16``, the first ``make
-  signoff`` of release 1.5, stopped in the routed repair. ``r15a-signoff.txt`` holds the verdict
+  with its sign-off by hand and the project's checks, run ``signoff16``, the first ``make
+  signoff`` of release 1.5, stopped in the routed repair, and run ``r15b`` through scan
+  conversion after the REG map change that brings the starting utilization back to 53.11%. ``r15a-signoff.txt`` holds the verdict
   lines of the sign-off of ``r15a``, ``r15a-worst-paths.txt`` its worst paths,
   ``r15a-layout.png`` its routed layout, and
   ``signoff.csv`` its ``crg_rel15`` figures (``--record``).

@@ -8,8 +8,8 @@ of ``release/1.5`` (``rtl.patch``, ``tests.patch``, ``constraints.patch``), whic
 rel15_src`` applies in turn. The flow runs unchanged from a tree of links onto that copy (``make
 rel15_tree``), so it reads the patched RTL and constraints under the project root that it is
 given, and ``signoff/crg_rel15.toml`` signs the result off. Release 1.4 was never released. This
-record covers the runs of the first cut, which is not signed off: its starting utilization misses
-the specification's 53%.
+record covers the runs of the first cut, which is not signed off, and the change that brought its
+starting utilization back within the specification's 53%.
 
 Faults and mends
 ----------------
@@ -199,8 +199,8 @@ The project's own checks on ``r15a``, run by the steps of ``make signoff``:
      - PASS
 
 The starting utilization was 53.15% in release 1.2. The mends add about 215 µm² of cells inside
-the frozen outline, so the specification's 53% needs about 88 µm² of them taken out again. The
-miss stands in ``signoff/pending`` until then.
+the frozen outline, so the specification's 53% (below 53.5%, and not below 52.5%) needed at least
+88 µm² taken out again.
 
 ``signoff16`` is the first ``make signoff`` of release 1.5: commit def93ec from a clean clone, at
 8 threads. Its run table equals that of ``r15a`` line by line up to the first routed repair
@@ -208,6 +208,42 @@ miss stands in ``signoff/pending`` until then.
 was stopped there, after 1 h 48 min, because it could not pass: its outline step fails as that of
 ``r15a`` does, and ``runs/signoff.csv`` at its commit holds no figures of ``crg_rel15`` for the
 record check.
+
+Starting utilization
+--------------------
+
+The cheapest cut lies outside the mends. REGs 2 and 3 of a map row hold either PDCCH with a zero
+tag or PHICH repetition 1, so the low repetition bit of each (bits 20 and 29) always equals its
+high class bit (bits 19 and 28), and synthesis kept both as flops in every row of every map. The
+builder now leaves the two bits out and the map rebuilds them on reading, which removes 400 flops
+at two carriers. The changes inside the mends that were found would give about 52 µm² (the
+quadruplet store's held write taken from the coder's registers, and three registers that copy
+others), too little on their own, and they were not made.
+
+Run ``r15b`` takes the sources of commit 20d220f through synthesis, floorplan and scan
+conversion from the tree (``make -C build/rel15/tree scan``), which is what the outline check
+reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``r15a``
+     - ``r15b``
+   * - logic cells, flops (synthesis)
+     - 66,038, 21,767
+     - 65,126, 21,365
+   * - cells at ``3_scan.odb``
+     - 12,911.8 µm²
+     - 12,683.6 µm²
+   * - starting utilization
+     - 53.74%, FAIL
+     - 53.11%, PASS
+
+On that copy the twelve runs and the 23 extra runs, the six-carrier runs, the seed sweep and
+``signoff run signoff/crg_rel15.toml --only lock,design,bench,coverage,mutants`` (coverage 99.5% of
+lines and 98.3% of branches, mutants 93.3% and 100% of control, the same two survivors) pass. The
+layout of these sources has not been run, so no sign-off covers them yet.
 
 Not run
 -------

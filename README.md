@@ -54,24 +54,27 @@ runs. Layout run `r15a` (`runs/release-1.5.rst`) routed it with no router marker
 by hand (`--record`) ended **SIGNOFF FAIL** on `goals` alone: 28 checks passed, among them
 `faults` (16 of 16), `equiv`, `crossings`, `gatesim`, `slack`, `drc` and `lvs`. Two figures miss:
 
-- The starting utilization is 53.74% against the specification's 53%, because the mends add about
-  215 µm² of cells inside the frozen outline. `signoff/pending` lists it.
+- The starting utilization of `r15a` is 53.74% against the specification's 53%, because the mends
+  add about 215 µm² of cells inside the frozen outline. The REG maps now store 61 bits a row, as
+  two bits of each row always equal two others, and run `r15b` of the current sources through
+  scan conversion gives 53.11%. Those sources have not been laid out yet.
 - The worst hold slack is +4.4 ps at FF, on the west stream inputs, below the 5 ps aim of
   `signoff/crg_rel15.toml` (its `goals` check fails). No hold path is negative.
 
 The first release run, `signoff16` (`make signoff` of commit def93ec), matched `r15a` stage by
-stage and was stopped in the routed repair, since it could not pass. The next cut must take about
-88 µm² of the mends' cells out again, then run `make signoff` from a clean clone.
+stage and was stopped in the routed repair, since it could not pass. What remains is to raise the
+hold margin of the west stream inputs, lay out the current sources, and run `make signoff` from a
+clean clone.
 
 The figures below come from run `r15a` for release 1.5 and from run `signoff13-eco` for release
 1.3 (release 1.2, run `signoff12`, is in `runs/release-1.2.rst`).
 
 | Target | Limit | Release 1.5, `r15a` | Release 1.3, `signoff13-eco` | Source |
 |---|---|---|---|---|
-| Planned size (`logic_cells`) | about 50,000 | 66,038 at 2 carriers | 64,571 (`signoff4`) | synthesis |
+| Planned size (`logic_cells`) | about 50,000 | 66,038 at 2 carriers (65,126 in `r15b`) | 64,571 (`signoff4`) | synthesis |
 | Setup, both modes, SS/TT/FF, routed | no negative slack | func +32.2 ps at SS, +121.9 ps at TT, +171.3 ps at FF; shift +5.90 ns and more | func +29.6 ps at SS, +148.0 ps at TT, +193.8 ps at FF; shift +5.68 ns and more | sign-off |
 | Hold, both modes, SS/TT/FF, routed | no negative slack | worst +4.4 ps (FF), +6.2 ps at SS, +10.8 ps at TT | worst +9.1 ps (FF), +28.7 ps at SS, +18.3 ps at TT | sign-off |
-| Starting utilization | 53% | **53.74%** | 53.15% | `scripts/utilization_outline.tcl` |
+| Starting utilization | 53% | **53.74%**; 53.11% in `r15b` with the map change | 53.15% | `scripts/utilization_outline.tcl` |
 | Outline | 1.6:1, long sides west and east | die 154.224 × 246.780 µm (1.6001) | the same | floorplan |
 | Signal routing | M1 to M7 | M2 to M7, no router marker, no judged DRC deck marker | M2 to M7, no router marker, no judged DRC deck marker | sign-off |
 | Signal slew | 320 ps | 297.8 ps at SS, 276.2 ps at TT, 270.9 ps at FF, no pin over | 298.6 ps at SS, 294.2 ps at TT, 299.8 ps at FF | sign-off |
