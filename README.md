@@ -137,8 +137,8 @@ Release 1.5 takes only their patches.
 `build/` holds every result and is not committed.
 
 CI (`.ci/run`, which calls `make ci`) checks release 1.5. It passed in 1,160 s on a clean clone
-of commit 30517ca with an empty HOME, within the 20-minute aim, with the sign-off of the RTL
-running beside the flow.
+of commit 30517ca and in 1,126 s on a clean clone of commit 60eb766, each with an empty HOME,
+within the 20-minute aim, with the sign-off of the RTL running beside the flow.
 
 ## Targets checked by the project
 
