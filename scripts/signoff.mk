@@ -59,8 +59,12 @@ signoff_flow:
 	rm -rf $(PROJECT_DIR)/build/flow/$(SIGNOFF_RUN)
 	$(REL15_MAKE) route RUN=$(SIGNOFF_RUN) THREADS=$(THREADS)
 
+# SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv, for a layout whose
+# figures are not recorded yet; the record check then judges the file that it wrote.
+SIGNOFF_ARGS ?=
+
 signoff_signoff:
-	signoff run signoff/crg_rel15.toml -j $(THREADS) -D run=$(SIGNOFF_RUN)
+	signoff run signoff/crg_rel15.toml -j $(THREADS) -D run=$(SIGNOFF_RUN) $(SIGNOFF_ARGS)
 
 # Run the project's own checks in the tree
 # Make is told that final.odb is up to date, so a step after a failed flow fails on the missing

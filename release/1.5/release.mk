@@ -4,7 +4,7 @@ REL15_RUN ?= rel15
 REL15_SRC := build/rel15/src
 REL15_TREE := build/rel15/tree
 REL15_PATCHES := eco/rtl.patch eco/tests.patch eco/1.4/rtl.patch eco/1.4/tests.patch \
-	release/1.5/rtl.patch release/1.5/tests.patch release/1.5/constraints.patch
+	release/1.5/rtl.patch release/1.5/tests.patch release/1.5/constraints.patch release/1.5/flow.patch
 REL15_CARRIERS := $(NUM_CARRIERS)
 
 .PHONY: rel15_src rel15_tree rel15_place rel15_route
@@ -12,14 +12,14 @@ REL15_CARRIERS := $(NUM_CARRIERS)
 rel15_src: $(REL15_SRC)/design.json
 rel15_tree: $(REL15_TREE)/Makefile
 
-# Copy the frozen sources, bench, model and constraints, and apply the patches of releases 1.3,
-# 1.4 and 1.5 in turn
+# Copy the frozen sources, bench, model, constraints and flow, and apply the patches of releases
+# 1.3, 1.4 and 1.5 in turn
 # The cases are written again by the patched model, and the paths of design.json move to the copy.
 $(REL15_SRC)/design.json: $(RTL_FILES) design.json constraints/func.sdc constraints/shift.sdc \
-		$(REL15_PATCHES) $(wildcard tb/* model/*.py)
+		$(REL15_PATCHES) $(wildcard tb/* model/*.py flow/*)
 	rm -rf $(REL15_SRC)
 	mkdir -p $(REL15_SRC)/tests
-	cp -r rtl tb model constraints $(REL15_SRC)/
+	cp -r rtl tb model constraints flow $(REL15_SRC)/
 	cp design.json $(REL15_SRC)/design.json
 	for patch in $(REL15_PATCHES); do \
 		patch -d $(REL15_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
@@ -31,19 +31,20 @@ $(REL15_SRC)/design.json: $(RTL_FILES) design.json constraints/func.sdc constrai
 	! grep -n -E '"(rtl/|tb/|tb"|tests/cases"|constraints/)' $(REL15_SRC)/design.json
 
 # Link a project tree onto the copy
-# The flow reads its RTL and constraints under the project root that it is given, so it runs
-# from this tree on the patched copy, with every script of the project. Its build folder is the
+# The flow reads its scripts, RTL and constraints under the project root that it is given, so the
+# patched flow runs from this tree on the patched copy, with every other script of the project.
+# Its build folder is the
 # project's, so the run folders sit beside the others, and the copy is linked under its own path
 # for the run list of design.json. The links name the copy's folders, so the tree is made once and
 # a run in it is never pulled from under its feet when the copy is written again.
 $(REL15_TREE)/Makefile: | $(REL15_SRC)/design.json
 	rm -rf $(REL15_TREE)
 	mkdir -p build/flow $(REL15_TREE)/tests $(REL15_TREE)/build/rel15
-	for name in rtl tb model constraints design.json; do ln -s ../src/$$name $(REL15_TREE)/$$name; done
+	for name in rtl tb model constraints flow design.json; do ln -s ../src/$$name $(REL15_TREE)/$$name; done
 	ln -s ../../src/tests/cases $(REL15_TREE)/tests/cases
 	ln -s ../../../src $(REL15_TREE)/build/rel15/src
 	ln -s $(PROJECT_DIR)/build/flow $(REL15_TREE)/build/flow
-	for name in Makefile models scripts flow eco release signoff doc runs; do ln -s $(PROJECT_DIR)/$$name $(REL15_TREE)/$$name; done
+	for name in Makefile models scripts eco release signoff doc runs; do ln -s $(PROJECT_DIR)/$$name $(REL15_TREE)/$$name; done
 	for name in $$(ls tests); do [ -e $(REL15_TREE)/tests/$$name ] || ln -s $(PROJECT_DIR)/tests/$$name $(REL15_TREE)/tests/$$name; done
 
 # Run the flow of the project on the copy

@@ -109,7 +109,7 @@ constraints of release 1.2.
 | `make rel15_place`, `make rel15_route` | the flow of release 1.5 from the tree, to `7_detail_place.odb` or to `final.odb` and `final.gds` in `build/flow/<REL15_RUN>` (default `rel15`) |
 | `make rel15_sweep` | seeds 1 to 40 of every seeded bench run on release 1.5 (`eco/1.4/sweep.sh` on the copy) |
 | `make rel15_carriers` | the six-carrier runs in the tree (`tests/six_carriers/run.sh`) |
-| `make signoff` | builds release 1.5 from a clean checkout into `build/flow/signoff` (`SIGNOFF_RUN=name` picks another folder), signs it off with `signoff/crg_rel15.toml` against `runs/signoff.csv`, and runs every own script below in the tree beside the sign-off; fails at the end if any step failed. The sign-off peaks at about 17 GB |
+| `make signoff` | builds release 1.5 from a clean checkout into `build/flow/signoff` (`SIGNOFF_RUN=name` picks another folder), signs it off with `signoff/crg_rel15.toml` against `runs/signoff.csv` (`SIGNOFF_ARGS=--record` writes the run's figures there instead, for a layout not recorded yet), and runs every own script below in the tree beside the sign-off; fails at the end if any step failed. The sign-off peaks at about 17 GB |
 | `make vectors` | runs the model's self-test and regenerates `tests/cases/` (frozen model) |
 | `make place`, `make route` | the flow, to `7_detail_place.odb` or to `final.odb` and `final.gds` (`RUN=name` picks the folder) |
 | `make picture` | draws `runs/placement.png` from the placed database |
