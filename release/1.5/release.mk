@@ -7,7 +7,7 @@ REL15_PATCHES := eco/rtl.patch eco/tests.patch eco/1.4/rtl.patch eco/1.4/tests.p
 	release/1.5/rtl.patch release/1.5/tests.patch release/1.5/constraints.patch release/1.5/flow.patch
 REL15_CARRIERS := $(NUM_CARRIERS)
 
-.PHONY: rel15_src rel15_tree rel15_place rel15_route
+.PHONY: rel15_src rel15_tree rel15_place rel15_route rel15_views
 
 rel15_src: $(REL15_SRC)/design.json
 rel15_tree: $(REL15_TREE)/Makefile
@@ -53,6 +53,16 @@ rel15_place: | $(REL15_TREE)/Makefile
 
 rel15_route: | $(REL15_TREE)/Makefile
 	$(MAKE) --no-print-directory -C $(REL15_TREE) route RUN=$(REL15_RUN) THREADS=$(THREADS)
+
+# Write and check the hand-off views of a routed run in the tree
+# The tree's make names the run folder under the real path of the tree, so final.odb and
+# final.gds are marked up to date under that path: with any other path make would build the run
+# again from synthesis.
+rel15_views: | $(REL15_TREE)/Makefile
+	run_dir=$$(realpath $(REL15_TREE))/build/flow/$(REL15_RUN); \
+	test -f $$run_dir/final.odb -a -f $$run_dir/final.gds || { echo "rel15_views: no final.odb and final.gds in $$run_dir"; exit 1; }; \
+	$(MAKE) --no-print-directory -C $(REL15_TREE) -j3 views views_check RUN=$(REL15_RUN) THREADS=$(THREADS) \
+		-o $$run_dir/final.odb -o $$run_dir/final.gds
 
 # Play seeds 1 to 40 of the seeded bench runs on the copy
 rel15_sweep: rel15_src
