@@ -734,8 +734,9 @@ RTL of release 1.4 for its own fault. On the RTL of release 1.5, in RTL
 simulation, the twelve runs of the run list, the runs under
 ``[[extra_bench]]`` of ``signoff/crg_rel15.toml``, seeds 1 to 40 of
 ``eco/1.4/sweep.sh``, and ``tests/six_carriers/run.sh``
-pass, and the sign-off of layout run ``r15a`` played the run list on its
-synthesized and routed netlists (``gatesim``, 24 of 24). Subframes named below are those of the run's case.
+pass, and the sign-offs of layout run ``r15a`` and release run ``signoff17``
+played the run list on their synthesized and routed netlists (``gatesim``,
+24 of 24). Subframes named below are those of the run's case.
 
 .. list-table::
    :header-rows: 1
@@ -867,9 +868,9 @@ synthesized and routed netlists (``gatesim``, 24 of 24). Subframes named below a
        raw paths to the four registers within 1 ns, with their hold check.
      - ``+test=config +case=config_resets``, 24 ``hresetn`` steps before the
        case; the split at the release cannot be reached in RTL simulation.
-       The sign-off of layout run ``r15a`` timed the 1 ns bound with at
-       least 713 ps of setup slack at SS and 15.9 ps of hold slack at any
-       corner
+       The sign-off of release run ``signoff17`` timed the 1 ns bound with
+       at least 709.5 ps of setup slack at SS and 17.9 ps of hold slack at
+       any corner
    * - W1
      - Five or six carriers. A subframe that is not output and whose
        sections are not sent queues 15 or 18 discard jobs, each of which

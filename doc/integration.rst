@@ -7,40 +7,39 @@ its supply mesh on M8 and M9. It takes three clocks at its ports (``clk_core``, 
 connect, power and time the block in the chip. The ports, registers and port behaviour are
 specified in the interface description, and the design in the specification.
 
-Every figure below names the run that made it. Release 1.3 is release 1.2 with one metal-only ECO,
-and its database is that of run ``signoff13-eco``, the ECO applied to run ``signoff13``, which
-rebuilt release 1.2 exactly. Figures come from run ``signoff12``, the release run of release 1.2
-(commit ae7f1a4, run record Release 1.2), where the ECO does not change them, and the views
-quoted were built from its database, as the run record Hand-off views describes, unless a figure
-names run ``signoff6`` of release 1.1, whose pins, outline and grid release 1.2 keeps, or a run of
-release 1.3. The clock tree is within every skew, insertion and pair limit of the specification
-at SS, TT and FF, and the ECO did not touch it.
+Every figure below names the run that made it. Release 1.5 is laid out anew from its sources,
+and its database is that of run ``signoff17``, its release run (``make signoff`` from a clean
+clone, run record Release 1.5). The views quoted were built from that database, as the run
+record Hand-off views describes. A figure that names run ``signoff6`` or ``signoff12`` is of
+release 1.1 or 1.2, and is quoted where release 1.5 keeps it: the pins, the outline and the
+supply straps, whose abstract was compared pin by pin with the tables below.
 
-What release 1.4 changes for the chip
+What release 1.5 changes for the chip
 -------------------------------------
 
-Release 1.4 is release 1.3 with a second metal-only ECO on its database (``runs/eco2-faults.rst``).
-It changes the read side of the window and the release of the control symbols. After
-``rst_fh_n`` every output carrier-symbol whose section is cut or cleared reports SECT_ERROR, the
-output keeps its order and count with 0 in the data REs that were lost, and a symbol 2 whose
-section was cleared no longer delays the following subframes. For the chip, the strobes of
-symbols 3 to 13 on ``tmr_symbol`` are now needed (the interface description, Radio timer), the
-sections of a carrier-symbol must start before the strobe of the next symbol, and the
-output of a symbol held by an ``out_tready`` stall must end before the third control-symbol strobe
-after its own (Output stream). You take a new netlist and a new GDS. The masks of M1 to M4 and their vias change
-around the spare groups that the ECO uses, and every cell, its place, the fill, the clock tree,
-M5 to M7 and the vias above M4 are those of release 1.3. The pins, the outline and the abstract
-are those of release 1.2.
+Release 1.5 is laid out again, so you take a new netlist, GDS, abstract, timing models and SPEF,
+and every mask changes. The outline, the pins, their layers and places, and the supply straps
+on M9 are those of releases 1.1 to 1.3. Against release 1.3, the last signed-off release, the
+ports behave as follows (each case is stated in the interface description):
 
-What release 1.3 changes for the chip
--------------------------------------
+- A section whose tag belongs to no carrier-symbol of its subframe, or to one that has passed,
+  is dropped whole with SECT_ERROR, and the next section is examined (Section checks). Before,
+  such a section could block the window until a reset, or be taken by the next subframe.
+- A dropped descriptor set is dropped whole, its DCI payload words included. DESC_OVERFLOW
+  counts every word of a set, a set cut short by ``rst_fh_n`` sets DESC_ERROR, and a set that
+  cannot be accepted is judged at its last word (Order and checks).
+- A subframe that is not ready at its first control-symbol strobe is not output and sets
+  MISSED_SUBFRAME, and a symbol 2 held by an ``out_tready`` stall over the next subframe
+  boundary is output with its own REs (Acceptance, Output stream).
+- A transfer whose address phase is sampled while ``hresetn`` is low has no effect and ends at
+  once with OKAY (Registers). The raw ``hresetn`` path into the AHB slave is held to a 1 ns window
+  inside the block (see Port budgets).
 
-The ECO changes the logic of the window read side (``runs/release-1.3.rst``). In the chip you
-take a new netlist and a new GDS. The masks of M1 to M4 and their vias change around the change
-(two spare cells rewired, five nets routed again), and every cell, its place, the fill, the clock
-tree, M5 to M7 and the vias above M4 are those of release 1.2. The pins, the outline and the
-abstract are those of release 1.2, as the views of run ``signoff13-eco`` were compared (see
-Views and rebuilding). The timing models of release 1.3 follow the extracted wires of the ECO.
+Release 1.5 also carries the changes of release 1.4, which was not released. The radio timer sends the strobes of
+symbols 3 to 13 on ``tmr_symbol`` (Radio timer), the sections of a carrier-symbol start before the
+strobe of the next symbol, and the output of a symbol held by a stall ends before the third
+control-symbol strobe after its own (Output stream). After ``rst_fh_n`` every output
+carrier-symbol whose section was cut or cleared reports SECT_ERROR, with 0 in its data REs.
 
 Radio timer and fronthaul
 -------------------------
@@ -220,7 +219,7 @@ The timing models give each port clock a clock tree path, the least and the larg
 its rising edge at the block's registers, from the port with an ideal edge. Your tree builder
 reads these to balance the block against your registers.
 
-.. list-table:: Clock tree paths in the timing models, rising edge, run ``signoff12`` (ps)
+.. list-table:: Clock tree paths in the timing models, rising edge, run ``signoff17`` (ps)
    :header-rows: 1
 
    * - Clock
@@ -231,26 +230,26 @@ reads these to balance the block against your registers.
      - FF min
      - FF max
    * - ``clk_core``
-     - 225.7
-     - 298.6
-     - 178.9
-     - 234.8
-     - 153.0
-     - 204.3
+     - 232.2
+     - 284.4
+     - 183.8
+     - 224.1
+     - 158.7
+     - 193.4
    * - ``clk_fh``
-     - 147.3
-     - 203.3
-     - 116.7
-     - 161.1
-     - 99.0
-     - 140.5
+     - 148.0
+     - 190.0
+     - 121.0
+     - 157.8
+     - 106.4
+     - 141.1
    * - ``hclk``
-     - 53.6
-     - 77.3
-     - 42.6
-     - 60.5
-     - 37.0
-     - 51.8
+     - 54.0
+     - 81.1
+     - 43.0
+     - 63.6
+     - 37.4
+     - 54.5
 
 The project's clock tree report (``scripts/clock_tree_report.tcl``) measures every clock at its
 registers, the divided ones included. The flow runs it at SS and FF, and the TT column comes from
@@ -258,7 +257,7 @@ the same script on the same database. It counts from the port with the SDC's ``B
 driver and takes the late arrival with the 5% OCV derate, so its figures are higher than the
 models'.
 
-.. list-table:: Late insertion from the clock tree report, run ``signoff12`` (ps)
+.. list-table:: Late insertion from the clock tree report, run ``signoff17`` (ps)
    :header-rows: 1
 
    * - Clock
@@ -266,29 +265,29 @@ models'.
      - TT
      - FF
    * - ``clk_core``
-     - 269.5 to 335.4
-     - 208.3 to 259.1
-     - 175.5 to 223.0
+     - 280.7 to 322.0
+     - 217.1 to 249.0
+     - 184.0 to 212.2
    * - ``clk_div2``
-     - 293.8 to 329.8
-     - 229.7 to 258.9
-     - 195.5 to 221.3
+     - 285.6 to 332.0
+     - 222.2 to 258.9
+     - 189.4 to 220.9
    * - ``clk_div4``
-     - 295.3 to 342.8
-     - 230.9 to 266.5
-     - 197.4 to 227.5
+     - 287.5 to 336.0
+     - 222.7 to 260.5
+     - 189.8 to 222.2
    * - ``clk_fh``
-     - 191.7 to 242.2
-     - 145.0 to 186.3
-     - 119.4 to 158.7
+     - 197.6 to 233.6
+     - 151.8 to 184.6
+     - 128.8 to 160.4
    * - ``hclk``
-     - 73.5 to 94.9
-     - 55.7 to 72.1
-     - 46.8 to 60.5
+     - 75.5 to 100.4
+     - 57.1 to 76.2
+     - 47.7 to 63.8
 
-At SS, ``clk_core`` arrives within the specification's 350 ps insertion limit (335.4 ps), and the
-divided clocks within their 420 ps. The earliest ``clk_core`` registers are the 99 free registers,
-which run at idle on a small tree of their own.
+At SS, ``clk_core`` arrives within the specification's 350 ps insertion limit (322.0 ps), and the
+divided clocks within their 420 ps (336.0 ps). Skew within each clock is at most 48.5 ps at SS
+(``clk_div4``), 37.8 ps at TT and 32.4 ps at FF, against the specification's 80 ps.
 
 
 Port budgets
@@ -422,7 +421,7 @@ Test
 
 For scan you hold ``test_mode`` and ``scan_en`` at 1 and drive all three clock ports with the
 100 MHz shift clock. ``test_mode`` bypasses the dividers, so every core-family chain shifts on
-``clk_core``. The 32 chains of run ``signoff12`` (its scan stitching report) are:
+``clk_core``. The 32 chains of run ``signoff17`` (its scan stitching report) are:
 
 .. list-table::
    :header-rows: 1
@@ -432,21 +431,21 @@ For scan you hold ``test_mode`` and ``scan_en`` at 1 and drive all three clock p
      - Shift clock port
      - Chains
      - Flops a chain
-   * - 1, 5, 16
+   * - 2, 6, 16
      - clk_div2
      - ``clk_core``
      - 3
-     - 674
-   * - 0, 2 to 4, 6 to 15, 17 to 20
+     - 719
+   * - 0, 1, 3 to 5, 7 to 15, 17 to 19
      - clk_div4
      - ``clk_core``
-     - 18
-     - 698 or 699
-   * - 21 to 28
+     - 17
+     - 717 or 718
+   * - 20 to 28
      - clk_core
      - ``clk_core``
-     - 8
-     - 735 or 736
+     - 9
+     - 657 or 658
    * - 29, 30
      - clk_fh
      - ``clk_fh``
@@ -456,18 +455,18 @@ For scan you hold ``test_mode`` and ``scan_en`` at 1 and drive all three clock p
      - hclk
      - ``hclk``
      - 1
-     - 165
+     - 169
 
-Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold 21,554 flops, every register
-but the first two flops of each reset synchronizer (12 flops). A load takes 736 shift cycles,
-7.36 µs at 100 MHz. The scan flops drive their inverted output, so a chain of odd length returns
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold 21,353 flops, every register
+but the first two flops of each reset synchronizer (12 flops). A load takes 719 shift cycles,
+7.19 µs at 100 MHz. The scan flops drive their inverted output, so a chain of odd length returns
 its pattern inverted. Hold the resets inactive while the chains shift.
 
 
 Power
 -----
 
-.. list-table:: Supply pins, run ``signoff12``
+.. list-table:: Supply pins, run ``signoff17``
    :header-rows: 1
 
    * - Pin
@@ -485,9 +484,9 @@ with M5 and M7 straps over each SRAM. What is left to you is the supply of the M
 above (V9 and the Pad layer, or your bumps) along their length.
 
 The block's own static IR drop at TT, with the M9 straps held at the supply along their whole
-length and each SRAM counted at 1.5 mW, is 6.69 mV (0.96%) on VDD and 7.30 mV (1.04%) on VSS
-(run ``signoff12``, sign-off). Your drop up to the straps adds to it. If the chip holds 3% per
-rail from its bumps to the cells, 2.04% on VDD and 1.96% on VSS remain for your grid.
+length and each SRAM counted at 1.5 mW, is 6.66 mV (0.95%) on VDD and 7.55 mV (1.08%) on VSS
+(run ``signoff17``, sign-off). Your drop up to the straps adds to it. If the chip holds 3% per
+rail from its bumps to the cells, 2.05% on VDD and 1.92% on VSS remain for your grid.
 
 
 Spare cells for metal-only ECOs
@@ -495,7 +494,8 @@ Spare cells for metal-only ECOs
 
 The flow places 50 groups of spare cells right after global placement, so that a logic fix can be
 made in the metal and via masks alone. Release 1.2 (run ``signoff12``) is the first release that
-holds them, and release 1.1 holds none. Each group holds two INVx2, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x2
+holds them, and release 1.1 holds none. Release 1.5 is laid out anew, so all 50 groups of run
+``signoff17`` are whole. Each group holds two INVx2, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x2
 and a BUFx2 in RVT, an SDFHx1 scan flop and a TIELOx1 in LVT. The groups stand on a grid of 5
 columns and 10 rows over the core, moved off the SRAMs and their halos. In run ``spares`` the
 farthest point of the standard-cell area, sampled every 2 µm on every fourth row, was 28.1 µm
@@ -538,14 +538,10 @@ when it is run on a routed block, so ``eco/route.py`` routes the touched nets in
 read from the DEF, with every other net held as special wiring, and copies only their new wires
 into the patched database. A touched net that reaches above M4 keeps its wire and gets a branch
 from its nearest M2 to M4 segment to its new pin. ``eco/patch.tcl`` is the script of release 1.3
-and shows the queries. Release 1.3 used ``spare_2_2_inv_0`` and ``spare_2_2_nand2_0``.
-
-Release 1.4 (``eco/1.4/patch.tcl``, ``runs/eco2.rst``) used 36 more spares in five groups: eight
-of ``spare_1_1`` (its OAI22 and BUF are left), nine of ``spare_2_1`` (its BUF is left), eight of
-``spare_1_2`` (its ``inv_1`` and BUF are left), six of ``spare_2_2`` (its OAI22 and BUF are left)
-and five of ``spare_2_0`` (its AOI22, OAI22, ``nand2_0``, ``inv_0`` and BUF are left). 45 groups
-are whole.
-Its router works as release 1.3's with three additions, since the router checks no corner or
+and shows the queries; it and the scripts of release 1.4 run at commit 4c35d90, on the database
+of release 1.2. Release 1.3 used ``spare_2_2_inv_0`` and ``spare_2_2_nand2_0``, and release 1.4
+(``eco/1.4/patch.tcl``, ``runs/eco2.rst``) 36 more spares in five groups.
+Release 1.4's router works as release 1.3's with three additions, since the router checks no corner or
 end-of-line spacing against the held wiring: a net that joined more than 12 pins or reaches above
 M4 keeps its wire, cut back to the pins that it keeps, with a branch to each new pin (and a
 bridge where the cut splits it); the router's own check runs in place after each round
@@ -592,15 +588,16 @@ The models write VDD and VSS as plain inputs. Leave them unconnected in your sig
 models cover the ``func`` mode only, so time the ``shift`` mode flat with ``crg.v``, the SPEF and
 ``crg_shift.sdc``.
 
-To rebuild the database from the repository, run ``make route RUN=<run>`` (synthesis to
-``final.odb`` and ``final.gds``, about 1 h 22 min at twelve threads in run ``signoff12``), then
-``make views RUN=<run>``, which took about 4 min for run ``signoff12`` with up to three sessions at
-a time (``-j3``) and two threads each. To write the views of an existing run folder without
-remaking its stages, give make the absolute paths of its ``final.odb`` and ``final.gds`` with
-``-o``.
+To rebuild the database of release 1.5 from the repository, run ``make rel15_route
+REL15_RUN=<run> THREADS=12`` (the patched copy and its tree, then synthesis to ``final.odb`` and
+``final.gds``; 1 h 18 min at twelve threads in run ``signoff17``), then ``make rel15_views
+REL15_RUN=<run> THREADS=1``, which took about 3 min for run ``signoff17`` with up to three sessions
+at a time and one thread each. It marks the run's ``final.odb`` and ``final.gds`` up to date under
+the tree's real path, so it writes the views of an existing run folder without remaking its
+stages. Run ``signoff13`` rebuilt the database of release 1.2 exactly at the thread count of its
+release run; a rebuild of ``signoff17`` has not been run.
 
-Release 1.3 is rebuilt by ``make signoff`` (2 h 49 min at twelve threads in run ``signoff13``),
-which writes the ECO's database to ``build/flow/<run>-eco``, and its views come from ``make views
-RUN=<run>-eco``. In run ``signoff13-eco``, ``crg.lef`` is identical to that of ``signoff12``, and
-every value of the three Liberty models is within 0.033 ps of it, but for two ``rst_core_n`` arcs
-that the writer lists in the other order.
+Release 1.5 is rebuilt and signed off by ``make signoff`` (run ``signoff17``, twelve threads). The
+views of release 1.3, an ECO on the database of release 1.2, come from commit 4c35d90, where
+``make signoff`` writes the ECO's database to ``build/flow/<run>-eco`` and ``make views
+RUN=<run>-eco`` builds them.

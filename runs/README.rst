@@ -130,6 +130,11 @@ r15a               2         repair        +27.0     0         +17.9      0    1
 r15a               2         sign-off      +32.2     0         +4.4       0    FAIL goals (hold aim), see release-1.5.rst
 signoff16          2         detail route  +8.1      0         +2.0       0    14,894 cells, as r15a; stopped in the repair
 r15b               2         scan          \-        \-        \-         \-   12,684 cells at 3_scan, 53.11%
+signoff17          2         clock tree    +9.9      0         +10.0      \-   14,726 cells, flow patched
+signoff17          2         global route  +26.6     0         +10.1      0    14,676 cells
+signoff17          2         detail route  +25.8     0         +13.1      0    14,735 cells
+signoff17          2         repair        +25.7     0         +22.7      0    14,792 cells
+signoff17          2         sign-off      +25.7     0         +10.8      0    PASS (crg_rel15), release 1.5
 =================  ========  ============  ========  ========  =========  ===  ====================
 
 The figure in parentheses is the global placer's overflow; from the global route on, the overflow
@@ -240,5 +245,9 @@ Records
   signoff`` of release 1.5, stopped in the routed repair, and run ``r15b`` through scan
   conversion after the REG map change that brings the starting utilization back to 53.11%. ``r15a-signoff.txt`` holds the verdict
   lines of the sign-off of ``r15a``, ``r15a-worst-paths.txt`` its worst paths,
-  ``r15a-layout.png`` its routed layout, and
-  ``signoff.csv`` its ``crg_rel15`` figures (``--record``).
+  ``r15a-layout.png`` its routed layout. It then records the flow change that reads the
+  constraints on each stage's parasitics (the hold aim of the west stream inputs) and run
+  ``signoff17``, ``make signoff`` of release 1.5 from a clean clone, which ended SIGNOFF PASS with
+  every own script passing. ``signoff17-signoff.txt`` holds its verdict lines,
+  ``signoff17-worst-paths.txt`` its worst paths, and ``signoff.csv`` its ``crg_rel15`` figures
+  (``--record``); ``layout.png``, ``congestion.png`` and ``floorplan.png`` are drawn from it.

@@ -4,12 +4,14 @@ Release 1.5
 Release 1.5 of ``crg`` mends ten functional faults of release 1.4 and the AHB slave's decision on
 the raw ``hresetn`` level, and lays the block out again with the project's flow. Its sources are
 the frozen RTL, bench, model and constraints with the patches of releases 1.3 and 1.4 and those
-of ``release/1.5`` (``rtl.patch``, ``tests.patch``, ``constraints.patch``), which ``make
-rel15_src`` applies in turn. The flow runs unchanged from a tree of links onto that copy (``make
-rel15_tree``), so it reads the patched RTL and constraints under the project root that it is
-given, and ``signoff/crg_rel15.toml`` signs the result off. Release 1.4 was never released. This
-record covers the runs of the first cut, which is not signed off, and the change that brought its
-starting utilization back within the specification's 53%.
+of ``release/1.5`` (``rtl.patch``, ``tests.patch``, ``constraints.patch``, ``flow.patch``),
+which ``make rel15_src`` applies in turn to a copy of the frozen RTL, bench, model, constraints
+and flow. The flow runs from a tree of links onto that copy (``make rel15_tree``), so it reads the
+patched scripts, RTL and constraints under the project root that it is given, and
+``signoff/crg_rel15.toml`` signs the result off. Release 1.4 was never released. This
+record covers the runs of the first cut, the change that brought its starting utilization back
+within the specification's 53%, the flow change that closed the hold aim, and the release run
+``signoff17``, which ended SIGNOFF PASS.
 
 Faults and mends
 ----------------
@@ -111,7 +113,7 @@ hierarchical) puts the added area at about 197 µm²:
 
 In the flow's synthesis the logic cells grow by 1,467 (66,038 against 64,571 in release 1.2),
 more than twice the 600 spare cells of the layout, spread over five units, so release 1.5 is laid
-out again with the unchanged flow.
+out again with the project's flow.
 
 Runs
 ----
@@ -245,10 +247,177 @@ On that copy the twelve runs and the 23 extra runs, the six-carrier runs, the se
 lines and 98.3% of branches, mutants 93.3% and 100% of control, the same two survivors) pass. The
 layout of these sources has not been run, so no sign-off covers them yet.
 
+Hold margin of the west stream inputs
+-------------------------------------
+
+The sign-off of ``r15a`` read 4.4 ps of hold on ``sect_tdata[7]`` into
+``u_window.u_write.data_write[7]`` at FF, and the flow's last record (``10_2_eco``, FF, on the
+same extracted wires) read +9.2 ps as the worst hold of the block. The port budgets count from
+the clock arrival at one register, which the constraints pick as they are read
+(``at_mean_arrival``), and the flow's stage loader read them before any parasitics were set. A
+session on ``r15a``'s routed database at FF, with ``10_2_eco_FF.spef`` read, showed the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraints read
+     - Register that clk_fh budgets count from
+     - Its arrival at FF
+     - Hold slack of ``sect_tdata[7]``
+   * - before the parasitics (the flow of ``r15a``)
+     - ``u_window.u_write.boundary_fifo[6][10]``
+     - 135.7 ps
+     - +12.1 ps
+   * - again, on the extracted wires
+     - ``u_desc_fifo.entry[0][25]``
+     - 128.0 ps
+     - +4.4 ps, as the sign-off
+
+So the routed repair, which holds every endpoint to 12 ps at FF, judged the west stream inputs
+7.7 ps too well. ``release/1.5/flow.patch`` changes the copy of the flow in the release 1.5
+sources (the flow of the frozen tree stays as it is): the tree step reads the constraints again
+on the placement estimate of the built tree, both global-route sessions on their routed estimate,
+both routed repair sessions on the extracted wires after the clock trim, and the records of the
+detailed route, the routed repair and the final stage on their extracted wires. A session of the
+slow repair with the patch, on ``r15a``'s ``10_detail_route.odb``, ran through the trim and the
+new read without an error.
+
+Release run signoff17
+---------------------
+
+``signoff17`` is ``make signoff THREADS=12 SIGNOFF_RUN=signoff17 SIGNOFF_ARGS=--record`` of commit
+568fe02 from a clean clone, the first run of the patched flow. It took 1 h 58 min: the copy and the
+flow to GDS 1 h 18 min, then the sign-off beside the project's own checks. Synthesis gave 65,126
+logic cells and 21,365 flops, as in ``r15b``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Cell area (µm²)
+     - ``r15a``
+   * - clock tree (SS)
+     - +9.9
+     - +10.0
+     - 14,726
+     - +10.7, +10.0, 14,881
+   * - global route (SS)
+     - +26.6
+     - +10.1
+     - 14,676
+     - +10.4, +10.0, 14,839
+   * - hold repair (FF)
+     - +171.7
+     - +3.3
+     - 14,735
+     - +176.1, +5.0, 14,894
+   * - detail route (SS), DRC 0
+     - +25.8
+     - +13.1
+     - 14,735
+     - +8.1, +2.0, 14,894
+   * - routed repair (SS)
+     - +34.5
+     - +13.1
+     - 14,744
+     - +31.5, +10.1, 14,902
+   * - routed repair (FF), DRC 0
+     - +179.9
+     - +10.8
+     - 14,792
+     - +163.1, +9.2, 14,946
+   * - final (SS)
+     - +25.7
+     - +22.7
+     - 14,792
+     - +27.0, +17.9, 14,946
+
+The routed repair added 56 cells at SS and 664 hold buffers at FF (60 and 603 in ``r15a``). The
+flow's last records now equal the sign-off's figures: setup +25.7 ps at SS and hold +10.8 ps at FF
+in both, where ``r15a`` read +27.0 and +9.2 ps in the flow and +32.2 and +4.4 ps in the sign-off.
+
+The sign-off step (``signoff run signoff/crg_rel15.toml -j 12 -D run=signoff17 --record``) ended
+**SIGNOFF PASS** for ``crg_rel15``: 29 checks passed, and ``frozen``, ``antenna``, ``rebuilt``,
+``levels`` and ``record`` had nothing to judge (``record`` wrote the run's 20 figures to
+``runs/signoff.csv``, which this record commits, and compared none). ``faults`` passed 16 of 16,
+``gatesim`` 24 of 24, and ``goals`` 6 of 6: setup +25.7 ps against the 25 ps aim, hold +10.8 ps
+against 5 ps. Its verdict lines are in ``signoff17-signoff.txt`` and its worst paths in
+``signoff17-worst-paths.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff17``
+     - ``r15a``
+   * - setup, func, SS / TT / FF
+     - +25.7 / +131.0 / +179.9 ps
+     - +32.2 / +121.9 / +171.3 ps
+   * - hold, func, SS / TT / FF
+     - +22.7 / +18.2 / +10.8 ps
+     - +6.2 / +10.8 / +4.4 ps
+   * - setup, shift, SS
+     - +5.68 ns
+     - +5.90 ns
+   * - worst setup path
+     - ``u_clock_reset.u_reset_core.reset`` into a clk_div4 gate enable
+     - boundary FIFO read index into a clk_core gate enable
+   * - worst hold path
+     - ``sect_tdata[78]`` into ``u_window.u_write.data_write[78]``, FF
+     - ``sect_tdata[7]`` into ``u_window.u_write.data_write[7]``, FF
+   * - signal slew, SS / TT / FF
+     - 287.9 / 262.4 / 267.8 ps, no pin over 320 ps
+     - 297.8 / 276.2 / 270.9 ps
+   * - clock pin slew, TT
+     - 58.7 ps (limit 60 ps)
+     - 51.2 ps
+   * - static IR drop
+     - 0.95% VDD (6.66 mV), 1.08% VSS (7.55 mV)
+     - 0.94% VDD
+   * - power at full load (TT)
+     - 74.1 mW, of which SRAMs 59.4 mW and clock 8.94 mW
+     - 74.0 mW
+   * - cell area, wire
+     - 14,812 µm², 884 mm
+     - 14,967 µm², 882 mm
+
+The project's own checks, run by the steps of the same ``make signoff`` in the tree, all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift (``tests/scan/run.sh``)
+     - PASS, 32 chains, 21,353 scan flops
+   * - floorplan and scan chain check
+     - PASS, 21,353 scan flops on 32 chains
+   * - clock tree report
+     - PASS. Skew at SS 41.3 (clk_core), 46.4 (clk_div2), 48.5 (clk_div4), 36.0 (clk_fh),
+       24.9 ps (hclk); insertion 322.0, 332.0 and 336.0 ps; worst pair 31.4 ps at SS, 24.7 ps at
+       FF
+   * - SLVT share
+     - PASS, 11.2% (9,124 of 81,774)
+   * - outline
+     - PASS, starting utilization 53.11% (12,683.6 µm² of cells and 6,621.1 µm² of SRAMs), outline
+       1.6001
+   * - four-state, TIMER subframe reads, C10
+     - PASS
+   * - idle power
+     - PASS, 9.7% (1.437 against 14.747 mW)
+   * - seed sweep, six-carrier runs
+     - PASS
+
+After the run, ``scripts/clock_tree_report.tcl`` at TT on its ``final.odb`` met every limit
+(``clk_core`` 249.0 ps, skew at most 37.8 ps, worst pair 24.9 ps), and its views were built and
+read back (``runs/views.rst``). ``layout.png``, ``congestion.png`` and ``floorplan.png`` are now
+drawn from ``signoff17``.
+
 Not run
 -------
 
-``r15a-layout.png`` draws the routed layout of ``r15a`` (``scripts/layout_picture.tcl`` on its
-``final.odb``, from the tree). The views of release 1.5 (``make views`` in the tree) were not
-built, and the integration guide's figures are still those of release 1.3. ``runs/layout.png``
-and ``runs/floorplan.png`` are still drawn from ``signoff12``.
+``make signoff`` of the commit that holds ``runs/signoff.csv`` with the figures of ``signoff17``
+was not run, so the ``record`` check has not compared a second build with them. ``r15a-layout.png``
+draws the routed layout of ``r15a``.

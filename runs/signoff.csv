@@ -66,16 +66,16 @@ crg_rel15,bench_full_load_start_ns,4039.9
 crg_rel15,bench_idle_end_ns,76902.7
 crg_rel15,bench_idle_start_ns,59124.9
 crg_rel15,bench_symbol_latency_cycles,3
-crg_rel15,cell_area_um2,14966.6
+crg_rel15,cell_area_um2,14812.2
 crg_rel15,core_area_um2,36345.7
 crg_rel15,die_area_um2,38059.4
 crg_rel15,excepted_endpoints,802
 crg_rel15,exceptions,31
-crg_rel15,hold_slack_ns,0.004363
+crg_rel15,hold_slack_ns,0.010816
 crg_rel15,max_delays_ns,18.4489
 crg_rel15,period_ns,0.888889
-crg_rel15,power_mw,74.0011
-crg_rel15,setup_slack_ns,0.032235
-crg_rel15,synth_cells,72324
-crg_rel15,timed_endpoints,96426
-crg_rel15,wire_length_um,881798
+crg_rel15,power_mw,74.1339
+crg_rel15,setup_slack_ns,0.025696
+crg_rel15,synth_cells,71361
+crg_rel15,timed_endpoints,95106
+crg_rel15,wire_length_um,884006

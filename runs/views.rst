@@ -33,72 +33,79 @@ File                   Contents
                        nor the source constraints.
 =====================  ==========================================================================
 
-Views of run signoff12
+Views of run signoff17
 ----------------------
 
-The views below were built from the routed database of run ``signoff12`` (commit ae7f1a4), the
-release run of release 1.2, in its own run folder, with
-``make -j3 views views_check RUN=signoff12 THREADS=2 -o <final.odb> -o <final.gds>`` and absolute
-paths for the two ``-o`` arguments. It ran up to three sessions at a time and took about 4 min
-(its files were written from 04:11:00 to 04:13:42), beside the own scripts of the run's
-``make signoff``, and ``views_check`` passed at every corner. The views of release 1.1 (run
-``signoff6``) are described in this file at tag ``v1.1``.
+The views below were built from the routed database of run ``signoff17``, the release run of
+release 1.5 (``make signoff`` of commit 568fe02 from a clean clone, twelve threads), in its own run
+folder in the tree of release 1.5, with ``make -j3 views views_check RUN=signoff17 THREADS=1 -o
+<final.odb> -o <final.gds>`` and the tree's absolute paths for the two ``-o`` arguments, which is
+what ``make rel15_views REL15_RUN=signoff17`` runs. It ran up to three sessions at a time and took
+about 3 min (its files were written from 18:46:22 to 18:48:55), beside the sign-off of the run, and
+``views_check`` passed at every corner. The figures come from ``scripts/view_figures.py`` on the
+run folder. The views of release 1.2 (run ``signoff12``) and release 1.1 (run ``signoff6``) are
+described in this file at tags ``v1.2`` and ``v1.1``.
 
 The TT column of the clock tree figures in the integration notes came from
-``scripts/clock_tree_report.tcl`` with ``CORNER=TT``, run once on run ``signoff12``'s
-``final.odb``, which met every limit at TT (``clk_core`` 259.1 ps, worst pair 29.0 ps).
+``scripts/clock_tree_report.tcl`` with ``CORNER=TT``, run once on run ``signoff17``'s
+``final.odb``, which met every limit at TT (``clk_core`` 249.0 ps, worst pair 24.9 ps).
 
 ======================  =============  ====================================================
-View                    Size (bytes)   Run ``signoff12``
+View                    Size (bytes)   Run ``signoff17``
 ======================  =============  ====================================================
-``crg.gds``             162,269,640    copy of ``final.gds``
+``crg.gds``             163,811,920    copy of ``final.gds``
 ``crg.lef``             79,260         154.224 × 246.780 µm, 500 signal pins (west and
                                        east on M4, south and north on M5), ``clk_core``
                                        at the middle of the east edge, VDD and VSS as
-                                       7 straps each on M9, obstruction on M1 to M9
-``crg.v``               12,024,079     fill (six masters) and ``TAPCELL_ASAP7_75t_L`` left
-                                       out
-``crg_lvs.v``           43,259,278     444,286 fill and 7,017 tap cells included
-``crg_SS.lib``          353,356        258 setup, 251 hold, 174 clock-to-output and 7
+                                       7 straps each on M9, obstruction on M1 to M9;
+                                       byte for byte that of layout run ``r15a``
+``crg.v``               12,133,474     81,788 instances; fill and ``TAPCELL_ASAP7_75t_L``
+                                       left out
+``crg_lvs.v``           43,241,773     441,783 fill and 7,017 tap cells included
+``crg_SS.lib``          355,093        259 setup, 253 hold, 175 clock-to-output and 7
                                        combinational arcs, and a min and max clock tree
                                        path on each of ``clk_core``, ``clk_fh``, ``hclk``
-``crg_TT.lib``          352,773        the same arcs at 0.70 V, 25 °C
-``crg_FF.lib``          352,514        the same arcs at 0.77 V, 0 °C
-``crg_<corner>.spef``   187,494,804    81,516 nets. The three files differ only in their
+``crg_TT.lib``          354,550        the same arcs at 0.70 V, 25 °C
+``crg_FF.lib``          354,283        the same arcs at 0.77 V, 0 °C
+``crg_<corner>.spef``   189,819,826    82,400 nets. The three files differ only in their
                                        header, because ASAP7 has one set of extraction
                                        rules.
-``crg_func.sdc``        227,937        5 clocks, 984 port delay lines, 7 max delays, 3 hold
-                                       false paths, 8 derates, 2 case analyses
-``crg_shift.sdc``       226,176        3 clocks at 10 ns, 984 port delay lines, 5 max delays
+``crg_func.sdc``        227,117        5 clocks, 984 port delay lines, 8 max delays and
+                                       1 min delay, 5 hold false paths, 8 derates, 2 case
+                                       analyses
+``crg_shift.sdc``       222,084        3 clocks at 10 ns, 984 port delay lines, 5 max
+                                       delays, 3 hold false paths
 ======================  =============  ====================================================
 
 The combinational arcs run from the raw resets to the readies, to ``out_tvalid``, and to
-``ahb_hreadyout`` and ``ahb_hresp``. The models carry VDD and VSS as plain input pins without
-arcs, because ``write_timing_model`` writes every port of the database. Leave them unconnected in a
-signal netlist. The clock tree paths of the models of run ``signoff12`` (rising edge, ps), which
-count from the clock port without a driving cell:
+``ahb_hreadyout`` and ``ahb_hresp``. The min delay of 0 and a max delay of 1,000 ps hold the raw
+``hresetn`` path into the AHB slave's ``taken``, ``state``, ``ready_out`` and ``response_error``
+registers to its 1 ns window. The models carry
+VDD and VSS as plain input pins without arcs, because ``write_timing_model`` writes every port of
+the database. Leave them unconnected in a signal netlist. The clock tree paths of the models of
+run ``signoff17`` (rising edge, ps), which count from the clock port without a driving cell:
 
 ==========  ===============  ===============  ===============
 Clock       SS min / max     TT min / max     FF min / max
 ==========  ===============  ===============  ===============
-clk_core    225.7 / 298.6    178.9 / 234.8    153.0 / 204.3
-clk_fh      147.3 / 203.3    116.7 / 161.1    99.0 / 140.5
-hclk        53.6 / 77.3      42.6 / 60.5      37.0 / 51.8
+clk_core    232.2 / 284.4    183.8 / 224.1    158.7 / 193.4
+clk_fh      148.0 / 190.0    121.0 / 157.8    106.4 / 141.1
+hclk        54.0 / 81.1      43.0 / 63.6      37.4 / 54.5
 ==========  ===============  ===============  ===============
 
 ``views_check`` links a wrapper of the netlist's ports to each model alone, checks every port bit
 for name and direction, and times the model with the three port clocks and no external delay.
-On the models of run ``signoff12`` it found 500 of 500 port bits at every corner and gave:
+On the models of run ``signoff17`` it found 500 of 500 port bits at every corner and gave:
 
 ==========  ==================  ==================  ==================
 Clock       SS setup / hold     TT setup / hold     FF setup / hold
 ==========  ==================  ==================  ==================
-clk_core    138 ends, 522.6 /   138 ends, 628.6 /   138 ends, 691.7 /
-            102.9 ps            82.8 ps             72.6 ps
-clk_fh      203 ends, 1,668.1   203 ends, 1,929.5   203 ends, 2,077.3
-            / 83.9 ps           / 66.8 ps           / 52.3 ps
-hclk        62 ends, 3,424.8 /  62 ends, 3,591.0 /  62 ends, 3,686.2 /
-            78.5 ps             56.5 ps             40.0 ps
+clk_core    138 ends, 508.5 /   138 ends, 607.1 /   138 ends, 665.2 /
+            99.9 ps             74.2 ps             59.5 ps
+clk_fh      203 ends, 1,656.8   203 ends, 1,920.0   203 ends, 2,066.2
+            / 73.6 ps           / 64.6 ps           / 53.4 ps
+hclk        62 ends, 3,307.4 /  62 ends, 3,511.3 /  62 ends, 3,625.5 /
+            80.9 ps             57.8 ps             40.4 ps
 ==========  ==================  ==================  ==================
 
 ``hclk`` has fewer ends than AHB ports, because the unread address, transfer and write data bits
@@ -106,8 +113,11 @@ and the constant read data bits have no arc. The check was seen to fail on a bad
 the models of run ``signoff4``: with ``out_tvalid`` renamed in a copy of that run's
 ``crg_SS.lib``, given to the check in ``VIEW_LIBERTY`` with a run folder of its own, it reported
 499 of 500 port bits matched and an unknown model pin, and exited 1. ``flow/views.tcl`` has not
-changed since, and that test was not repeated on runs ``signoff6`` or ``signoff12``.
+changed since, and that test was not repeated on later runs. ``scripts/view_figures.py`` was seen
+to exit 1 on a copy of the views of run ``r15a`` with one clock tree path renamed in
+``crg_TT.lib``.
 
-Not checked in this build: LVS of ``crg_lvs.v`` against ``crg.gds``, a read of the hand-off SDC by
-the sign-off, and any use of the models in a chip. Every arc that ends at or starts from an SRAM
-rests on the platform's typical-only SRAM Liberty, at every corner, and is an estimate.
+Not checked in this build: LVS of ``crg_lvs.v`` against ``crg.gds`` outside the sign-off, a read
+of the hand-off SDC by the sign-off, and any use of the models in a chip. Every arc that ends at
+or starts from an SRAM rests on the platform's typical-only SRAM Liberty, at every corner, and is
+an estimate.

@@ -8,23 +8,23 @@ merges the control REs with the data sections that the fronthaul unpacker delive
 ASAP7 block with 14 SRAM macros, clocked at 1.125 GHz with on-block ÷2 and ÷4 clocks, and it is
 built here at `NUM_CARRIERS` = 2 (see `runs/synthesis-count.rst`).
 
-![Floorplan of run signoff12: SRAMs, standard cells by unit, upper clock tree levels and pins](runs/floorplan.png)
+![Floorplan of run signoff17: SRAMs, standard cells by unit, upper clock tree levels and pins](runs/floorplan.png)
 
-The routed layout of the same run is in `runs/layout.png`, and the spare cells are mapped in
-`runs/spares.png`.
+The routed layout of the same run is in `runs/layout.png`, and the spare cells of run
+`signoff12` are mapped in `runs/spares.png`.
 
-Release **1.3** (tag `v1.3`, run `signoff13`, `runs/release-1.3.rst`) is the signed-off
-release: release 1.2 with one metal-only ECO that holds the data FIFO push of the window read
-side off while the window is reset (`eco/rtl.patch`, `runs/eco-faults.rst`).
+Release **1.5** (tag `v1.5`, run `signoff17`, `runs/release-1.5.rst`) is the signed-off release.
+It mends ten functional faults that top-level simulations of release 1.4 showed at two and six
+carriers, and the AHB slave's decision on the raw `hresetn` level (design review F1 to F11), and
+it is laid out again with the project's flow, because a metal-only ECO could not hold the change.
+Its sources are the frozen RTL, bench, model, constraints and flow with the patches of releases
+1.3 and 1.4 and those of `release/1.5`. Release 1.4, a second metal-only ECO on release 1.3 for
+the reset cases of the design review (E6 to E10, `runs/eco2.rst`), was cut but never released;
+its patches are part of release 1.5.
 
-Release 1.5 is being cut and is not signed off (see Status). It mends ten functional faults that
-top-level simulations of release 1.4 showed at two and six carriers, and the AHB slave's decision
-on the raw `hresetn` level (design review F1 to F11), and it is laid out again with the project's
-flow, because a metal-only ECO could not hold the change. Its sources are the frozen RTL, bench,
-model and constraints with the patches of releases 1.3 and 1.4 and those of `release/1.5`
-(`runs/release-1.5.rst`). Release 1.4, a second metal-only ECO on release 1.3 for the reset cases
-of the design review (E6 to E10, `runs/eco2.rst`), was cut but never released; its patches are
-part of release 1.5.
+Release 1.3 (tag `v1.3`, run `signoff13`, `runs/release-1.3.rst`) is release 1.2 with one
+metal-only ECO that holds the data FIFO push of the window read side off while the window is reset
+(`eco/rtl.patch`, `runs/eco-faults.rst`).
 
 Release 1.2 (tag `v1.2`, run `signoff12`, `runs/release-1.2.rst`) stays buildable from its tag.
 Against release 1.1 (tag `v1.1`, run `signoff6`, `runs/release-1.1.rst`), its scan chains are
@@ -41,50 +41,39 @@ what each hand-off view holds.
 
 ## Status
 
-Release 1.3 is the signed-off release. Run `signoff13`, `make signoff` of commit 36eeb27 from a
-clean clone (`runs/release-1.3.rst`), ended **SIGNOFF PASS** for `crg_eco` with every own script
-passing, and for `crg` when its sign-off, killed for memory inside that run, was run again alone.
-The integration guide describes release 1.3, with the views that `make views` built from its
-database.
+Release 1.5 is signed off. Run `signoff17`, `make signoff THREADS=12 SIGNOFF_ARGS=--record` of
+commit 568fe02 from a clean clone (1 h 58 min, `runs/release-1.5.rst`), ended **SIGNOFF PASS** for
+`crg_rel15` (29 checks passed; `frozen`, `antenna`, `rebuilt`, `levels` and `record` had nothing
+to judge) with every own script passing. `record` wrote the run's figures to `runs/signoff.csv`
+and compared none, because no figures of this layout were recorded before it; a second `make
+signoff` that compares them has not been run. The integration guide describes release 1.5, with
+the views that `make rel15_views` built from the database of `signoff17`.
 
-Release 1.5 is not signed off. Its sources, bench, sign-off configuration and `make signoff` are
-complete, and on its copy the sign-off's RTL checks pass (lock, design, bench, coverage, mutants),
-and so do C10, the TIMER subframe reads, the four-state check, the seed sweep and the six-carrier
-runs. Layout run `r15a` (`runs/release-1.5.rst`) routed it with no router marker, and its sign-off
-by hand (`--record`) ended **SIGNOFF FAIL** on `goals` alone: 28 checks passed, among them
-`faults` (16 of 16), `equiv`, `crossings`, `gatesim`, `slack`, `drc` and `lvs`. Two figures miss:
+Release 1.5 changes the flow in one place against release 1.3 (`release/1.5/flow.patch`): each
+stage reads the constraints again once its parasitics are set, so the port budgets count from the
+register that the sign-off picks. Layout run `r15a` had missed the 5 ps hold aim at FF (+4.4 ps on
+the west stream inputs) while the flow read +9.2 ps; in `signoff17` the flow and the sign-off read
+the same +10.8 ps.
 
-- The starting utilization of `r15a` is 53.74% against the specification's 53%, because the mends
-  add about 215 µm² of cells inside the frozen outline. The REG maps now store 61 bits a row, as
-  two bits of each row always equal two others, and run `r15b` of the current sources through
-  scan conversion gives 53.11%. Those sources have not been laid out yet.
-- The worst hold slack is +4.4 ps at FF, on the west stream inputs, below the 5 ps aim of
-  `signoff/crg_rel15.toml` (its `goals` check fails). No hold path is negative.
+The figures below come from run `signoff17` for release 1.5 and from run `signoff13-eco` for
+release 1.3 (release 1.2, run `signoff12`, is in `runs/release-1.2.rst`).
 
-The first release run, `signoff16` (`make signoff` of commit def93ec), matched `r15a` stage by
-stage and was stopped in the routed repair, since it could not pass. What remains is to raise the
-hold margin of the west stream inputs, lay out the current sources, and run `make signoff` from a
-clean clone.
-
-The figures below come from run `r15a` for release 1.5 and from run `signoff13-eco` for release
-1.3 (release 1.2, run `signoff12`, is in `runs/release-1.2.rst`).
-
-| Target | Limit | Release 1.5, `r15a` | Release 1.3, `signoff13-eco` | Source |
+| Target | Limit | Release 1.5, `signoff17` | Release 1.3, `signoff13-eco` | Source |
 |---|---|---|---|---|
-| Planned size (`logic_cells`) | about 50,000 | 66,038 at 2 carriers (65,126 in `r15b`) | 64,571 (`signoff4`) | synthesis |
-| Setup, both modes, SS/TT/FF, routed | no negative slack | func +32.2 ps at SS, +121.9 ps at TT, +171.3 ps at FF; shift +5.90 ns and more | func +29.6 ps at SS, +148.0 ps at TT, +193.8 ps at FF; shift +5.68 ns and more | sign-off |
-| Hold, both modes, SS/TT/FF, routed | no negative slack | worst +4.4 ps (FF), +6.2 ps at SS, +10.8 ps at TT | worst +9.1 ps (FF), +28.7 ps at SS, +18.3 ps at TT | sign-off |
-| Starting utilization | 53% | **53.74%**; 53.11% in `r15b` with the map change | 53.15% | `scripts/utilization_outline.tcl` |
+| Planned size (`logic_cells`) | about 50,000 | 65,126 at 2 carriers | 64,571 (`signoff4`) | synthesis |
+| Setup, both modes, SS/TT/FF, routed | no negative slack | func +25.7 ps at SS, +131.0 ps at TT, +179.9 ps at FF; shift +5.68 ns and more | func +29.6 ps at SS, +148.0 ps at TT, +193.8 ps at FF; shift +5.68 ns and more | sign-off |
+| Hold, both modes, SS/TT/FF, routed | no negative slack | worst +10.8 ps (FF), +22.7 ps at SS, +18.2 ps at TT | worst +9.1 ps (FF), +28.7 ps at SS, +18.3 ps at TT | sign-off |
+| Starting utilization | 53% | 53.11% | 53.15% | `scripts/utilization_outline.tcl` |
 | Outline | 1.6:1, long sides west and east | die 154.224 × 246.780 µm (1.6001) | the same | floorplan |
 | Signal routing | M1 to M7 | M2 to M7, no router marker, no judged DRC deck marker | M2 to M7, no router marker, no judged DRC deck marker | sign-off |
-| Signal slew | 320 ps | 297.8 ps at SS, 276.2 ps at TT, 270.9 ps at FF, no pin over | 298.6 ps at SS, 294.2 ps at TT, 299.8 ps at FF | sign-off |
-| SLVT share | at most 28% of cells | 12.2% (10,017 of 82,315) | 11.4% (9,231 of 80,890) | `scripts/slvt_share.tcl` |
-| Skew within each clock | 80 ps | at SS 45.1 (clk_core), 38.3 (clk_div2), 57.2 (clk_div4), 37.7 (clk_fh), 24.1 ps (hclk); at FF at most 42.5 ps | at SS 65.9, 36.0, 47.5, 50.5, 21.4 ps; at FF at most 47.5 ps | `scripts/clock_tree_report.tcl` |
-| Insertion delay | 350 ps clk_core, 420 ps divided | 334.7, 322.2 and 346.5 ps at SS; 222.6, 214.5 and 231.9 ps at FF | 335.4, 329.8 and 342.8 ps at SS; 223.0, 221.3 and 227.5 ps at FF | `scripts/clock_tree_report.tcl` |
-| Launch/capture pairs in the core family | 40 ps | 34.7 ps at SS, 33.2 ps at FF | 26.7 ps at SS, 34.2 ps at FF | `scripts/clock_tree_report.tcl` |
-| Idle power against full load | at most 15% | 10.0% (1.461 against 14.614 mW) | 11.3% (1.644 against 14.603 mW) | `scripts/idle_power.sh` |
-| Clock pin slew | 60 ps at TT | 51.2 ps | 52.3 ps | sign-off |
-| Static IR drop | 3% per rail | 0.94% (6.61 mV, VDD) | 1.04% (7.31 mV, the worse rail) | sign-off |
+| Signal slew | 320 ps | 287.9 ps at SS, 262.4 ps at TT, 267.8 ps at FF, no pin over | 298.6 ps at SS, 294.2 ps at TT, 299.8 ps at FF | sign-off |
+| SLVT share | at most 28% of cells | 11.2% (9,124 of 81,774) | 11.4% (9,231 of 80,890) | `scripts/slvt_share.tcl` |
+| Skew within each clock | 80 ps | at SS 41.3 (clk_core), 46.4 (clk_div2), 48.5 (clk_div4), 36.0 (clk_fh), 24.9 ps (hclk); at FF at most 32.4 ps | at SS 65.9, 36.0, 47.5, 50.5, 21.4 ps; at FF at most 47.5 ps | `scripts/clock_tree_report.tcl` |
+| Insertion delay | 350 ps clk_core, 420 ps divided | 322.0, 332.0 and 336.0 ps at SS; 212.2, 220.9 and 222.2 ps at FF | 335.4, 329.8 and 342.8 ps at SS; 223.0, 221.3 and 227.5 ps at FF | `scripts/clock_tree_report.tcl` |
+| Launch/capture pairs in the core family | 40 ps | 31.4 ps at SS, 24.7 ps at FF | 26.7 ps at SS, 34.2 ps at FF | `scripts/clock_tree_report.tcl` |
+| Idle power against full load | at most 15% | 9.7% (1.437 against 14.747 mW) | 11.3% (1.644 against 14.603 mW) | `scripts/idle_power.sh` |
+| Clock pin slew | 60 ps at TT | 58.7 ps | 52.3 ps | sign-off |
+| Static IR drop | 3% per rail | 1.08% (7.55 mV, VSS) | 1.04% (7.31 mV, the worse rail) | sign-off |
 | Coding time (`code_time_ns`) | at most 8,000 ns | 2,615.8 ns at 2 carriers, full load | 2,442.7 ns | bench, workload |
 | Symbol strobe to first RE | at most 16 clk_core cycles | 3 | 3 | bench, workload |
 
@@ -105,8 +94,9 @@ constraints of release 1.2.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command that `.ci/run` calls: the copy and tree of release 1.5, lint of its RTL, C10, the TIMER subframe reads and the six-carrier runs in the tree, `signoff run --only lock,design,bench,coverage,mutants` with `signoff/crg_rel15.toml`, the flow through scan stitching from the tree into `build/flow/main`, `signoff run --early` on the stitched database, and the floorplan and scan chain check |
-| `make rel15_src`, `make rel15_tree` | the copy of release 1.5 in `build/rel15/src` (the frozen RTL, bench, model and constraints with the patches of releases 1.3, 1.4 and 1.5 in turn, and the cases written by the patched model), and the tree of links onto it in `build/rel15/tree` |
+| `make rel15_src`, `make rel15_tree` | the copy of release 1.5 in `build/rel15/src` (the frozen RTL, bench, model, constraints and flow with the patches of releases 1.3, 1.4 and 1.5 in turn, and the cases written by the patched model), and the tree of links onto it in `build/rel15/tree` |
 | `make rel15_place`, `make rel15_route` | the flow of release 1.5 from the tree, to `7_detail_place.odb` or to `final.odb` and `final.gds` in `build/flow/<REL15_RUN>` (default `rel15`) |
+| `make rel15_views` | the hand-off views of `build/flow/<REL15_RUN>` written and read back in the tree (`make views views_check` there, with the run's `final.odb` and `final.gds` marked up to date) |
 | `make rel15_sweep` | seeds 1 to 40 of every seeded bench run on release 1.5 (`eco/1.4/sweep.sh` on the copy) |
 | `make rel15_carriers` | the six-carrier runs in the tree (`tests/six_carriers/run.sh`) |
 | `make signoff` | builds release 1.5 from a clean checkout into `build/flow/signoff` (`SIGNOFF_RUN=name` picks another folder), signs it off with `signoff/crg_rel15.toml` against `runs/signoff.csv` (`SIGNOFF_ARGS=--record` writes the run's figures there instead, for a layout not recorded yet), and runs every own script below in the tree beside the sign-off; fails at the end if any step failed. The sign-off peaks at about 17 GB |
@@ -138,7 +128,9 @@ Release 1.5 takes only their patches.
 
 CI (`.ci/run`, which calls `make ci`) checks release 1.5. It passed in 1,160 s on a clean clone
 of commit 30517ca and in 1,126 s on a clean clone of commit 60eb766, each with an empty HOME,
-within the 20-minute aim, with the sign-off of the RTL running beside the flow.
+within the 20-minute aim, with the sign-off of the RTL running beside the flow. `make ci
+THREADS=3` with an empty HOME passed in 954 s on a clean clone of commit e2d192b, the first with
+the patched flow in the tree, beside the release run `signoff17`.
 
 ## Targets checked by the project
 
@@ -238,7 +230,7 @@ are not counted.
   sample in 200 of 640 subframe changes and reads TIMER 4,160 times back to back: no read returns
   a mixed number, and the new number is taken at most six hclk edges after the change
   (`--broken` removes the agreement of two samples and fails).
-- Two mutants survive the bench of release 1.5 (sign-off of run `r15a`: 93.3% of all drawn
+- Two mutants survive the bench of release 1.5 (sign-off of run `signoff17`: 93.3% of all drawn
   mutants and 100% of the control mutants caught), the first and last of the three below, which
   survived the bench of release 1.2 too. Runs on release 1.2 showed that none of the three can be
   told from the design at the ports; on release 1.5's RTL that was not run again. Two control
@@ -267,40 +259,47 @@ are not counted.
   it, but on run `signoff3` the worst pair changed by 0.5 ps from the first route to the final
   database. In run `signoff6` the routed repair added 330 cells, and its second route moved the
   clock wires as well.
-- clk_core insertion meets its limit with 14.6 ps to spare in run `signoff12` (335.4 ps at SS,
-  limit 350 ps). The balance aims 15 ps below the latest sink, so the latest sinks carry fewer
-  balance cells, and the routed insertion trim found no register over its 344 ps target. The
-  trim removes the balance cell nearest to each late register and routes the joined nets again
-  (6 cells in `signoff6`, 25 in `signoff5t`, none in `signoff12`).
+- clk_core insertion meets its limit with 28.0 ps to spare in run `signoff17` (322.0 ps at SS,
+  limit 350 ps; 14.6 ps in `signoff12`). The balance aims 15 ps below the latest sink, so the
+  latest sinks carry fewer balance cells, and the routed insertion trim found no register over its
+  344 ps target. The trim removes the balance cell nearest to each late register and routes the
+  joined nets again (6 cells in `signoff6`, 25 in `signoff5t`, none in `signoff12` or
+  `signoff17`).
 - Signal slew is held by the split of every signal net of more than 32 loads before routing
   (`flow/fanout_split.tcl`), not by the routed repair, whose slew check does not judge every net
   on its extracted wires: on the first route of `signoff5` it left an 80-load net at 295.6 ps
   against its 288 ps margin, and that net failed sign-off after the second route (runs
-  `signoff5`, `signoff5t`). The worst signal slew of `signoff12` is 299.8 ps at FF against 320 ps.
+  `signoff5`, `signoff5t`). The worst signal slew of `signoff17` is 287.9 ps at SS against 320 ps.
   Nets of up to 32 loads are not split.
-- clk_fh skew is 50.5 ps at SS in run `signoff12` (limit 80 ps, aim 60 ps) only because the routed
-  repair trims it: on the first route the clk_fh sinks spread 103.9 ps, because the branch with
-  the long second-level wire routes much faster than its estimate, and the trim removed 52
-  balance cells in its four rounds. The trim stops after four rounds, and the balance itself
-  still works on the placement estimate of that wire (design review C19).
-- The worst launch/capture pair is 34.2 ps at FF (limit 40 ps), from the free clk_core register
-  `u_clock_reset.phase[1]` to a clk_div2 SRAM clock pin, against 26.7 ps at SS. The free
-  registers' tree is short and is delayed by a chain of balance cells that the family trees do
-  not hold, so it tracks them less well from SS to FF (design review C22). clk_core skew at SS
-  rose from 45.3 to 65.9 ps for the same reason (limit 80 ps).
-- Hold has 9.1 ps left at FF and 28.7 ps at SS in run `signoff12`.
-- Setup at the tree is +11.7 ps in run `signoff12`, and the routed repair brings it to +30.1 ps
-  with its 30 ps margin. The worst class at the tree is still the clock-gating check of the
-  fetch slot registers' unit gates (`runs/signoff6.rst`).
-- The scan chains follow the clock tree, so the hold repair before routing adds 844 buffers
-  (10,759 in `signoff6`), but the links between chain neighbours are about three times longer
+- clk_fh skew is 36.0 ps at SS in run `signoff17` (limit 80 ps, aim 60 ps), and its sinks spread
+  36.1 ps on the first route, so the routed trim removed nothing. In run `signoff12` they spread
+  103.9 ps on the first route, because the branch with the long second-level wire routed much
+  faster than its estimate, and only the trim (52 balance cells in four rounds) brought them to
+  50.5 ps. The trim stops after four rounds, and the balance itself still works on the placement
+  estimate of that wire (design review C19).
+- The worst launch/capture pair is 31.4 ps at SS (limit 40 ps) in run `signoff17`, from the
+  clk_div2 register `u_scheduler.pend_ng[1]` to the clk_div4 register `u_scheduler.out_gain[10]`,
+  and 24.7 ps at FF. In `signoff12` it was 34.2 ps at FF, from the free clk_core register
+  `u_clock_reset.phase[1]`, whose short tree tracks the family trees less well from SS to FF
+  (design review C22).
+- Hold has 10.8 ps left at FF and 22.7 ps at SS in run `signoff17`, on the west stream inputs into
+  their first registers.
+- Setup has 25.7 ps left at SS in run `signoff17`, 0.7 ps over the 25 ps aim of
+  `signoff/crg_rel15.toml`. Setup at the tree is +9.9 ps, and the routed repair brings it there
+  with its 30 ps margin. The worst path ends at a clk_div4 clock gate's enable, from the core reset
+  synchronizer's output.
+- Clock pin slew is 58.7 ps at TT in run `signoff17`, against the 60 ps limit (52.3 ps in
+  `signoff13-eco`), at a clk_core register of the output FIFO.
+- The scan chains follow the clock tree, so the hold repair before routing adds 832 buffers in
+  run `signoff17` (814 at FF, 18 at SS; 10,759 in `signoff6`), but the links between chain neighbours are about three times longer
   (151.5 mm against 46.0 mm), which took the routed wire from 766 to 869 mm (`runs/holdorder.rst`).
 - `scan_en` and `test_mode` have buffer trees of their own with 2,674 buffers and 15 repeaters;
   they switch only between modes.
 - The own clock tree report takes insertion as the late arrival with the 5% OCV derate of the
   SDC on cell delays, so its insertion and skew figures are that much above the nominal delays.
-- The clock group of run `signoff12` draws 8.89 mW at full load, over the 8.4 mW aim of release
-  1.2 (10.5 mW in `signoff6`), and idle standard-cell power is 1.644 mW, 11.3% of full load.
+- The clock group of run `signoff17` draws 8.94 mW at full load (8.89 mW in `signoff12`), over
+  the 8.4 mW aim of release 1.2 (10.5 mW in `signoff6`), and idle standard-cell power is 1.437 mW,
+  9.7% of full load.
   Unit gate copies of 32 registers cut the clock group to 7.69 mW in run `signoff9`, but each
   ICGx4 copy then drove its clock pins at up to 105 ps of slew at TT (limit 60 ps). The larger
   gate cells of the library (ICGx5, ICGx8DC) with larger groups were not tried.
