@@ -168,8 +168,10 @@ are not counted.
 
 - Release 1.5 is laid out again, so none of its cells or wires are those of release 1.3. Its RTL
   is the frozen RTL in `rtl/` with the patches of releases 1.3, 1.4 and 1.5, and its constraints
-  are the frozen ones with `release/1.5/constraints.patch`. The frozen RTL in `rtl/` still has
-  every fault that those patches mend.
+  are the frozen ones with `release/1.5/constraints.patch`, and its flow is the frozen `flow/`
+  with `release/1.5/flow.patch`. The frozen RTL in `rtl/` still has every fault that those
+  patches mend, and a flow run from the project root still picks the port budgets' registers
+  before any parasitics are set.
 - At six carriers a subframe that is not output queues 18 discard jobs, and each job whose section
   never comes waits up to one strobe of its own, so jobs still queued at the next subframe drop its
   sections (design review W1). It is not mended in release 1.5. The six-carrier runs leave the
