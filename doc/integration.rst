@@ -594,8 +594,8 @@ REL15_RUN=<run> THREADS=12`` (the patched copy and its tree, then synthesis to `
 REL15_RUN=<run> THREADS=1``, which took about 3 min for run ``signoff17`` with up to three sessions
 at a time and one thread each. It marks the run's ``final.odb`` and ``final.gds`` up to date under
 the tree's real path, so it writes the views of an existing run folder without remaking its
-stages. Run ``signoff13`` rebuilt the database of release 1.2 exactly at the thread count of its
-release run; a rebuild of ``signoff17`` has not been run.
+stages. Run ``signoff18`` rebuilt the database of ``signoff17`` at the same twelve threads, with a
+``final.def`` byte for byte the same.
 
 Release 1.5 is rebuilt and signed off by ``make signoff`` (run ``signoff17``, twelve threads). The
 views of release 1.3, an ECO on the database of release 1.2, come from commit 4c35d90, where

@@ -135,6 +135,7 @@ signoff17          2         global route  +26.6     0         +10.1      0    1
 signoff17          2         detail route  +25.8     0         +13.1      0    14,735 cells
 signoff17          2         repair        +25.7     0         +22.7      0    14,792 cells
 signoff17          2         sign-off      +25.7     0         +10.8      0    PASS (crg_rel15), release 1.5
+signoff18          2         sign-off      +25.7     0         +10.8      0    PASS (crg_rel15), record compared
 =================  ========  ============  ========  ========  =========  ===  ====================
 
 The figure in parentheses is the global placer's overflow; from the global route on, the overflow
@@ -248,6 +249,8 @@ Records
   ``r15a-layout.png`` its routed layout. It then records the flow change that reads the
   constraints on each stage's parasitics (the hold aim of the west stream inputs) and run
   ``signoff17``, ``make signoff`` of release 1.5 from a clean clone, which ended SIGNOFF PASS with
-  every own script passing. ``signoff17-signoff.txt`` holds its verdict lines,
+  every own script passing, and its repeat ``signoff18`` of the commit that holds its figures,
+  which rebuilt the same layout and passed the record check too. ``signoff17-signoff.txt`` and
+  ``signoff18-signoff.txt`` hold their verdict lines,
   ``signoff17-worst-paths.txt`` its worst paths, and ``signoff.csv`` its ``crg_rel15`` figures
   (``--record``); ``layout.png``, ``congestion.png`` and ``floorplan.png`` are drawn from it.

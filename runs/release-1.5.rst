@@ -11,7 +11,7 @@ patched scripts, RTL and constraints under the project root that it is given, an
 ``signoff/crg_rel15.toml`` signs the result off. Release 1.4 was never released. This
 record covers the runs of the first cut, the change that brought its starting utilization back
 within the specification's 53%, the flow change that closed the hold aim, and the release run
-``signoff17``, which ended SIGNOFF PASS.
+``signoff17`` and its repeat ``signoff18``, which ended SIGNOFF PASS.
 
 Faults and mends
 ----------------
@@ -415,9 +415,17 @@ After the run, ``scripts/clock_tree_report.tcl`` at TT on its ``final.odb`` met 
 read back (``runs/views.rst``). ``layout.png``, ``congestion.png`` and ``floorplan.png`` are now
 drawn from ``signoff17``.
 
-Not run
--------
+Second release run signoff18
+----------------------------
 
-``make signoff`` of the commit that holds ``runs/signoff.csv`` with the figures of ``signoff17``
-was not run, so the ``record`` check has not compared a second build with them. ``r15a-layout.png``
-draws the routed layout of ``r15a``.
+``signoff18`` is ``make signoff THREADS=12 SIGNOFF_RUN=signoff18`` of commit 7d16a44, which holds
+the figures of ``signoff17`` in ``runs/signoff.csv``, from a clean clone (1 h 59 min). Its run
+table equals that of ``signoff17`` line by line, its ``final.def`` is byte for byte that of
+``signoff17``, and its synthesized netlist differs only in the source paths of its attributes. Its
+sign-off compared the figures: **SIGNOFF PASS** for ``crg_rel15`` with 30 checks passed,
+``record`` among them (22 of 22), and ``frozen``, ``antenna``, ``rebuilt`` and ``levels`` with
+nothing to judge. Of the 122 figures of its report, only the RTL simulation time differs from
+``signoff17`` (16.5 s against 15.4 s). Every own script passed again, with the same figures.
+``signoff18-signoff.txt`` holds its verdict lines.
+
+``r15a-layout.png`` draws the routed layout of ``r15a``.

@@ -44,10 +44,12 @@ what each hand-off view holds.
 Release 1.5 is signed off. Run `signoff17`, `make signoff THREADS=12 SIGNOFF_ARGS=--record` of
 commit 568fe02 from a clean clone (1 h 58 min, `runs/release-1.5.rst`), ended **SIGNOFF PASS** for
 `crg_rel15` (29 checks passed; `frozen`, `antenna`, `rebuilt`, `levels` and `record` had nothing
-to judge) with every own script passing. `record` wrote the run's figures to `runs/signoff.csv`
-and compared none, because no figures of this layout were recorded before it; a second `make
-signoff` that compares them has not been run. The integration guide describes release 1.5, with
-the views that `make rel15_views` built from the database of `signoff17`.
+to judge) with every own script passing. `record` wrote the run's figures to `runs/signoff.csv`.
+Run `signoff18`, `make signoff THREADS=12` of commit 7d16a44 (which holds those figures) from a
+clean clone, rebuilt the same layout (its `final.def` byte for byte that of `signoff17`) and ended
+**SIGNOFF PASS** with 30 checks passed, `record` among them, and every own script passing. The
+integration guide describes release 1.5, with the views that `make rel15_views` built from the
+database of `signoff17`.
 
 Release 1.5 changes the flow in one place against release 1.3 (`release/1.5/flow.patch`): each
 stage reads the constraints again once its parasitics are set, so the port budgets count from the
