@@ -53,9 +53,8 @@ database of `signoff17`.
 
 Release 1.5 changes the flow in one place against release 1.3 (`release/1.5/flow.patch`): each
 stage reads the constraints again once its parasitics are set, so the port budgets count from the
-register that the sign-off picks. Layout run `r15a` had missed the 5 ps hold aim at FF (+4.4 ps on
-the west stream inputs) while the flow read +9.2 ps; in `signoff17` the flow and the sign-off read
-the same +10.8 ps.
+register that the sign-off picks, and the flow's last records equal the sign-off's figures (setup
++25.7 ps at SS and hold +10.8 ps at FF in `signoff17`; `runs/release-1.5.rst` has the case).
 
 The figures below come from run `signoff17` for release 1.5 and from run `signoff13-eco` for
 release 1.3 (release 1.2, run `signoff12`, is in `runs/release-1.2.rst`).
