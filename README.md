@@ -131,7 +131,8 @@ CI (`.ci/run`, which calls `make ci`) checks release 1.5. It passed in 1,160 s o
 of commit 30517ca and in 1,126 s on a clean clone of commit 60eb766, each with an empty HOME,
 within the 20-minute aim, with the sign-off of the RTL running beside the flow. `make ci
 THREADS=3` with an empty HOME passed in 954 s on a clean clone of commit e2d192b, the first with
-the patched flow in the tree, beside the release run `signoff17`.
+the patched flow in the tree, beside the release run `signoff17`, and `.ci/run` with an empty HOME
+passed in 833 s on a clean clone of commit 9c5096d.
 
 ## Targets checked by the project
 
