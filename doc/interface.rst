@@ -276,8 +276,10 @@ clk_fh cycle, 1,200 × 2.56 ns = 3,072 ns or 3,456 clk_core cycles, and the
 figure counts no beats sent ahead of the strobe. The carriers counted are
 those enabled for the subframe whose symbols the strobes start (see
 `Configuration timing`_), and for the strobe of symbol 13 the larger count of
-that subframe and the next. The testbench runs at the spacing of the first
-row with D = 0 and lets a data-only symbol wait for its sections.
+that subframe and the next. The extra beats of a long section are dropped at
+one per clk_core cycle and add to the spacing after its symbol. The testbench
+runs at the spacing of the first row with D = 0 and lets a data-only symbol
+wait for its sections.
 
 At the shortest spacings a subframe lasts 4 × (enabled carriers × 1,200 + 64) +
 1,280 cycles or more, which is 11,136 cycles (9.9 µs) at two carriers. At one
