@@ -667,8 +667,9 @@ patch.
        sends whole after the reset.
      - moderate
      - None. The section is dropped as older, with SECT_ERROR, as the
-       specification now says. Keeping such a job waiting would need
-       another change of the read side.
+       specification then said. Keeping such a job waiting would need
+       another change of the read side. Release 1.6 makes that change
+       (G2), and the section is used.
      - ``reset_cuts`` (every seed)
    * - R17, R112
      - A section that comes after its job gave it up is taken for the next
@@ -770,7 +771,10 @@ played the run list on their synthesized and routed netlists (``gatesim``,
        missing-section decision before a subframe's first strobe waits for
        that strobe or the strobe of symbol 13. A late section with the tag of the next
        subframe's first carrier-symbol that is reached before the strobe is
-       still taken, as the interface description states.
+       still taken, as the interface description then stated. Release 1.6
+       holds such a section until the strobe of symbol 13 while that strobe
+       is expected (G3), and the discard jobs of a subframe that is not
+       output drop late sections too (G1).
      - ``+test=reset_fh +case=reset_cuts +seed=6``, subframes 29 to 32;
        ``+test=window +seed=4``, subframes 5 to 8
    * - F3
@@ -926,11 +930,12 @@ simulated where no run is named.
        symbol 2 group, so m + 1 is not handed over, or not pre-run, at that
        strobe, and m is no longer busy. Subframe m + 1 is missed or muted.
      - serious
-     - No fix in release 1.5. The documents now state the outcome: m + 1 is
-       not output and sets MISSED_SUBFRAME when the last RE of m leaves less
-       than about 0.57 µs before its first strobe. Measured: missed or muted
-       at 556 ns and less, output at 583 ns (two carriers).
-     - none in the run list; directed simulation only
+     - No fix in release 1.5. The documents then stated the outcome: m + 1
+       is not output and sets MISSED_SUBFRAME when the last RE of m leaves
+       less than about 0.57 µs before its first strobe. Measured: missed or
+       muted at 556 ns and less, output at 583 ns (two carriers). Release 1.6
+       mends it (G6).
+     - none in the run list in release 1.5, directed simulation only; G6
    * - V3
      - Six carriers, a set exactly 8 µs ahead and a 10,000-cycle stall in
        symbol 2 of n. The coding of n + 1 waits for slots and then runs, and
@@ -964,7 +969,9 @@ simulated where no run is named.
        two carrier-symbols before its last RE (2,145 ns at six carriers), so
        the other maps are built before the last carrier's build starts, about
        15 ns before the last RE. Measured 560 ns at two and 561 ns at six
-       carriers, with one and with every map rebuilt.
+       carriers, with one and with every map rebuilt. Release 1.6 writes a
+       rebuilt map behind the last reads of the old one, and the follow
+       latency is then 1 clk_core cycle, as without a rebuild (G6).
      - none in the run list; directed simulation only
    * - V6
      - One enabled carrier. The shortest subframe is 6,336 cycles (5.63 µs),
@@ -993,11 +1000,11 @@ simulated where no run is named.
      - A boundary that changes the settings between a DCI header and its
        payload.
      - minor
-     - No fix in release 1.5. The documents now state that a kept header is
-       checked again and takes the next word as its payload, while after a
+     - No fix in release 1.5. The documents then stated that a kept header
+       is checked again and takes the next word as its payload, while after a
        header dropped by a form check the next word is judged by its type
-       and can open a new set.
-     - none
+       and can open a new set. Release 1.6 mends it (G4).
+     - none in release 1.5; G4
    * - A4
      - DESC_OVERFLOW for a set cut by ``rst_fh_n`` against "a set dropped
        whole sets no DESC_OVERFLOW", and its time.
@@ -1049,3 +1056,135 @@ simulated where no run is named.
        at the same edge down at once. ``win_reset`` leaves
        ``first_strobes`` and ``closing_seen``.
      - none
+
+Cases closed for release 1.6
+----------------------------
+
+Release 1.6 mends six faults that top-level simulations of release 1.5 showed
+at two and six carriers (G1 to G6), and a seventh that was found in the parser
+while G4 was mended (G7). G3, G4 and G6 close the exceptions and losses that
+the documents of release 1.5 stated for F2, A3 and V2, and G2 closes R12. No
+run can be added, so each case was written into a case that a run of the run
+list or a six-carrier run (``tests/six_carriers/run.sh``) already plays. Each
+run named below fails on the RTL of release 1.5 and passes with the mend, and
+the first run of each row fails again when that mend alone is taken out.
+Subframes named below are those of the run's case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Two carriers at CFI 2. A copy of the last section of subframe n
+       (carrier 1, symbol 2, 1 to 30 beats) comes before the strobe of symbol
+       3, and n + 1 is not output. Its discard jobs drop a section only when
+       the tag is their own, so the copy stays at the head and n + 1's
+       sections stay behind it for the jobs of n + 2. Every later subframe is
+       output with the data REs of the one before (4,000 of 4,000 wrong at two
+       carriers). A section resent after ``rst_fh_n`` cut its waiting job
+       does the same.
+     - serious
+     - A discard job drops a section marked by the strobe of symbol 13 whole,
+       with SECT_ERROR, whatever its tag, once its marker has come, and then
+       looks for its own tag.
+     - ``+test=window +seed=4``, subframes 11 to 13; six-carrier
+       ``handover``, subframes 22 to 24; ``+test=reset_fh +case=reset_cuts
+       +seed=6``, subframes 34 to 36
+   * - G2
+     - Two carriers. ``rst_fh_n`` is asserted for its minimum length after
+       the output of n has ended, while the first job of n + 1, whose set
+       came early, waits for its section. The job is zero-filled with
+       SECT_ERROR, and the section that the DU sends after the reset is
+       dropped as passed, so the 400 data REs of carrier 0 symbol 0 of n + 1
+       are 0.
+     - serious
+     - Only a job whose own section has begun is cut. A job that waits for
+       its start entry, skips stray beats or drops an older section goes on
+       waiting and uses the section sent after the reset.
+     - ``+test=reset_fh +case=reset_cuts +seed=6``, subframes 37 and 38, and
+       34 to 36 for a section resent in mid-subframe (R12); six-carrier
+       ``handover``, subframe 25
+   * - G3
+     - Two carriers at CFI 2. After the output of n has ended and before the
+       strobe of symbol 13 of n, a copy of the first 1 to 40 beats of n's
+       first section (carrier 0, symbol 0) follows its last section. The
+       first job of n + 1 takes it at once, and n + 1's own section is then
+       dropped as passed (366 to 376 of its 400 data REs as 0).
+     - serious
+     - A match that a job meets before both the strobe of symbol 13 of the
+       previous subframe and its own first strobe is held as well while the
+       strobe of symbol 13 is expected (``closing_expected`` in
+       ``crg_window_read``), and the marks of that strobe then drop the copy.
+       Until the first strobe of symbol 3 after ``rst_core_n`` the strobe is
+       not expected, and the interface description states that limit.
+     - ``+test=window +seed=4``, subframes 9 and 10; six-carrier
+       ``handover``, subframes 20 and 21
+   * - G4
+     - Two carriers, carrier 1 enabled at the boundary of m. The set of
+       m + 1 sends three DCIs of carrier 0 and a DCI header with A = 70 before
+       that boundary. The header is dropped for its A, and its payload comes
+       60 ns after the boundary, during the replay, with bits [63:60] of a
+       header. The replay had cleared the wait for that payload, so the word
+       cuts the set and opens a new one, and the three DCIs are missing from
+       m + 1 (108 REs).
+     - moderate
+     - A replay notes the payload of a DCI header that it does not store
+       (``payload_owed`` in ``crg_desc_parser``). After the last replayed
+       word the next word is taken as that payload and dropped with the
+       header.
+     - ``+test=descriptor_errors``, case ``descriptor_sets``, subframes 19
+       to 21, at two and six carriers; ``tests/unit/parser_replay/run.sh``
+       for a header at word 128 and two replays
+   * - G5
+     - Two carriers, no change of configuration, and the set of n + 1 8 µs
+       ahead. An ``out_tready`` stall in symbol 0 or 2 of n ends so that the
+       last RE of n leaves 1 to 4 clk_core cycles before the ``tmr_subframe``
+       of n + 1. Subframe n counted as busy only until its last RE entered
+       the output stage, and the pre-run of n + 1 had not yet used up the
+       issue credit, so n + 1 was muted with MISSED_SUBFRAME. Release 1.4
+       outputs it.
+     - serious
+     - Subframe n stays busy after its last RE until the pre-run behind it
+       has primed the output FIFO or run dry (``following`` in
+       ``crg_strobe``, ``filling`` in ``crg_out_fifo``), and the credit is
+       judged only from the second cycle after the last pop. Subframe n + 1
+       is then released at its strobe, and its first RE leaves 3 cycles
+       after it.
+     - ``+test=stalls +seed=3``, subframes 19 to 22 (1, 2 and 4 cycles);
+       six-carrier ``handover``, subframes 8 and 9 (1 cycle)
+   * - G6
+     - Two carriers, both at CFI 3. Carrier 1 gets a new cell ID by disable,
+       write and enable, so that its map is rebuilt for n + 1. An
+       ``out_tready`` stall holds symbol 2 of n past the strobe of symbol 13,
+       and the last RE of n leaves 40 to 560 clk_core cycles before the
+       ``tmr_subframe`` of n + 1. The map was rebuilt only after the last job
+       of n had left the sequencer, and the hand-over waited for the build,
+       which put the first RE of n + 1 about 0.56 µs after the last RE of n,
+       so n + 1 was missed with MISSED_SUBFRAME (V2).
+     - serious
+     - The build starts once the carrier's symbol 2 job of n has been taken,
+       and writes each row only after the last job of n has read it
+       (``map_write_clear`` in ``crg_sequencer``). A job of n + 1 starts its
+       walk once row 0 is written, and the hand-over waits only until the
+       builds have started. The first RE of n + 1 leaves 1 clk_core cycle
+       after the last RE of n, as without a rebuild.
+     - ``+test=stalls +seed=3``, subframes 22 to 25 (40, 300 and 560 cycles)
+       and 26 to 31 (4 and 40 cycles, carrier 1 alone after the hold);
+       six-carrier ``handover``, subframes 9 to 13 and 14 to 19
+   * - G7
+     - A set open over two boundaries that change the enable (carrier 0
+       alone, then carrier 1 alone, then both), whose DCI of carrier 0 comes
+       after one of carrier 1. The first replay drops that DCI by order and
+       does not write it back, and the second replay rebuilds the held error
+       from the stored words, so the set ends without DESC_ERROR.
+     - minor
+     - A word that a replay drops is counted with the words lost to a rewind
+       (``replay_drops``), so a later replay sets DESC_ERROR at the end of
+       the set.
+     - ``+test=descriptor_errors``, case ``descriptor_sets``, subframes 22
+       to 25, at two and six carriers

@@ -294,6 +294,10 @@ next subframe's sections may arrive from that strobe on. The block needs the
 strobes of symbols 3 to 13. The strobe of symbol 3 ends the wait for a symbol 2
 section that never comes, and the strobe of symbol 13 separates the late
 sections of a subframe from the sections of the next (see `Section checks`_).
+If the timer stops sending them, the read side holds the first section of the
+second subframe without them until that subframe's first strobe, and its first
+RE leaves 22 to 25 clk_core cycles after the strobe, over the 16-cycle bound.
+Later subframes are not held.
 
 
 Descriptor stream
@@ -419,14 +423,14 @@ set is open, the parser checks the words received so far again under the new
 values. This takes up to 384 clk_div2 cycles (0.68 µs), and the parser takes no
 word meanwhile, so ``desc_tready`` can fall. Words after the 128th are checked
 under the values at their arrival. When the change falls between a DCI header
-and its payload, the header is checked again and the next word is taken as its
-payload. If the header had been dropped by a check that does not depend on the
-settings (order, alignment, A, or beyond the 128th word), the next word is
-judged as a typed word by its bits [63:60] instead. It is dropped with
-DESC_ERROR when that type is unknown, and with type 1 it cuts the set and opens
-a new one. In a set that also breaks an order rule,
+and its payload, the next word is taken as that header's payload. A header that
+passed the checks that do not depend on the settings is checked again under the
+new values. A header that one of those checks dropped (carrier at or above
+``NUM_CARRIERS``, order, alignment, A, or beyond the 128th word) stays dropped,
+and its payload is dropped with it. In a set that also breaks an order rule,
 the words kept can differ from those that the new values alone would keep, and
-DESC_ERROR is set.
+DESC_ERROR is set, also when the set is checked again at more than one
+boundary.
 
 Acceptance
 ~~~~~~~~~~
@@ -448,14 +452,14 @@ between the two also makes the set late.
 
 The last descriptor word of subframe n must arrive at least 8 µs before the
 subframe's first strobe. The subframe is then ready at that strobe at any
-carrier count, unless it needs a REG map rebuilt and the output of the subframe
-before it ends just before that strobe (see `Configuration timing`_). Ready
-means that its coding, the REG map builds that it needs and the pre-run of its
-symbol 0 have ended. A subframe that is not ready at its first strobe is not
-output, no RE of it reaches the port, and MISSED_SUBFRAME is set. The same
-happens when no set has been accepted for it. A subframe whose first strobe
-comes while the previous subframe is still being output is the exception, as
-`Concurrent requests`_ describes.
+carrier count, also when it needs REG maps rebuilt and the output of the
+subframe before it ends just before that strobe (see `Configuration timing`_).
+Ready means that its coding has ended, the REG map builds that it needs have
+started, and the pre-run of its symbol 0 has ended. A subframe that is not
+ready at its first strobe is not output, no RE of it reaches the port, and
+MISSED_SUBFRAME is set. The same happens when no set has been accepted for it.
+A subframe whose first strobe comes while the previous subframe is still being
+output is the exception, as `Concurrent requests`_ describes.
 
 Capacity
 ~~~~~~~~
@@ -549,10 +553,7 @@ starts a section only after its tag has been matched:
   Both set SECT_ERROR.
 * When the tag belongs to a carrier-symbol that comes later in the subframe,
   the expected section is missing. Its data REs are output as 0, SECT_ERROR is
-  set, and the section stays for its turn. Before the subframe's first strobe
-  this decision waits for that strobe or for the strobe of symbol 13 of the
-  previous subframe, whichever comes first, because until then the section
-  may be a late one of the previous subframe.
+  set, and the section stays for its turn.
 * When the tag belongs to a carrier-symbol that has already passed, or to none
   of this subframe, the section is dropped whole, SECT_ERROR is set, and the
   next section is examined. A tag belongs to none of the subframe when its
@@ -572,23 +573,35 @@ Tags carry no subframe number, so the block takes the strobe of symbol 13 of a
 subframe as the boundary between its sections and those of the next subframe.
 A section that started before that strobe and is still in the window when the
 read side reaches it for the next subframe is dropped whole with SECT_ERROR,
-whatever its tag. The one exception is a late section with the tag of the next
-subframe's first carrier-symbol, which the read side takes for that
-carrier-symbol if it reaches the section before the strobe. A section that
+whatever its tag, whether the next subframe is output or not. A section that
 starts after the strobe is taken as one of the next subframe. Sections must
 therefore start before the strobe of the next symbol.
+
+The read side looks for the first section of a subframe during its pre-run,
+before the subframe's first strobe and often before the strobe of symbol 13 of
+the previous subframe. Until one of these two strobes has come, the section
+that it finds may still be a late one, so a decision that it meets then waits
+for whichever of them comes first. A missing-section decision always waits. A
+match waits only while the block expects the strobe of symbol 13, which it does
+from the strobe of symbol 3 of a subframe on, and at a ``tmr_subframe`` only
+when the strobe of symbol 13 came in the subframe before. After ``rst_core_n``,
+until the first strobe of symbol 3, a late section with the tag of the next
+subframe's first carrier-symbol is therefore still taken for that
+carrier-symbol when the read side reaches it.
 
 In a subframe that is not output, each enabled carrier and symbol 0 to 2 in
 turn waits for the start of the oldest section in the window. The wait begins
 at the strobe of its symbol or at the end of the wait before it, whichever is
-later, and ends at the next strobe. It drops that section when its tag is that
-carrier-symbol, and otherwise leaves it and goes on. No status bit is set for
-this. The DU still sends the sections of such a subframe at the CFI it
-intended, and each must start before the strobe that follows its symbol. When
-sections of such a subframe do not come, each missing one holds the
-carrier-symbols after it for a strobe. Up to 18 carrier-symbols (six carriers)
-can then wait against 14 strobes in a subframe, and a carrier-symbol still
-waiting in the next subframe drops that subframe's section with its tag.
+later, and ends at the next strobe. A late section of the previous subframe is
+dropped first, with SECT_ERROR, as above. The carrier-symbol then drops the
+oldest section when its tag is that carrier-symbol, and otherwise leaves it and
+goes on. No status bit is set for this drop. The DU still sends the sections of
+such a subframe at the CFI it intended, and each must start before the strobe
+that follows its symbol. When sections of such a subframe do not come, each
+missing one holds the carrier-symbols after it for a strobe. Up to 18
+carrier-symbols (six carriers) can then wait against 14 strobes in a subframe,
+and a carrier-symbol still waiting in the next subframe drops that subframe's
+section with its tag.
 
 A subframe that misses its first strobe only because its symbol 0 pre-run has
 not ended passes the output with no RE at the port (see `Concurrent
@@ -760,18 +773,14 @@ boundary after it, and a carrier enabled at the start of m has no output in m.
 A change of cell ID, Ng or PHICH duration, with any disable and enable in
 between, rebuilds the carrier's REG map for m + 1. The builds run beside the
 coding of m + 1, one map at a time. The map of a carrier that m also outputs is
-rebuilt only after the last job of m has been taken and no job of that carrier
-is held, which for the last carrier of m is when its last REs of symbol 2 are
-on their way to the port. Subframe m + 1 is then ready up to about 0.57 µs (640
-clk_core cycles) after the last RE of m, whatever the number of maps rebuilt.
-At the shortest spacings the output of m ends long before that, but an
-``out_tready`` stall or a late section in symbol 2 of m can delay it. When the
-last RE of m leaves less than about 0.57 µs before the first strobe of m + 1,
-subframe m + 1 is not output, no RE of it reaches the port, and MISSED_SUBFRAME
-is set. When it leaves after that strobe, m + 1 follows m (see `Concurrent
-requests`_). The figure was measured in RTL simulation at two carriers, and at
-six carriers the hand-over came as long after the last RE of m (design review,
-section Cases found in the review of release 1.5).
+rebuilt in place while m reads it for the last time. Each row is written just
+after the last job of m has read it, so m is mapped with the old map and m + 1
+with the new one. The jobs of m + 1 start once the first row of their map has
+been written, and the build stays ahead of them. An ``out_tready`` stall or a
+late section in symbol 2 of m therefore does not delay m + 1. When the last RE
+of m leaves before the first strobe of m + 1, m + 1 is output within the strobe
+bound, and when it leaves after that strobe, m + 1 follows m (see `Concurrent
+requests`_).
 
 
 Resets
@@ -819,11 +828,11 @@ reset has been released, four clk_core edges after ``rst_core_n`` rises.
        waits to be accepted is not cut, and a set whose words all entered less
        than about three clk_core cycles before the reset can be cleared
        without an event.
-       Each output carrier-symbol whose section is cut or cleared, or whose
-       job waited for its section during the reset, has its unread data REs
-       output as 0 and sets SECT_ERROR, and a section sent after the reset for
-       such a job is dropped (specification, section Sections cut by
-       rst_fh_n).
+       Each output carrier-symbol whose section is cut or cleared has its
+       unread data REs output as 0 and sets SECT_ERROR. A carrier-symbol that
+       had not begun to read its own section goes on waiting through the
+       reset, so a section that the DU sends for it after the reset is used
+       (specification, section Sections cut by rst_fh_n).
        Configuration and AHB are not affected
      - ``desc_tready`` and ``sect_tready`` low. Output and strobes go on
    * - ``hresetn``
@@ -890,9 +899,10 @@ Concurrent requests
        accepted (at five or six carriers). Otherwise it is not ready, as in
        the row above. A subframe that was not output but passes the output
        muted counts as still being output until its three symbols have
-       passed, each at its own release. A REG map that the following subframe
-       needs rebuilt is built once the previous subframe has finished reading
-       the old map, so its first RE can then leave up to about 0.56 µs after
-       the last RE of the previous one (see `Configuration timing`_)
+       passed, each at its own release. The following subframe's first RE
+       also leaves within 16 clk_core cycles after the last RE of the previous
+       one when a REG map that it needs is rebuilt, because the map is written
+       behind the previous subframe's last reads (see `Configuration
+       timing`_)
    * - a set for the current subframe against one for the next
      - only the set for the next subframe can be accepted

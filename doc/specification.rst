@@ -151,11 +151,11 @@ decides whether the set is accepted. The coder then codes the enabled carriers
 in turn, each into a slot of the quadruplet store, and the builder rebuilds
 beside it any REG map that the subframe needs. The coder writes all lanes of a
 carrier, <NIL> quadruplets included, at one lane per clk_div2 cycle. Once the
-coding and the builds have ended, the scheduler hands the subframe to the
-output, and the symbol 0 pre-run fills the output FIFO (see `Output pipeline
-and the strobe bound`_). The subframe is ready when the pre-run has ended, and
-it must be ready at its first strobe, which comes at least 8 µs after the last
-descriptor word.
+coding has ended and every build that it needs has started, the scheduler hands
+the subframe to the output, and the symbol 0 pre-run fills the output FIFO (see
+`Output pipeline and the strobe bound`_). The subframe is ready when the
+pre-run has ended, and it must be ready at its first strobe, which comes at
+least 8 µs after the last descriptor word.
 
 A carrier has at most 701 − N_group lanes (698 at Ng 1/6, see `Quadruplet
 store`_). Coding is budgeted at 700 clk_div2 cycles a carrier, so the per-DCI
@@ -295,9 +295,13 @@ word takes two clk_div2 cycles, or three when it is written back, so a replay
 of 128 words takes at most 384 cycles (0.68 µs). No word is taken while the
 copy differs from the applied values, so a word taken in the cycle of a
 boundary is never judged against the values before it. A rewind that writes
-over a stored word loses that word to a later replay, and only a set that
-breaks an order rule can cause one, so a replay after such a rewind sets
-DESC_ERROR at the end of the set.
+over a stored word loses that word to a later replay, and so does a replay that
+drops a stored word by an order check, because it does not write that word
+back. Only a set that breaks an order rule can cause either, so a later replay
+then sets DESC_ERROR at the end of the set. A DCI header that is not stored is
+not replayed. When a replay begins between such a header and its payload, the
+parser notes the payload as owed (``payload_owed``) and, after the last
+replayed word, takes the next word as that payload and drops it.
 
 The parser counts every word of a set from its header, kept or not, so the
 128-word limit and DESC_OVERFLOW follow the words sent. A set that cannot be
@@ -413,10 +417,18 @@ while the first strobe of the current subframe has not come. A strobe of symbol
 closes the current subframe. At that strobe the read side takes the number of
 boundary entries in the window and marks that many entries at the head. A job
 of the following subframe drops a marked start entry whole, with SECT_ERROR. A
-missing-section decision that a job of a subframe meets before both the strobe
-of symbol 13 of the previous subframe and the subframe's own first strobe is
-held until one of them comes, because the later section may still turn out to
-be a late one.
+discard job does the same once its marker has come, before it looks for its
+own tag. A missing-section decision that a job of a subframe meets before both
+the strobe of symbol 13 of the previous subframe and the subframe's own first
+strobe is held until one of them comes, because the later section may still
+turn out to be a late one. A matching section met then is held in the same
+way while ``closing_expected`` is set, so that the marks of the strobe of
+symbol 13 drop it when it is late. ``closing_expected`` is set by a strobe of
+symbols 3 to 13, and at each first strobe it takes ``closed_since_first``,
+which records a strobe of symbol 13 since the previous first strobe. The
+hold of a match depends on this flag so that a timer without the strobes of
+symbols 3 to 13 does not hold every pre-run until its first strobe, which
+would put every first RE past the 16-cycle bound.
 
 .. list-table:: Registers of the late-section check
    :header-rows: 1
@@ -446,6 +458,10 @@ be a late one.
      - 4
      - boundary entries written, as seen on clk_core, held on the free clock
        from the edge before the strobe toggles
+   * - ``closing_expected``, ``closed_since_first``
+     - 1, 1
+     - strobe of symbol 13 expected, and strobe of symbol 13 seen since the
+       last first strobe
 
 The entries in the window are the write count less ``boundary_taken``, both
 modulo 16 from the window reset. The write count is the binary of the
@@ -458,7 +474,8 @@ entries written less ``boundary_taken`` before that edge, so an entry popped at
 the same edge is counted as marked and is counted down at once. The marks are
 counted down with every pop. ``win_reset`` clears the marks,
 ``boundary_taken`` and ``written_at_strobe``, and leaves ``first_strobes``,
-``closing_seen`` and ``next_closing_seen`` as they are.
+``closing_seen``, ``next_closing_seen``, ``closing_expected`` and
+``closed_since_first`` as they are.
 
 
 REG maps
@@ -519,18 +536,28 @@ shift by the cell ID (3GPP TS 36.211, section 6.8.5).
 The builder runs when a carrier is newly enabled, and also when the
 configuration applied at a subframe boundary has a cell ID, Ng or duration that
 differs from the values the map was built with. The build for subframe m + 1
-runs beside its coding, once its set has been accepted and no job of subframe m
-still has to read the carrier's map, that is when the sequencer has taken every
-job of m and neither of its two job banks holds a job of that carrier. The map
-of a carrier that m does not output is built as soon as the set has been
-accepted. Builds run one at a time, the lowest free carrier first. The
-hand-over of m + 1 to the output waits for its builds, so a carrier gets no job
-while its map is being built. After a set-up of a few cycles a build writes one
-row per clk_div4 cycle and takes about 0.41 µs. The scheduler records the
-values a map is built with when the builder takes the request, and a build once
-started always completes. When m + 1 is missed or its coding cancelled, no
-further build starts for it, and a map built for it stays valid for a later
-subframe with the same values.
+runs beside its coding, once its set has been accepted and the sequencer has
+taken the carrier's symbol 2 job of subframe m. The map of a carrier that m
+does not output is built as soon as the set has been accepted. Builds run one
+at a time, the lowest free carrier first. The hand-over of m + 1 to the output
+waits until every build that it needs has started, so at most the last one is
+still running when the jobs of m + 1 are taken.
+
+A map that m still reads is rebuilt in place, behind the last job of m. The
+builder writes a row only when no job taken before the build can read it again,
+that is when no such job of the carrier waits in the other job bank and the one
+that walks the map has passed the next row (``map_write_clear`` in
+``crg_sequencer``). The decision is registered, and the row of margin covers
+the row that the builder may step to in the same cycle. A job taken while its
+carrier's map is being built belongs to m + 1 (``bank_fresh``) and starts its
+walk only once row 0 has been written (``bank_wait``). The builder then stays
+ahead of it, because it writes one row per clk_div4 cycle and the walk reads
+one row per three. Discard jobs read no map and are left out on both sides.
+After a set-up of a few cycles, a build that no job holds back takes about 0.41
+µs. The scheduler records the values a map is built with when the builder takes
+the request, and a build once started always completes. When m + 1 is missed or
+its coding cancelled, no further build starts for it, and a map built for it
+stays valid for a later subframe with the same values.
 
 
 Output pipeline and the strobe bound
@@ -594,24 +621,31 @@ symbol 0 on top of it. When the scheduler finds that a subframe has no jobs,
 the releases of its strobes are withdrawn, so that they cannot release the next
 subframe's output early.
 
-The scheduler hands a subframe to the output once it has been coded and its
-maps built, and once the sequencer has taken every job of the subframe before
-it. The CFI, M_quad, PHICH signs and store slots of the output record then
-switch to it, and its symbol 0 pre-run starts. The previous subframe keeps its
-slots until its symbol 2 groups have been issued (see `Quadruplet store`_). No
-hand-over takes place in the clk_div4 cycle of a first strobe, so the record
-cannot change under the decision below.
+The scheduler hands a subframe to the output once it has been coded and the
+builds of its maps have started, and once the sequencer has taken every job of
+the subframe before it. The CFI, M_quad, PHICH signs and store slots of the
+output record then switch to it, and its symbol 0 pre-run starts. The previous
+subframe keeps its slots until its symbol 2 groups have been issued (see
+`Quadruplet store`_). No hand-over takes place in the clk_div4 cycle of a first
+strobe, so the record cannot change under the decision below.
 
 At the clk_core edge that counts the release of a ``tmr_subframe``, the strobe
-registers note two levels. The previous subframe is busy when a release is
-still pending for it and it had output of its own. When it is not busy, the new
-subframe is muted unless its pre-run has used up the issue credit of the output
-FIFO or waits for section data. The output FIFO drops the entries of a muted
-subframe's three symbols at full rate instead of loading them for the port.
-Each muted symbol waits for its own release and takes it, like a symbol that is
-output, so the releases stay paired with their symbols. A muted subframe counts
-as having output of its own. Its jobs still run, so that its sections leave the
-window in order. At the next clk_div4 edge the scheduler decides:
+registers note two levels. The previous subframe is busy when it had output of
+its own and a release is still pending for it, or its last RE has entered the
+output stage and the pre-run behind it has neither primed the output FIFO nor
+run dry (``following`` in ``crg_strobe``). The pre-run is primed when it has
+used up the issue credit of the output FIFO or waits for section data, and it
+has run dry when no issued group is left to pop (``filling`` in
+``crg_out_fifo``). The pre-run behind the last RE is primed only a few cycles
+after it, and the credit changes with every pop, so the primed level is judged
+only from the second cycle after the last pop. When the previous subframe is
+not busy, the new subframe is muted unless its pre-run is primed. The output
+FIFO drops the entries of a muted subframe's three symbols at full rate instead
+of loading them for the port. Each muted symbol waits for its own release and
+takes it, like a symbol that is output, so the releases stay paired with their
+symbols. A muted subframe counts as having output of its own. Its jobs still
+run, so that its sections leave the window in order. At the next clk_div4 edge
+the scheduler decides:
 
 .. list-table::
    :header-rows: 1
@@ -635,26 +669,18 @@ window in order. At the next clk_div4 edge the scheduler decides:
 
 A subframe therefore reaches the port within the strobe bound or not at all,
 unless it follows a busy subframe, where the bound does not apply. A REG map
-that such a subframe needs rebuilt is built only when the busy subframe has
-finished reading the old map (see `REG maps`_). The last job of the busy
-subframe is taken about two carrier-symbols before its last RE, so the maps of
-its other carriers are built by then, one at a time. The map of its last
-carrier is built from that carrier's last symbol 2 group, about 15 ns before
-the last RE. That build, the hand-over and the first groups put the first RE
-about 0.56 µs after the last RE of the busy subframe. This was measured in RTL
-simulation with the map of the last carrier and with every map rebuilt, at two
-and six carriers (560 and 561 ns).
-
-The same build can decide a subframe whose first strobe comes just after the
-previous subframe has ended. It is then not handed over, or handed over with
-its pre-run not ended, so it is missed or muted and MISSED_SUBFRAME is set. In
-RTL simulation at two carriers this happened when the last RE of the previous
-subframe left 556 ns or less before the first strobe, and not at 583 ns.
+that such a subframe needs rebuilt is written behind the last reads of the busy
+subframe (see `REG maps`_), so the first RE of the following subframe leaves
+right behind the last RE of the busy one. In RTL simulation at two and six
+carriers it left 1 clk_core cycle after it, whether no map, the last carrier's
+map or every map was rebuilt, and also when the following subframe had only the
+rebuilt carrier.
 
 The jobs of a missed subframe are discard jobs, each of which passes a marker
 through the output FIFO, and the read side drops the matching section only when
-the marker is taken at the strobe. A section that arrives after the previous
-symbol's strobe is therefore still found. When no section has started by then,
+the marker is taken at the strobe, after any late section ahead of it (see
+`Data-section window`_). A section that arrives after the previous symbol's
+strobe is therefore still found. When no section has started by then,
 the discard job waits for the next start entry until the strobe toggle changes,
 so a section whose first beat is still crossing from clk_fh is not left behind
 to fill the window. Each discard job waits for a strobe of its own. When the
@@ -672,11 +698,11 @@ after 32 clk_core cycles in which the output FIFO is empty and the strobe of a
 later symbol has come: a release of a later symbol is pending, or a symbol is
 released and the strobe of symbol 3 or a later one has come. Its data REs are
 output as 0 and SECT_ERROR is set, as for any missing section. A job that holds
-a missing-section decision (see `Data-section window`_) counts its starved
-cycles in the same way. This ends the wait for a section that ``rst_fh_n``
-removed from the window. Without it, the first section of the next subframe
-would look older than the awaited one, since tags carry no subframe number,
-and would be dropped.
+a missing-section decision or a match (see `Data-section window`_) counts its
+starved cycles in the same way. This ends the wait for a section that
+``rst_fh_n`` removed from the window. Without it, the first section of the next
+subframe would look older than the awaited one, since tags carry no subframe
+number, and would be dropped.
 
 Output FIFO depth
 ~~~~~~~~~~~~~~~~~
@@ -997,34 +1023,35 @@ strobes go on. In each clk_core cycle of ``win_reset`` the read side treats the
 job that it holds as follows. A job is one carrier-symbol taken from the job
 queue.
 
-* A job of an output carrier-symbol that has not read all its beats is cut:
-  one that waits for its section's start entry, skips to it, reads its beats,
-  or drops an older section. The beats that it has not read are output as
-  zero data REs, in their places, and SECT_ERROR is set. A section that the DU
-  sends after the reset for a job that was cut while it waited is then older
-  than the next job's and is dropped as such, with SECT_ERROR. After the last
-  job of a subframe no such job follows, and the section is dropped because it
-  was in the window at the strobe of symbol 13 (see `Data-section window`_).
-* A job taken from the queue in a cycle of ``win_reset`` other than its last
-  is cut in the next cycle, before it reads anything, so all its data REs are
-  output as 0 and SECT_ERROR is set. A job taken in the last cycle starts after
-  the reset and waits for its section as usual.
+* A job of an output carrier-symbol whose own section has begun and that has
+  not read all its beats is cut: one that skips to its section's first beat or
+  reads its beats. The beats that it has not read are output as zero data REs,
+  in their places, and SECT_ERROR is set.
+* A job that waits for its section's start entry, skips stray beats ahead of
+  it, or drops an older section is not cut. It goes back to waiting for a start
+  entry and uses the next section that the DU sends after the reset when that
+  section is its own. A job taken from the queue in any cycle of ``win_reset``
+  waits for its section in the same way.
 * A job that has read all its beats is complete and is not cut. A long section
   is reported in the cycle after the read side has seen its first extra beat,
   so when the reset comes first, the section is not reported, since every RE
   that it gives is output.
 * A job of a carrier-symbol that is not output (a discard job) and a job with
-  no beats are not cut. A discard job that is dropping its section ends there,
-  since the reset has cleared the rest. A job that is already zero-filling goes
-  on, and its zero fill set SECT_ERROR when it began.
+  no beats are not cut. A discard job that is dropping its own section ends
+  there, since the reset has cleared the rest, and one that is dropping a late
+  section goes back to waiting for its own. A job that is already zero-filling
+  goes on, and its zero fill set SECT_ERROR when it began.
 * The jobs still in the queue, and the jobs after the reset, wait for their
   sections as usual. A section that the reset cleared from the window is
   missing for its job, by the rules of the interface description (section
-  checks): a later section, or 32 starved cycles after the strobe of a later
-  symbol, ends the wait, its REs are output as 0, and SECT_ERROR is set. For a
-  job of symbol 2 the strobe of symbol 3 ends the wait, long before the next
-  subframe's sections may arrive in symbol 13.
-* The wait of the first job after a cut counts its 32 starved cycles from 0.
+  Section checks): a later section, or 32 starved cycles after the strobe of
+  a later symbol, ends the wait, its REs are output as 0, and SECT_ERROR is
+  set. For a job of symbol 2 the strobe of symbol 3 ends the wait, long before
+  the next subframe's sections may arrive in symbol 13. The pre-run job of the
+  next subframe has no released symbol before its first strobe, so a reset
+  between subframes cannot make it give its section up.
+* The reset clears the starved-cycle count, so a job that waits through the
+  reset, and the first job after a cut, count their 32 starved cycles from 0.
 
 The output therefore keeps the order and the count of its REs: only data REs
 of cut or missing sections change, to 0. SECT_ERROR crosses to STATUS through
@@ -1563,6 +1590,14 @@ closes a case that the plan left open.
      - Builds after the coding did not fit the 8 µs lead at six carriers, and a
        subframe coded before its strobe but not yet built or pre-run left its
        first RE after the iFFT's fixed offset.
+   * - A map that the previous subframe still reads is rebuilt in place, each
+       row behind that subframe's last read of it, and the hand-over waits
+       only until the builds have started.
+     - A build after the last read of the old map ends about 0.56 µs after
+       the last RE of the previous subframe, too late when an ``out_tready``
+       stall delays that RE to just before the next first strobe. One spare
+       map, built beside the map in use, would cost about 1,800 µm² at two
+       carriers.
    * - Each job of the window read side carries its subframe's section map, and
        the strobe of symbol 13 marks the sections then in the window as late.
      - A tag of no carrier-symbol of the subframe looked like a later one and
