@@ -3,7 +3,7 @@
 REL16_RUN ?= rel16
 REL16_SRC := build/rel16/src
 REL16_TREE := build/rel16/tree
-REL16_PATCHES := $(REL15_PATCHES) release/1.6/rtl.patch release/1.6/tests.patch
+REL16_PATCHES := $(REL15_PATCHES) release/1.6/rtl.patch release/1.6/tests.patch release/1.6/flow.patch
 REL16_CARRIERS := $(NUM_CARRIERS)
 
 .PHONY: rel16_src rel16_tree rel16_place rel16_route rel16_views rel16_sweep rel16_carriers
