@@ -14,13 +14,34 @@ record Hand-off views describes. A figure that names run ``signoff6`` or ``signo
 release 1.1 or 1.2, and is quoted where release 1.5 keeps it: the pins, the outline and the
 supply straps, whose abstract was compared pin by pin with the tables below.
 
-What release 1.5 changes for the chip
+What release 1.6 changes for the chip
 -------------------------------------
 
-Release 1.5 is laid out again, so you take a new netlist, GDS, abstract, timing models and SPEF,
+Release 1.6 is laid out again, so you take a new netlist, GDS, abstract, timing models and SPEF,
 and every mask changes. The outline, the pins, their layers and places, and the supply straps
-on M9 are those of releases 1.1 to 1.3. Against release 1.3, the last signed-off release, the
-ports behave as follows (each case is stated in the interface description):
+on M9 stay those of release 1.5. Against release 1.5 the ports behave as follows (each case is
+stated in the interface description):
+
+- A late section of a subframe, one that started before its strobe of symbol 13, is dropped with
+  SECT_ERROR also when the next subframe is not output, and also when it carries the tag of the
+  next subframe's first carrier-symbol (Section checks). The block learns from the strobes of
+  each subframe whether the timer sends the strobes of symbols 3 to 13, which the chip's timer
+  must do.
+- A carrier-symbol whose section had not begun when ``rst_fh_n`` was asserted goes on waiting,
+  and the section that the DU sends for it after the reset is output (Resets).
+- When the settings change between a DCI header and its payload, the next word is always taken as
+  that payload (Order and checks).
+- A subframe whose first strobe comes a few cycles after the last RE of the subframe before it,
+  or whose REG map is rebuilt behind a late output, is output within the strobe bound
+  (Acceptance, Configuration timing).
+- The extra beats of a long section add to the strobe spacing after its symbol (Radio timer).
+
+What release 1.5 changed for the chip
+-------------------------------------
+
+Release 1.5 was laid out again as well. The outline, the pins, their layers and places, and the
+supply straps on M9 are those of releases 1.1 to 1.3. Against release 1.3 the ports behave as
+follows (each case is stated in the interface description):
 
 - A section whose tag belongs to no carrier-symbol of its subframe, or to one that has passed,
   is dropped whole with SECT_ERROR, and the next section is examined (Section checks). Before,

@@ -136,6 +136,14 @@ signoff17          2         detail route  +25.8     0         +13.1      0    1
 signoff17          2         repair        +25.7     0         +22.7      0    14,792 cells
 signoff17          2         sign-off      +25.7     0         +10.8      0    PASS (crg_rel15), release 1.5
 signoff18          2         sign-off      +25.7     0         +10.8      0    PASS (crg_rel15), record compared
+u16a               2         scan          \-        \-        \-         \-   65,167 logic cells, 53.15%
+u16b               2         scan          \-        \-        \-         \-   65,449 logic cells, 53.25%
+signoff19          2         clock tree    +14.3     0         +10.0      \-   15,078 cells, release 1.6
+signoff19          2         global route  +10.2     0         +9.4       0    15,029 cells
+signoff19          2         detail route  -19.9     -19.9     +12.4      0    15,084 cells
+signoff19          2         repair        +10.8     0         +18.0      0    15,150 cells
+signoff19          2         sign-off      +10.8     0         +8.9       0    FAIL goals (setup aim), pairs at FF, see release-1.6.rst
+signoff20          2         global place  \-        \-        \-         \-   stopped, see release-1.6.rst
 =================  ========  ============  ========  ========  =========  ===  ====================
 
 The figure in parentheses is the global placer's overflow; from the global route on, the overflow

@@ -1,0 +1,215 @@
+Release 1.6
+===========
+
+Release 1.6 of ``crg`` mends six functional faults of release 1.5 and a seventh found while
+mending them, and lays the block out again with the project's flow. Its sources are those of
+release 1.5 with ``release/1.6/rtl.patch`` and ``release/1.6/tests.patch`` applied on top, which
+``make rel16_src`` does on a copy of the frozen RTL, bench, model, constraints and flow. The flow
+runs from a tree of links onto that copy (``make rel16_tree``), and ``signoff/crg_rel16.toml``
+signs the result off. This record covers the mends and their checks, the first mend of the map
+rebuild that was dropped for its area, the synthesis runs that judged the starting utilization,
+and the release run ``signoff19``.
+
+Faults and mends
+----------------
+
+Top-level simulations of release 1.5 at two and six carriers broke six rules of the interface
+description. The design review lists each case (G1 to G7) with its severity and the run that
+covers it. On the RTL of release 1.5 the bench of release 1.6 fails four of its twelve runs, each
+at the subframes of its new scenarios, and ``tests/six_carriers/run.sh`` fails its hand-over run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Cases
+     - What went wrong on release 1.5
+     - Mend
+   * - G1, G3
+     - a late section of n stayed at the head when n + 1 was not output, so every later subframe
+       carried the data of the one before; a late copy of n's first section was taken by n + 1
+     - a discard job drops a section marked by the strobe of symbol 13 whatever its tag, and a
+       match met before that strobe is held while the strobe is expected (``crg_window_read``)
+   * - G2
+     - ``rst_fh_n`` between subframes zero-filled the first carrier-symbol of n + 1
+     - only a job whose own section has begun is cut, and a waiting job keeps waiting
+       (``crg_window_read``)
+   * - G4, G7
+     - a replay took a DCI payload for a typed word, and a second replay lost a DESC_ERROR
+     - the replay owes the payload of a header that it did not store, and a word that it drops
+       counts as lost (``crg_desc_parser``)
+   * - G5
+     - a first strobe 1 to 4 cycles after the last RE of n muted n + 1
+     - n stays busy until the pre-run behind it has primed the output FIFO (``crg_strobe``,
+       ``crg_out_fifo``)
+   * - G6
+     - a REG map rebuilt behind a late output of n cost about 0.56 µs, and n + 1 was missed
+     - the build writes each row just behind n's last read of it, and the hand-over waits only
+       until the builds have started (``crg_scheduler``, ``crg_sequencer``, ``crg_map_builder``)
+
+Bench of release 1.6 on the RTL of release 1.5 (errors by subframe of the run's case):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Subframes with errors
+   * - ``+test=window +seed=4``
+     - FAIL, 22 errors
+     - 10, 12, 13 (G3, G1)
+   * - ``+test=reset_fh +case=reset_cuts +seed=6``
+     - FAIL, 31 errors, watchdog
+     - 35 to 37 (G1 input B, G2)
+   * - ``+test=descriptor_errors``
+     - FAIL, 9 errors
+     - 21 (G4), 24 (G7)
+   * - ``+test=stalls +seed=3``
+     - FAIL, 40 errors, stopped
+     - 20 to 22 (G5, G6)
+   * - six-carrier ``+test=handover``
+     - FAIL, 40 errors, stopped
+     - 9 to 11 (G5, G6)
+
+The first mend of G6 gave the block one REG map more than it has carriers, so that a build always
+went to a map that no subframe read. It passed every run, but each map holds 6,100 flops (100 rows
+of 61 bits), about 1,800 µm² of cells at two carriers, which would have taken the starting
+utilization from 53.11% to about 58%, far outside the specification's 53%. It was taken out
+again, and the build now chases the last reader of the old map. Builder and sequencer both run on
+clk_div4 and walk the 100 rows in order, the builder three times as fast, so the mend needs no
+crossing and adds six flops.
+
+The read side learns from each subframe whether the timer sends the strobes of symbols 3 to 13.
+A plain hold of every early match failed 11 of the 12 runs, because most runs of the bench send
+no strobes of symbols 3 to 13 and the hold then delayed every pre-run to the first strobe (first
+RE 24 cycles after it). Cases that need the strobe of symbol 13 therefore give the strobes of
+symbols 3 to 13 to every later subframe.
+
+The mends took out the case that the fault ``starved_kept`` of release 1.4 showed: no job is cut
+any more while it waits, so a starved count never reaches the next job, and that fault passed
+every run. The bench now also judges a job whose output had starved before ``rst_fh_n``. It
+waits through the reset and must give its section up no earlier than 43 cycles after the
+release. Subframe 17 of ``reset_cuts`` gave its section up 49 cycles after the release on
+release 1.6 and 17 cycles after it with ``starved_kept``.
+
+RTL checks
+----------
+
+On the copy of commit 95cb53b, the twelve runs, the 23 runs under ``[[extra_bench]]``, the four
+six-carrier runs, seeds 1 to 40 of the 13 runs of ``eco/1.4/sweep.sh`` (520 runs), C10, the
+four-state check, the TIMER subframe reads, lint and ``tests/unit/parser_replay/run.sh`` pass.
+Each of the 22 bench faults of ``crg_rel16.toml`` was applied to the copy and fails at least one
+of the twelve runs, and ``store_wait_missed`` still fails the six-carrier runs.
+
+Why a new layout
+----------------
+
+The mends change the logic of seven modules and the wiring of two more, add eight flops in synthesis (21,373
+against 21,365) and 323 logic cells (65,449 against 65,126). The spare groups hold no flops, and a
+routed repair on this block routes every net again (``runs/closure.rst``), so release 1.6 is laid
+out again with the project's flow, from the same outline, pins and supply grid. An ECO was not
+attempted.
+
+Synthesis through scan conversion from the tree judged the starting utilization before the
+release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Logic cells
+     - Starting utilization
+   * - ``r15b`` (release 1.5)
+     - release 1.5
+     - 65,126
+     - 53.11%
+   * - ``u16a``
+     - release 1.5 with the mends of G1 to G4 and G7
+     - 65,167
+     - 53.15%
+   * - ``u16b``
+     - release 1.6
+     - 65,449
+     - 53.25%
+
+Release run signoff19
+---------------------
+
+``signoff19`` is ``make signoff THREADS=12 SIGNOFF_RUN=signoff19 SIGNOFF_ARGS=--record`` of commit
+95cb53b from a clean clone (2 h 5 min). Synthesis gave 65,449 logic cells and 21,373 flops, as in
+``u16b``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Cell area (µm²)
+     - ``signoff17`` (release 1.5)
+   * - clock tree (SS)
+     - +14.3
+     - +10.0
+     - 15,078
+     - +9.9, +10.0, 14,726
+   * - global route (SS)
+     - +10.2
+     - +9.4
+     - 15,029
+     - +26.6, +10.1, 14,676
+   * - hold repair (FF)
+     - +114.2
+     - +7.5
+     - 15,084
+     - +171.7, +3.3, 14,735
+   * - detail route (SS), DRC 0
+     - −19.9
+     - +12.4
+     - 15,084
+     - +25.8, +13.1, 14,735
+   * - routed repair (SS)
+     - +28.3
+     - +12.4
+     - 15,098
+     - +34.5, +13.1, 14,744
+   * - routed repair (FF), DRC 0
+     - +178.9
+     - +8.9
+     - 15,150
+     - +179.9, +10.8, 14,792
+   * - final (SS)
+     - +10.8
+     - +18.0
+     - 15,150
+     - +25.7, +22.7, 14,792
+
+The sign-off ended **SIGNOFF FAIL** for ``crg_rel16`` on ``goals`` alone: setup +10.8 ps against
+the 25 ps aim (hold +8.9 ps at FF against 5 ps). Its other 28 checks passed, among them ``faults``
+(23 of 23), ``gatesim`` (24 of 24), ``mutants`` (the same two survivors as release 1.5), ``rtl``,
+``equiv``, ``crossings``, ``drc``, ``lvs``, ``ir`` and ``power`` (75.3 mW), and ``record`` wrote
+its figures, which are not committed. ``signoff19-signoff.txt`` holds the verdict lines. Of the
+own steps, the clock tree report failed at FF, and every other step passed (SLVT 11.6%, starting
+utilization 53.25%, idle power 9.7% at 1.543 against 15.879 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss
+     - Cause
+   * - setup +10.8 ps at SS (aim 25 ps), from ``u_clock_reset.phase[1]`` to ``addr_in[4]`` of the
+       quadruplet store's SRAM 5
+     - The slow session of the routed repair left this path at +36.5 ps, outside its 30 ps margin.
+       The second route, which routes every net again, made the INVx2 that drives ten SRAM address
+       pins 31.2 ps slower (155.1 to 186.3 ps) on a load of the same size (11.3 against 11.4 fF),
+       so its new route is the more resistive
+   * - launch/capture pair 41.8 ps at FF (limit 40 ps), from ``u_clock_reset.u_reset_core.reset``
+       (clk_core) to ``u_mapper.u_sequencer.f2_map[35]`` (clk_div4); clk_core to clk_div2 40.3 ps
+     - The routed trim holds every pair within 34 ps at SS, where this pair ended at 31.4 ps. It
+       spreads 10.4 ps further at FF, which the trim does not see
+
+``release/1.6/flow.patch`` answers both in the copy of the flow of release 1.6: the slow session
+repairs setup with a 50 ps margin, and the trim holds the pairs within 24 ps at SS. Run
+``signoff20``, ``make signoff`` of commit 7c31197 with the first change alone, was stopped at
+global placement once the pair miss was read, because its clock tree would have been that of
+``signoff19``.

@@ -86,26 +86,27 @@ Verilator 5, Icarus Verilog and Python 3.11. Nothing is fetched at build time.
 
 ## Use
 
-Release 1.5 is built from a patched copy of the frozen sources. `make rel15_src` writes the copy
-and `make rel15_tree` links a project tree onto it, and the flow and the project's checks of
-release 1.5 run from that tree (`make -C build/rel15/tree <target> RUN=<run>`), whose run folders
-are those of `build/flow`. A target run from the project root works on the frozen RTL and
-constraints of release 1.2.
+Release 1.6 is built from a patched copy of the frozen sources. `make rel16_src` writes the copy
+and `make rel16_tree` links a project tree onto it, and the flow and the project's checks of
+release 1.6 run from that tree (`make -C build/rel16/tree <target> RUN=<run>`), whose run folders
+are those of `build/flow`. The `rel15_*` targets build release 1.5 in the same way from
+`build/rel15`. A target run from the project root works on the frozen RTL and constraints of
+release 1.2.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: the copy and tree of release 1.5, lint of its RTL, C10, the TIMER subframe reads and the six-carrier runs in the tree, `signoff run --only lock,design,bench,coverage,mutants` with `signoff/crg_rel15.toml`, the flow through scan stitching from the tree into `build/flow/main`, `signoff run --early` on the stitched database, and the floorplan and scan chain check |
-| `make rel15_src`, `make rel15_tree` | the copy of release 1.5 in `build/rel15/src` (the frozen RTL, bench, model, constraints and flow with the patches of releases 1.3, 1.4 and 1.5 in turn, and the cases written by the patched model), and the tree of links onto it in `build/rel15/tree` |
-| `make rel15_place`, `make rel15_route` | the flow of release 1.5 from the tree, to `7_detail_place.odb` or to `final.odb` and `final.gds` in `build/flow/<REL15_RUN>` (default `rel15`) |
-| `make rel15_views` | the hand-off views of `build/flow/<REL15_RUN>` written and read back in the tree (`make views views_check` there, with the run's `final.odb` and `final.gds` marked up to date) |
-| `make rel15_sweep` | seeds 1 to 40 of every seeded bench run on release 1.5 (`eco/1.4/sweep.sh` on the copy) |
-| `make rel15_carriers` | the six-carrier runs in the tree (`tests/six_carriers/run.sh`) |
-| `make signoff` | builds release 1.5 from a clean checkout into `build/flow/signoff` (`SIGNOFF_RUN=name` picks another folder), signs it off with `signoff/crg_rel15.toml` against `runs/signoff.csv` (`SIGNOFF_ARGS=--record` writes the run's figures there instead, for a layout not recorded yet), and runs every own script below in the tree beside the sign-off; fails at the end if any step failed. The sign-off peaks at about 17 GB |
+| `make ci` | the test command that `.ci/run` calls: the copy and tree of release 1.6, lint of its RTL, C10, the TIMER subframe reads, the six-carrier runs and the parser replay unit test in the tree, `signoff run --only lock,design,bench,coverage,mutants` with `signoff/crg_rel16.toml`, the flow through scan stitching from the tree into `build/flow/main`, `signoff run --early` on the stitched database, and the floorplan and scan chain check |
+| `make rel16_src`, `make rel16_tree` | the copy of release 1.6 in `build/rel16/src` (the frozen RTL, bench, model, constraints and flow with the patches of releases 1.3 to 1.6 in turn, and the cases written by the patched model), and the tree of links onto it in `build/rel16/tree` |
+| `make rel16_place`, `make rel16_route` | the flow of release 1.6 from the tree, to `7_detail_place.odb` or to `final.odb` and `final.gds` in `build/flow/<REL16_RUN>` (default `rel16`) |
+| `make rel16_views` | the hand-off views of `build/flow/<REL16_RUN>` written and read back in the tree (`make views views_check` there, with the run's `final.odb` and `final.gds` marked up to date) |
+| `make rel16_sweep` | seeds 1 to 40 of every seeded bench run on release 1.6 (`eco/1.4/sweep.sh` on the copy) |
+| `make rel16_carriers` | the six-carrier runs in the tree (`tests/six_carriers/run.sh`) |
+| `make signoff` | builds release 1.6 from a clean checkout into `build/flow/signoff` (`SIGNOFF_RUN=name` picks another folder), signs it off with `signoff/crg_rel16.toml` against `runs/signoff.csv` (`SIGNOFF_ARGS=--record` writes the run's figures there instead, for a layout not recorded yet), and runs every own script below in the tree beside the sign-off; fails at the end if any step failed. The sign-off peaks at about 17 GB |
 | `make vectors` | runs the model's self-test and regenerates `tests/cases/` (frozen model) |
 | `make place`, `make route` | the flow, to `7_detail_place.odb` or to `final.odb` and `final.gds` (`RUN=name` picks the folder) |
 | `make picture` | draws `runs/placement.png` from the placed database |
 | `make floorplan_picture` | draws `runs/floorplan.png` (SRAMs, standard cells by unit, upper clock tree levels, pins) from `FLOORPLAN_ODB` (default: the routed database) |
-| `make c10` | design review case C10: in every bench run of the sign-off, no clk_div2 or clk_div4 transfer into a clk_core gated register arrives while the clk_core gate is closed (`tests/c10/run.sh --broken` shows it failing); its list of crossing registers is that of release 1.5, so run it in the tree |
+| `make c10` | design review case C10: in every bench run of the sign-off, no clk_div2 or clk_div4 transfer into a clk_core gated register arrives while the clk_core gate is closed (`tests/c10/run.sh --broken` shows it failing); its list of crossing registers is that of releases 1.5 and 1.6, so run it in the tree |
 | `make lint` | Verilator lint of the RTL with every warning on |
 | `make scan_shift` | scan shift simulation through every chain of the netlist of `SCAN_ODB` (default: the stitched database) |
 | `make eco` | the flow's repair on the routed block, up to `10_2_eco.odb` |
@@ -117,13 +118,14 @@ constraints of release 1.2.
 | `make pictures` | `runs/layout.png` and `runs/congestion.png` from the routed database |
 | `tests/four_state/run.sh` | four-state Icarus simulation: no control output unknown after reset |
 | `tests/subframe/run.sh` | TIMER reads across subframe changes with mixed synchronizer samples (Icarus) |
+| `tests/unit/parser_replay/run.sh` | the parser's replays at two and six carriers: a DCI header dropped before or during a replay, a header at word 128, two replays and `rst_fh_n` in a replay (from the tree of release 1.6) |
 | `tests/six_carriers/run.sh` | the bench at six carriers: workload, hand-over, descriptor errors and configuration resets (from the tree) |
 | `tests/unit/*/run.sh` | unit benches of each unit |
 
 The ECOs of releases 1.3 and 1.4 (`eco/`, `eco/1.4/`) are not part of this build. Their scripts
 run at commit 4c35d90, where `make signoff` rebuilds release 1.2, applies both ECOs and signs
 off all three, and `make eco_layout`, `make eco2_layout` and the other `eco` targets exist.
-Release 1.5 takes only their patches.
+Releases 1.5 and 1.6 take only their patches.
 
 `build/` holds every result and is not committed.
 
@@ -151,13 +153,13 @@ when it cannot run.
 | `scripts/slvt_share.tcl` | SLVT at most 28% of cells | `final.odb` |
 | `scripts/utilization_outline.tcl` | starting utilization 53%, 1.6:1 outline | `2_floorplan.odb`, `3_scan.odb` |
 | `scripts/idle_power.sh` | idle standard-cell power at most 15% of full load | `final.odb` and the workload run |
-| `eco/1.4/sweep.sh` on the copy (`make rel15_sweep`) | every seeded bench run of release 1.5 passes with seeds 1 to 40 | release 1.5's RTL and bench, in Verilator |
-| `tests/six_carriers/run.sh` (`make rel15_carriers`) | the workload, the hand-over, the descriptor errors and the configuration resets pass at six carriers | release 1.5's RTL and bench with `NUM_CARRIERS` 6, in Verilator |
+| `eco/1.4/sweep.sh` on the copy (`make rel16_sweep`) | every seeded bench run of release 1.6 passes with seeds 1 to 40 | release 1.6's RTL and bench, in Verilator |
+| `tests/six_carriers/run.sh` (`make rel16_carriers`) | the workload, the hand-over, the descriptor errors and the configuration resets pass at six carriers | release 1.6's RTL and bench with `NUM_CARRIERS` 6, in Verilator |
 
-In `make signoff` every script above runs in the tree of release 1.5, on its routed database and
-on its patched RTL, bench and cases. `tests/six_carriers/run.sh` fails on the RTL of release 1.4
-(a subframe output 2,134 cycles after its strobe, and a subframe lost after a stall over the
-boundary), and the sign-off's fault `store_wait_missed` makes it fail on release 1.5.
+In `make signoff` every script above runs in the tree of release 1.6, on its routed database and
+on its patched RTL, bench and cases, and so does the parser replay unit test.
+`tests/six_carriers/run.sh` fails on the RTL of release 1.5 (its hand-over case) and of release
+1.4, and the sign-off's fault `store_wait_missed` makes it fail on release 1.6.
 
 The SLVT share counts every standard cell that has a function, and leaves out taps, fill and
 decap. Every script counts the spare cells as it counts other cells, and prints their number. Idle power is measured on the netlist of the database: the cells are modelled from their
@@ -168,45 +170,44 @@ are not counted.
 
 ## Known weaknesses
 
-- Release 1.5 is laid out again, so none of its cells or wires are those of release 1.3. Its RTL
-  is the frozen RTL in `rtl/` with the patches of releases 1.3, 1.4 and 1.5, and its constraints
-  are the frozen ones with `release/1.5/constraints.patch`, and its flow is the frozen `flow/`
-  with `release/1.5/flow.patch`. The frozen RTL in `rtl/` still has every fault that those
-  patches mend, and a flow run from the project root still picks the port budgets' registers
-  before any parasitics are set.
+- Release 1.6 is laid out again, so none of its cells or wires are those of release 1.5. Its RTL
+  is the frozen RTL in `rtl/` with the patches of releases 1.3 to 1.6, its constraints are the
+  frozen ones with `release/1.5/constraints.patch`, and its flow is the frozen `flow/` with
+  `release/1.5/flow.patch`. The frozen RTL in `rtl/` still has every fault that those patches
+  mend, and a flow run from the project root still picks the port budgets' registers before any
+  parasitics are set.
 - At six carriers a subframe that is not output queues 18 discard jobs, and each job whose section
   never comes waits up to one strobe of its own, so jobs still queued at the next subframe drop its
-  sections (design review W1). It is not mended in release 1.5. The six-carrier runs leave the
+  sections (design review W1). It is not mended in release 1.6. The six-carrier runs leave the
   workload's coding-time trials out for this reason.
-- A subframe whose REG map is rebuilt at its boundary is missed (MISSED_SUBFRAME) when an
-  `out_tready` stall keeps the last RE of the previous subframe until less than about 0.57 µs
-  before its first strobe, because the last carrier's map is rebuilt only after its last symbol 2
-  group (design review V2; measured at two carriers in directed simulation only). The interface
-  description states the outcome. It is not mended in release 1.5.
-- A replay of a set under new settings that meets a DCI header dropped by a form check judges the
-  header's payload as a typed word, so a payload whose top bits read as a header opens a new set
-  (design review A3, found by reading the RTL; no run reaches it).
 - While the parser replays a set after a boundary that changed enable, Ng or duration, it takes
   no word for up to 0.68 µs, and `desc_tready` falls once the descriptor FIFO is full. Words after
   the 128th of a set are judged against the settings at their arrival and are not replayed. A set
   cut by `rst_fh_n` is reported only when a word of it is in the parser or at the FIFO output; a
   word that was pushed within about three clk_core cycles of the reset while the parser was idle
   is not.
-- A late section with the tag of the next subframe's first carrier-symbol is used for that
-  carrier-symbol when the read side reaches it before the strobe of symbol 13. Without the strobes
-  of symbols 3 to 13, which the interface description requires, a late section is still taken by
-  the next subframe. The marks of the strobe of symbol 13 can count a section whose first beat is
-  taken less than about two clk_core cycles before the edge that samples the strobe as one of the
-  next subframe.
+- The read side holds a section that matches the next subframe's first carrier-symbol before the
+  strobe of symbol 13 only while it expects that strobe, which it learns from the strobes of the
+  subframe before. After `rst_core_n`, until the first strobe of symbol 3, a late section with
+  that tag is still taken for it. A timer that stops sending the strobes of symbols 3 to 13 delays
+  the first RE of the second subframe without them to 22 to 25 cycles after its strobe, once
+  (design review G3). Without those strobes, which the interface description requires, a late
+  section is still taken by the next subframe. The marks of the strobe of symbol 13 can count a
+  section whose first beat is taken less than about two clk_core cycles before the edge that
+  samples the strobe as one of the next subframe.
 - A muted subframe runs its jobs as usual, so a bad section in it sets SECT_ERROR, which a subframe
   that is not output at all would not.
 - The AHB slave's address and transfer-kind registers have no reset and load on every transfer,
   including one presented while `hresetn` is low. They have no effect unless `taken` is set.
   `taken` is an unsynchronized endpoint of the raw `hresetn`, with about 1.8 ns to resolve, and the
   1 ns window on the raw path is held by `set_max_delay` and `set_min_delay` in the constraints.
-- The bench takes twelve runs at most, so the scenarios of release 1.5 share the cases of
-  existing runs, and an early failure in a run can hide a later one. Each scenario was also played
-  alone on the RTL of release 1.4, where each failed. The other failing seeds and cases of releases
+- The bench takes twelve runs at most, so the scenarios of releases 1.5 and 1.6 share the cases
+  of existing runs, and an early failure in a run can hide a later one. Each scenario of release
+  1.5 was also played alone on the RTL of release 1.4, where each failed. On the RTL of release 1.5
+  the runs of release 1.6 fail at the subframes of each new scenario, and the scenarios of the
+  window read side and the hand-over were also played alone there, where each failed except the
+  `stalls` step with a gap of 4 cycles and no map rebuilt, which release 1.5 outputs in the clock
+  phase of that run. The steps at 1 and 2 cycles catch that fault. The other failing seeds and cases of releases
   1.3 and 1.4 run under `[[extra_bench]]` (coverage and mutants) and in the sweep, not in the
   sign-off's bench and gate simulation.
 - The bench accepts a few STATUS bits either way and prints `not decided` for them: with
@@ -217,9 +218,6 @@ are not counted.
   hand-made mutants of release 1.4's logic survive it: `starved_cycles` cleared to 1 or 16, which
   the ports cannot show, and the give-up compare at 30 or 27, which moves a give-up inside the
   window that the bench allows.
-- A job cut by `rst_fh_n` while it waited for its section's start entry is zero-filled, and the
-  section that the DU then sends for it is dropped as older, or as a late section when the job was
-  the last of its subframe (design review R12).
 - The block needs the strobes of symbols 3 to 13, which the interface description requires: they
   end the wait for a cleared symbol 2 section (R103) and separate the late sections of a subframe
   from those of the next.
