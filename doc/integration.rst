@@ -7,20 +7,22 @@ its supply mesh on M8 and M9. It takes three clocks at its ports (``clk_core``, 
 connect, power and time the block in the chip. The ports, registers and port behaviour are
 specified in the interface description, and the design in the specification.
 
-Every figure below names the run that made it. Release 1.5 is laid out anew from its sources,
-and its database is that of run ``signoff17``, its release run (``make signoff`` from a clean
-clone, run record Release 1.5). The views quoted were built from that database, as the run
-record Hand-off views describes. A figure that names run ``signoff6`` or ``signoff12`` is of
-release 1.1 or 1.2, and is quoted where release 1.5 keeps it: the pins, the outline and the
-supply straps, whose abstract was compared pin by pin with the tables below.
+Every figure below names the run that made it. Release 1.6 is laid out anew from its sources,
+and its database is that of run ``signoff21``, its release run (``make signoff`` from a clean
+clone, run record Release 1.6). The views quoted were built from that database, as the run
+record Hand-off views describes. Its abstract is byte for byte that of release 1.5 (run
+``signoff17``). A figure that names run ``signoff6`` or ``signoff12`` is of release 1.1 or 1.2,
+and is quoted where release 1.6 keeps it: the pins, the outline and the supply straps, whose
+abstract was compared pin by pin with the tables below.
 
 What release 1.6 changes for the chip
 -------------------------------------
 
-Release 1.6 is laid out again, so you take a new netlist, GDS, abstract, timing models and SPEF,
-and every mask changes. The outline, the pins, their layers and places, and the supply straps
-on M9 stay those of release 1.5. Against release 1.5 the ports behave as follows (each case is
-stated in the interface description):
+Release 1.6 is laid out again, so you take a new netlist, GDS, timing models and SPEF, and every
+mask changes. The abstract is byte for byte that of release 1.5: the outline, the pins, their
+layers and places, and the supply straps on M9 stay. Scan chains 19 and 20 swap their functional
+clocks (see Test). Against release 1.5 the ports behave as follows (each case is stated in the
+interface description):
 
 - A late section of a subframe, one that started before its strobe of symbol 13, is dropped with
   SECT_ERROR also when the next subframe is not output, and also when it carries the tag of the
@@ -240,7 +242,7 @@ The timing models give each port clock a clock tree path, the least and the larg
 its rising edge at the block's registers, from the port with an ideal edge. Your tree builder
 reads these to balance the block against your registers.
 
-.. list-table:: Clock tree paths in the timing models, rising edge, run ``signoff17`` (ps)
+.. list-table:: Clock tree paths in the timing models, rising edge, run ``signoff21`` (ps)
    :header-rows: 1
 
    * - Clock
@@ -251,26 +253,26 @@ reads these to balance the block against your registers.
      - FF min
      - FF max
    * - ``clk_core``
-     - 232.2
-     - 284.4
-     - 183.8
-     - 224.1
-     - 158.7
-     - 193.4
+     - 245.2
+     - 301.4
+     - 185.8
+     - 238.9
+     - 152.7
+     - 206.1
    * - ``clk_fh``
-     - 148.0
-     - 190.0
-     - 121.0
-     - 157.8
-     - 106.4
-     - 141.1
+     - 173.4
+     - 212.6
+     - 136.5
+     - 176.6
+     - 115.2
+     - 159.4
    * - ``hclk``
-     - 54.0
-     - 81.1
+     - 54.1
+     - 80.6
      - 43.0
-     - 63.6
-     - 37.4
-     - 54.5
+     - 62.9
+     - 37.2
+     - 53.8
 
 The project's clock tree report (``scripts/clock_tree_report.tcl``) measures every clock at its
 registers, the divided ones included. The flow runs it at SS and FF, and the TT column comes from
@@ -278,7 +280,7 @@ the same script on the same database. It counts from the port with the SDC's ``B
 driver and takes the late arrival with the 5% OCV derate, so its figures are higher than the
 models'.
 
-.. list-table:: Late insertion from the clock tree report, run ``signoff17`` (ps)
+.. list-table:: Late insertion from the clock tree report, run ``signoff21`` (ps)
    :header-rows: 1
 
    * - Clock
@@ -286,29 +288,29 @@ models'.
      - TT
      - FF
    * - ``clk_core``
-     - 280.7 to 322.0
-     - 217.1 to 249.0
-     - 184.0 to 212.2
+     - 292.6 to 337.6
+     - 217.3 to 263.2
+     - 176.3 to 224.8
    * - ``clk_div2``
-     - 285.6 to 332.0
-     - 222.2 to 258.9
-     - 189.4 to 220.9
+     - 296.2 to 328.2
+     - 232.3 to 256.2
+     - 199.9 to 219.3
    * - ``clk_div4``
-     - 287.5 to 336.0
-     - 222.7 to 260.5
-     - 189.8 to 222.2
+     - 298.0 to 355.0
+     - 234.1 to 278.9
+     - 200.0 to 240.5
    * - ``clk_fh``
-     - 197.6 to 233.6
-     - 151.8 to 184.6
-     - 128.8 to 160.4
+     - 225.1 to 256.6
+     - 167.7 to 203.4
+     - 137.7 to 178.8
    * - ``hclk``
-     - 75.5 to 100.4
-     - 57.1 to 76.2
-     - 47.7 to 63.8
+     - 74.3 to 98.7
+     - 56.3 to 74.8
+     - 47.2 to 62.7
 
-At SS, ``clk_core`` arrives within the specification's 350 ps insertion limit (322.0 ps), and the
-divided clocks within their 420 ps (336.0 ps). Skew within each clock is at most 48.5 ps at SS
-(``clk_div4``), 37.8 ps at TT and 32.4 ps at FF, against the specification's 80 ps.
+At SS, ``clk_core`` arrives within the specification's 350 ps insertion limit (337.6 ps), and the
+divided clocks within their 420 ps (355.0 ps). Skew within each clock is at most 57.1 ps at SS
+(``clk_div4``), 45.9 ps at TT and 48.4 ps at FF, against the specification's 80 ps.
 
 
 Port budgets
@@ -442,7 +444,7 @@ Test
 
 For scan you hold ``test_mode`` and ``scan_en`` at 1 and drive all three clock ports with the
 100 MHz shift clock. ``test_mode`` bypasses the dividers, so every core-family chain shifts on
-``clk_core``. The 32 chains of run ``signoff17`` (its scan stitching report) are:
+``clk_core``. The 32 chains of run ``signoff21`` (its scan stitching report) are:
 
 .. list-table::
    :header-rows: 1
@@ -456,17 +458,17 @@ For scan you hold ``test_mode`` and ``scan_en`` at 1 and drive all three clock p
      - clk_div2
      - ``clk_core``
      - 3
-     - 719
-   * - 0, 1, 3 to 5, 7 to 15, 17 to 19
+     - 719 or 720
+   * - 0, 1, 3 to 5, 7 to 15, 17, 18, 20
      - clk_div4
      - ``clk_core``
      - 17
      - 717 or 718
-   * - 20 to 28
+   * - 19, 21 to 28
      - clk_core
      - ``clk_core``
      - 9
-     - 657 or 658
+     - 658 or 659
    * - 29, 30
      - clk_fh
      - ``clk_fh``
@@ -478,16 +480,18 @@ For scan you hold ``test_mode`` and ``scan_en`` at 1 and drive all three clock p
      - 1
      - 169
 
-Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold 21,353 flops, every register
-but the first two flops of each reset synchronizer (12 flops). A load takes 719 shift cycles,
-7.19 µs at 100 MHz. The scan flops drive their inverted output, so a chain of odd length returns
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold 21,361 flops, every register
+but the first two flops of each reset synchronizer (12 flops). A load takes 720 shift cycles,
+7.20 µs at 100 MHz. Against release 1.5, chains 19 and 20 have swapped their functional clocks,
+and the longest chain has one flop more, so the chip's test program must take the chain list of
+this release. The scan flops drive their inverted output, so a chain of odd length returns
 its pattern inverted. Hold the resets inactive while the chains shift.
 
 
 Power
 -----
 
-.. list-table:: Supply pins, run ``signoff17``
+.. list-table:: Supply pins, run ``signoff21``
    :header-rows: 1
 
    * - Pin
@@ -505,9 +509,9 @@ with M5 and M7 straps over each SRAM. What is left to you is the supply of the M
 above (V9 and the Pad layer, or your bumps) along their length.
 
 The block's own static IR drop at TT, with the M9 straps held at the supply along their whole
-length and each SRAM counted at 1.5 mW, is 6.66 mV (0.95%) on VDD and 7.55 mV (1.08%) on VSS
-(run ``signoff17``, sign-off). Your drop up to the straps adds to it. If the chip holds 3% per
-rail from its bumps to the cells, 2.05% on VDD and 1.92% on VSS remain for your grid.
+length and each SRAM counted at 1.5 mW, is 7.83 mV (1.12%) on VDD and 7.83 mV (1.12%) on VSS
+(run ``signoff21``, sign-off). Your drop up to the straps adds to it. If the chip holds 3% per
+rail from its bumps to the cells, 1.88% on each rail remains for your grid.
 
 
 Spare cells for metal-only ECOs
@@ -515,8 +519,8 @@ Spare cells for metal-only ECOs
 
 The flow places 50 groups of spare cells right after global placement, so that a logic fix can be
 made in the metal and via masks alone. Release 1.2 (run ``signoff12``) is the first release that
-holds them, and release 1.1 holds none. Release 1.5 is laid out anew, so all 50 groups of run
-``signoff17`` are whole. Each group holds two INVx2, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x2
+holds them, and release 1.1 holds none. Release 1.6 is laid out anew, so all 50 groups of run
+``signoff21`` are whole. Each group holds two INVx2, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x2
 and a BUFx2 in RVT, an SDFHx1 scan flop and a TIELOx1 in LVT. The groups stand on a grid of 5
 columns and 10 rows over the core, moved off the SRAMs and their halos. In run ``spares`` the
 farthest point of the standard-cell area, sampled every 2 µm on every fourth row, was 28.1 µm
@@ -609,16 +613,18 @@ The models write VDD and VSS as plain inputs. Leave them unconnected in your sig
 models cover the ``func`` mode only, so time the ``shift`` mode flat with ``crg.v``, the SPEF and
 ``crg_shift.sdc``.
 
-To rebuild the database of release 1.5 from the repository, run ``make rel15_route
-REL15_RUN=<run> THREADS=12`` (the patched copy and its tree, then synthesis to ``final.odb`` and
-``final.gds``; 1 h 18 min at twelve threads in run ``signoff17``), then ``make rel15_views
-REL15_RUN=<run> THREADS=1``, which took about 3 min for run ``signoff17`` with up to three sessions
-at a time and one thread each. It marks the run's ``final.odb`` and ``final.gds`` up to date under
-the tree's real path, so it writes the views of an existing run folder without remaking its
-stages. Run ``signoff18`` rebuilt the database of ``signoff17`` at the same twelve threads, with a
-``final.def`` byte for byte the same.
+To rebuild the database of release 1.6 from the repository, run ``make rel16_route
+REL16_RUN=<run> THREADS=12`` (the patched copy and its tree, then synthesis to ``final.odb`` and
+``final.gds``; 1 h 23 min at twelve threads in run ``signoff21``, beside another run for its first
+half hour), then ``make rel16_views REL16_RUN=<run> THREADS=1``, which took about 3 min for run
+``signoff21`` with up to three sessions at a time and one thread each. It marks the run's
+``final.odb`` and ``final.gds`` up to date under the tree's real path, so it writes the views of
+an existing run folder without remaking its stages. The flow repeats a run exactly at a fixed
+thread count: ``signoff21`` and ``signoff19`` gave the same run table up to the routed repair,
+where their flows differ.
 
-Release 1.5 is rebuilt and signed off by ``make signoff`` (run ``signoff17``, twelve threads). The
-views of release 1.3, an ECO on the database of release 1.2, come from commit 4c35d90, where
-``make signoff`` writes the ECO's database to ``build/flow/<run>-eco`` and ``make views
-RUN=<run>-eco`` builds them.
+Release 1.6 is rebuilt and signed off by ``make signoff`` (run ``signoff21``, twelve threads).
+Release 1.5 is rebuilt in the same way with the ``rel15_*`` targets (run ``signoff17``). The views
+of release 1.3, an ECO on the database of release 1.2, come from commit 4c35d90, where ``make
+signoff`` writes the ECO's database to ``build/flow/<run>-eco`` and ``make views RUN=<run>-eco``
+builds them.

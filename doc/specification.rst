@@ -1525,7 +1525,7 @@ closes a case that the plan left open.
        2 and 3, which equal their class bits.
      - The mends of release 1.5 raised the starting utilization in the frozen
        outline to 53.74%. The 400 flops of two carriers bring it back to
-       53.11%.
+       53.11%, and to 53.25% with the mends of release 1.6.
    * - A descriptor set carries its subframe number, and a subframe counter
        set through TIMER decides acceptance.
      - Without it a late set for subframe n cannot be told from an early set

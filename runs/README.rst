@@ -144,6 +144,10 @@ signoff19          2         detail route  -19.9     -19.9     +12.4      0    1
 signoff19          2         repair        +10.8     0         +18.0      0    15,150 cells
 signoff19          2         sign-off      +10.8     0         +8.9       0    FAIL goals (setup aim), pairs at FF, see release-1.6.rst
 signoff20          2         global place  \-        \-        \-         \-   stopped, see release-1.6.rst
+signoff21          2         clock tree    +14.3     0         +10.0      \-   15,078 cells, flow patched again
+signoff21          2         detail route  -19.9     -19.9     +12.4      0    15,084 cells
+signoff21          2         repair        +48.4     0         +17.7      0    15,151 cells
+signoff21          2         sign-off      +48.4     0         +8.8       0    PASS (crg_rel16), release 1.6
 =================  ========  ============  ========  ========  =========  ===  ====================
 
 The figure in parentheses is the global placer's overflow; from the global route on, the overflow
@@ -262,3 +266,12 @@ Records
   ``signoff18-signoff.txt`` hold their verdict lines,
   ``signoff17-worst-paths.txt`` its worst paths, and ``signoff.csv`` its ``crg_rel15`` figures
   (``--record``); ``layout.png``, ``congestion.png`` and ``floorplan.png`` are drawn from it.
+- ``release-1.6.rst``: release 1.6 (the mends of seven functional faults of release 1.5, laid
+  out again): the cases and their runs on release 1.5, the dropped first mend of the map rebuild,
+  runs ``u16a`` and ``u16b`` through scan conversion for the starting utilization, run
+  ``signoff19``, ``make signoff`` of release 1.6, which failed the setup aim and a launch/capture
+  pair at FF, run ``signoff20``, stopped, and run ``signoff21``, ``make signoff`` with the flow
+  change that answers both, which ended SIGNOFF PASS with every own script passing.
+  ``signoff19-signoff.txt`` and ``signoff21-signoff.txt`` hold their verdict lines,
+  ``signoff.csv`` the ``crg_rel16`` figures of ``signoff21`` (``--record``), and ``layout.png``,
+  ``congestion.png`` and ``floorplan.png`` are drawn from ``signoff21``.

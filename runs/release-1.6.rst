@@ -104,11 +104,12 @@ of the twelve runs, and ``store_wait_missed`` still fails the six-carrier runs.
 Why a new layout
 ----------------
 
-The mends change the logic of seven modules and the wiring of two more, add eight flops in synthesis (21,373
-against 21,365) and 323 logic cells (65,449 against 65,126). The spare groups hold no flops, and a
-routed repair on this block routes every net again (``runs/closure.rst``), so release 1.6 is laid
-out again with the project's flow, from the same outline, pins and supply grid. An ECO was not
-attempted.
+The mends change the logic of seven modules and the wiring of two more, and add eight flops (21,373
+against 21,365) and 323 logic cells (65,449 against 65,126) in synthesis. The 50 spare groups hold
+600 cells, but the changes lie in the parser, the scheduler and five modules of the mapper across
+the core, and a repair on this routed block routes every net again anyway (``runs/closure.rst``).
+Release 1.6 is therefore laid out again with the project's flow, from the same outline, pins and
+supply grid. An ECO was not attempted.
 
 Synthesis through scan conversion from the tree judged the starting utilization before the
 release run:
@@ -213,3 +214,120 @@ repairs setup with a 50 ps margin, and the trim holds the pairs within 24 ps at 
 ``signoff20``, ``make signoff`` of commit 7c31197 with the first change alone, was stopped at
 global placement once the pair miss was read, because its clock tree would have been that of
 ``signoff19``.
+
+Release run signoff21
+---------------------
+
+``signoff21`` is ``make signoff THREADS=12 SIGNOFF_RUN=signoff21 SIGNOFF_ARGS=--record`` of commit
+9de82d5 from a clean clone (2 h 9 min, its first half hour beside the sign-off of ``signoff19``).
+Up to the routed repair its run table equals that of ``signoff19`` line by line. The trim swapped
+257 balance cells to hold every pair within 24 ps at SS (249 in its first round, from a worst pair
+of 67.1 ps), and the slow session then repaired setup to +49.9 ps with 99 cells added and 59
+resized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Cell area (µm²)
+     - ``signoff19``
+   * - detail route (SS), DRC 0
+     - −19.9
+     - +12.4
+     - 15,084
+     - the same
+   * - routed repair (SS)
+     - +49.9
+     - +12.4
+     - 15,099
+     - +28.3, +12.4, 15,098
+   * - routed repair (FF), DRC 0
+     - +186.3
+     - +8.8
+     - 15,151
+     - +178.9, +8.9, 15,150
+   * - final (SS)
+     - +48.4
+     - +17.7
+     - 15,151
+     - +10.8, +18.0, 15,150
+
+The sign-off ended **SIGNOFF PASS** for ``crg_rel16``: 29 checks passed, and ``frozen``,
+``antenna``, ``rebuilt``, ``levels`` and ``record`` had nothing to judge (``record`` wrote the
+run's 20 figures to ``runs/signoff.csv``, which this record commits, and compared none).
+``faults`` passed 23 of 23, ``gatesim`` 24 of 24, ``mutants`` 93.3% of all drawn mutants and 100%
+of the control mutants (the two survivors of release 1.5), and ``goals`` 6 of 6. Its verdict lines
+are in ``signoff21-signoff.txt``. ``make signoff`` ended PASS with every own step passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff21``
+     - ``signoff17`` (release 1.5)
+   * - setup, func, SS / TT / FF
+     - +48.4 / +139.5 / +186.3 ps
+     - +25.7 / +131.0 / +179.9 ps
+   * - hold, func, SS / TT / FF
+     - +17.7 / +16.5 / +8.8 ps
+     - +22.7 / +18.2 / +10.8 ps
+   * - setup, shift, SS
+     - +5.90 ns
+     - +5.68 ns
+   * - worst setup path
+     - ``u_mapper.u_window_read.job_tag[3]`` to ``u_window.u_fetch.boundary_bin[3]``
+     - ``u_clock_reset.u_reset_core.reset`` into a clk_div4 gate enable
+   * - worst hold path
+     - ``sect_tdata[54]`` into ``u_window.u_write.data_write[54]``, FF
+     - ``sect_tdata[78]`` into ``u_window.u_write.data_write[78]``, FF
+   * - signal slew, SS / TT / FF
+     - 300.7 / 263.6 / 257.9 ps, no pin over 320 ps
+     - 287.9 / 262.4 / 267.8 ps
+   * - clock pin slew, TT
+     - 48.0 ps (limit 60 ps)
+     - 58.7 ps
+   * - static IR drop
+     - 1.12% VDD (7.83 mV), 1.12% VSS (7.83 mV)
+     - 0.95% VDD, 1.08% VSS
+   * - power at full load (TT)
+     - 75.3 mW, of which SRAMs 59.4 mW and clock 10.03 mW
+     - 74.1 mW, of which clock 8.94 mW
+   * - cell area, wire
+     - 15,171 µm², 929 mm
+     - 14,812 µm², 884 mm
+
+The project's own checks, run by the steps of the same ``make signoff`` in the tree, all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift, floorplan and scan chain check
+     - PASS, 21,361 scan flops on 32 chains
+   * - clock tree report
+     - PASS. Skew at SS 45.0 (clk_core), 32.0 (clk_div2), 57.1 (clk_div4), 31.5 (clk_fh),
+       24.3 ps (hclk); insertion 337.6, 328.2 and 355.0 ps; worst pair 23.9 ps at SS, 37.9 ps
+       at FF
+   * - SLVT share
+     - PASS, 11.7% (9,808 of 83,942)
+   * - outline
+     - PASS, starting utilization 53.25% (12,733.6 µm² of cells and 6,621.1 µm² of SRAMs),
+       outline 1.6001
+   * - four-state, TIMER subframe reads, C10, parser replays
+     - PASS
+   * - idle power
+     - PASS, 9.7% (1.544 against 15.887 mW)
+   * - seed sweep, six-carrier runs
+     - PASS
+
+The trim held the pair that failed ``signoff19`` at FF to 37.9 ps there, 2.1 ps inside the limit.
+The clock power at full load rose from 8.94 mW in ``signoff17`` to 10.03 mW. The 257 balance cells
+that the trim swapped to faster cells are the likely cause, which was not measured apart. After the run, ``scripts/clock_tree_report.tcl`` at TT on its
+``final.odb`` met every limit (``clk_core`` 263.2 ps, skew at most 45.9 ps, worst pair 31.2 ps),
+and its views were built and read back (``runs/views.rst``). Their abstract is byte for byte that
+of ``signoff17``. ``layout.png``, ``congestion.png`` and ``floorplan.png`` are now drawn from
+``signoff21``. CI (``make ci THREADS=3`` with an empty HOME on a clean clone of commit f0e33b3,
+whose RTL, bench and flow are those of ``signoff21``) passed in 1,071 s beside this run.

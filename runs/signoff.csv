@@ -79,3 +79,23 @@ crg_rel15,setup_slack_ns,0.025696
 crg_rel15,synth_cells,71361
 crg_rel15,timed_endpoints,95106
 crg_rel15,wire_length_um,884006
+crg_rel16,bench_code_time_ns,2615.8
+crg_rel16,bench_cycles,738263
+crg_rel16,bench_full_load_end_ns,57347.9
+crg_rel16,bench_full_load_start_ns,4039.9
+crg_rel16,bench_idle_end_ns,76902.7
+crg_rel16,bench_idle_start_ns,59124.9
+crg_rel16,bench_symbol_latency_cycles,3
+crg_rel16,cell_area_um2,15171
+crg_rel16,core_area_um2,36345.7
+crg_rel16,die_area_um2,38059.4
+crg_rel16,excepted_endpoints,802
+crg_rel16,exceptions,31
+crg_rel16,hold_slack_ns,0.008843
+crg_rel16,max_delays_ns,18.4489
+crg_rel16,period_ns,0.888889
+crg_rel16,power_mw,75.2736
+crg_rel16,setup_slack_ns,0.048418
+crg_rel16,synth_cells,71779
+crg_rel16,timed_endpoints,96322
+crg_rel16,wire_length_um,928988

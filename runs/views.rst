@@ -33,47 +33,48 @@ File                   Contents
                        nor the source constraints.
 =====================  ==========================================================================
 
-Views of run signoff17
+Views of run signoff21
 ----------------------
 
-The views below were built from the routed database of run ``signoff17``, the release run of
-release 1.5 (``make signoff`` of commit 568fe02 from a clean clone, twelve threads), in its own run
-folder in the tree of release 1.5, with ``make -j3 views views_check RUN=signoff17 THREADS=1 -o
-<final.odb> -o <final.gds>`` and the tree's absolute paths for the two ``-o`` arguments, which is
-what ``make rel15_views REL15_RUN=signoff17`` runs. It ran up to three sessions at a time and took
-about 3 min (its files were written from 18:46:22 to 18:48:55), beside the sign-off of the run, and
+The views below were built from the routed database of run ``signoff21``, the release run of
+release 1.6 (``make signoff`` of commit 9de82d5 from a clean clone, twelve threads), in its own run
+folder in the tree of release 1.6, with ``make rel16_views REL16_RUN=signoff21 THREADS=1``, which
+runs ``make -j3 views views_check`` there with the run's ``final.odb`` and ``final.gds`` marked up
+to date under the tree's real path. It ran up to three sessions at a time and took about 3 min
+(its files were written from 03:06:30 to 03:09:03), beside the sign-off of the run, and
 ``views_check`` passed at every corner. The figures come from ``scripts/view_figures.py`` on the
-run folder. The views of release 1.2 (run ``signoff12``) and release 1.1 (run ``signoff6``) are
-described in this file at tags ``v1.2`` and ``v1.1``.
+run folder. The views of release 1.5 (run ``signoff17``), release 1.2 (run ``signoff12``) and
+release 1.1 (run ``signoff6``) are described in this file at tags ``v1.5``, ``v1.2`` and
+``v1.1``.
 
 The TT column of the clock tree figures in the integration notes came from
-``scripts/clock_tree_report.tcl`` with ``CORNER=TT``, run once on run ``signoff17``'s
-``final.odb``, which met every limit at TT (``clk_core`` 249.0 ps, worst pair 24.9 ps).
+``scripts/clock_tree_report.tcl`` with ``CORNER=TT``, run once on run ``signoff21``'s
+``final.odb``, which met every limit at TT (``clk_core`` 263.2 ps, worst pair 31.2 ps).
 
 ======================  =============  ====================================================
-View                    Size (bytes)   Run ``signoff17``
+View                    Size (bytes)   Run ``signoff21``
 ======================  =============  ====================================================
-``crg.gds``             163,811,920    copy of ``final.gds``
+``crg.gds``             168,656,874    copy of ``final.gds``
 ``crg.lef``             79,260         154.224 × 246.780 µm, 500 signal pins (west and
                                        east on M4, south and north on M5), ``clk_core``
                                        at the middle of the east edge, VDD and VSS as
                                        7 straps each on M9, obstruction on M1 to M9;
-                                       byte for byte that of layout run ``r15a``
-``crg.v``               12,133,474     81,788 instances; fill and ``TAPCELL_ASAP7_75t_L``
+                                       byte for byte that of run ``signoff17``
+``crg.v``               12,440,986     83,956 instances; fill and ``TAPCELL_ASAP7_75t_L``
                                        left out
-``crg_lvs.v``           43,241,773     441,783 fill and 7,017 tap cells included
-``crg_SS.lib``          355,093        259 setup, 253 hold, 175 clock-to-output and 7
+``crg_lvs.v``           42,837,261     429,539 fill and 7,017 tap cells included
+``crg_SS.lib``          355,250        259 setup, 253 hold, 175 clock-to-output and 7
                                        combinational arcs, and a min and max clock tree
                                        path on each of ``clk_core``, ``clk_fh``, ``hclk``
-``crg_TT.lib``          354,550        the same arcs at 0.70 V, 25 °C
-``crg_FF.lib``          354,283        the same arcs at 0.77 V, 0 °C
-``crg_<corner>.spef``   189,819,826    82,400 nets. The three files differ only in their
+``crg_TT.lib``          354,606        the same arcs at 0.70 V, 25 °C
+``crg_FF.lib``          354,304        the same arcs at 0.77 V, 0 °C
+``crg_<corner>.spef``   197,893,079    84,568 nets. The three files differ only in their
                                        header, because ASAP7 has one set of extraction
                                        rules.
-``crg_func.sdc``        227,117        5 clocks, 984 port delay lines, 8 max delays and
+``crg_func.sdc``        225,157        5 clocks, 984 port delay lines, 8 max delays and
                                        1 min delay, 5 hold false paths, 8 derates, 2 case
                                        analyses
-``crg_shift.sdc``       222,084        3 clocks at 10 ns, 984 port delay lines, 5 max
+``crg_shift.sdc``       220,552        3 clocks at 10 ns, 984 port delay lines, 5 max
                                        delays, 3 hold false paths
 ======================  =============  ====================================================
 
@@ -83,29 +84,29 @@ The combinational arcs run from the raw resets to the readies, to ``out_tvalid``
 registers to its 1 ns window. The models carry
 VDD and VSS as plain input pins without arcs, because ``write_timing_model`` writes every port of
 the database. Leave them unconnected in a signal netlist. The clock tree paths of the models of
-run ``signoff17`` (rising edge, ps), which count from the clock port without a driving cell:
+run ``signoff21`` (rising edge, ps), which count from the clock port without a driving cell:
 
 ==========  ===============  ===============  ===============
 Clock       SS min / max     TT min / max     FF min / max
 ==========  ===============  ===============  ===============
-clk_core    232.2 / 284.4    183.8 / 224.1    158.7 / 193.4
-clk_fh      148.0 / 190.0    121.0 / 157.8    106.4 / 141.1
-hclk        54.0 / 81.1      43.0 / 63.6      37.4 / 54.5
+clk_core    245.2 / 301.4    185.8 / 238.9    152.7 / 206.1
+clk_fh      173.4 / 212.6    136.5 / 176.6    115.2 / 159.4
+hclk        54.1 / 80.6      43.0 / 62.9      37.2 / 53.8
 ==========  ===============  ===============  ===============
 
 ``views_check`` links a wrapper of the netlist's ports to each model alone, checks every port bit
 for name and direction, and times the model with the three port clocks and no external delay.
-On the models of run ``signoff17`` it found 500 of 500 port bits at every corner and gave:
+On the models of run ``signoff21`` it found 500 of 500 port bits at every corner and gave:
 
 ==========  ==================  ==================  ==================
 Clock       SS setup / hold     TT setup / hold     FF setup / hold
 ==========  ==================  ==================  ==================
-clk_core    138 ends, 508.5 /   138 ends, 607.1 /   138 ends, 665.2 /
-            99.9 ps             74.2 ps             59.5 ps
-clk_fh      203 ends, 1,656.8   203 ends, 1,920.0   203 ends, 2,066.2
-            / 73.6 ps           / 64.6 ps           / 53.4 ps
-hclk        62 ends, 3,307.4 /  62 ends, 3,511.3 /  62 ends, 3,625.5 /
-            80.9 ps             57.8 ps             40.4 ps
+clk_core    138 ends, 517.2 /   138 ends, 619.3 /   138 ends, 676.9 /
+            102.9 ps            84.4 ps             72.7 ps
+clk_fh      203 ends, 1,871.4   203 ends, 2,091.5   203 ends, 2,209.4
+            / 70.0 ps           / 68.7 ps           / 61.7 ps
+hclk        62 ends, 3,361.1 /  62 ends, 3,548.4 /  62 ends, 3,655.7 /
+            74.7 ps             54.3 ps             39.4 ps
 ==========  ==================  ==================  ==================
 
 ``hclk`` has fewer ends than AHB ports, because the unread address, transfer and write data bits

@@ -8,19 +8,26 @@ merges the control REs with the data sections that the fronthaul unpacker delive
 ASAP7 block with 14 SRAM macros, clocked at 1.125 GHz with on-block ÷2 and ÷4 clocks, and it is
 built here at `NUM_CARRIERS` = 2 (see `runs/synthesis-count.rst`).
 
-![Floorplan of run signoff17: SRAMs, standard cells by unit, upper clock tree levels and pins](runs/floorplan.png)
+![Floorplan of run signoff21: SRAMs, standard cells by unit, upper clock tree levels and pins](runs/floorplan.png)
 
 The routed layout of the same run is in `runs/layout.png`, and the spare cells of run
 `signoff12` are mapped in `runs/spares.png`.
 
-Release **1.5** (tag `v1.5`, run `signoff17`, `runs/release-1.5.rst`) is the signed-off release.
-It mends ten functional faults that top-level simulations of release 1.4 showed at two and six
-carriers, and the AHB slave's decision on the raw `hresetn` level (design review F1 to F11), and
-it is laid out again with the project's flow, because a metal-only ECO could not hold the change.
-Its sources are the frozen RTL, bench, model, constraints and flow with the patches of releases
-1.3 and 1.4 and those of `release/1.5`. Release 1.4, a second metal-only ECO on release 1.3 for
-the reset cases of the design review (E6 to E10, `runs/eco2.rst`), was cut but never released;
-its patches are part of release 1.5.
+Release **1.6** (tag `v1.6`, run `signoff21`, `runs/release-1.6.rst`) is the signed-off release.
+It mends six functional faults that top-level simulations of release 1.5 showed at two and six
+carriers, and a seventh found while mending them (design review G1 to G7): late sections at a
+subframe that is not output and with the first carrier-symbol's tag, a wait cut by `rst_fh_n`,
+a DCI payload taken for a header in a replay and a DESC_ERROR lost by a second replay, and two
+hand-overs at the first strobe (a strobe just after the last RE, and a REG map rebuilt behind a
+late output). It is laid out again with the project's flow. Its sources are the frozen RTL,
+bench, model, constraints and flow with the patches of releases 1.3 to 1.5 and those of
+`release/1.6`.
+
+Release 1.5 (tag `v1.5`, run `signoff17`, `runs/release-1.5.rst`) mends ten functional faults of
+release 1.4 and the AHB slave's decision on the raw `hresetn` level (design review F1 to F11), and
+was laid out again with the project's flow. Release 1.4, a second metal-only ECO on release 1.3
+for the reset cases of the design review (E6 to E10, `runs/eco2.rst`), was cut but never
+released; its patches are part of release 1.5.
 
 Release 1.3 (tag `v1.3`, run `signoff13`, `runs/release-1.3.rst`) is release 1.2 with one
 metal-only ECO that holds the data FIFO push of the window read side off while the window is reset
@@ -41,41 +48,39 @@ what each hand-off view holds.
 
 ## Status
 
-Release 1.5 is signed off. Run `signoff17`, `make signoff THREADS=12 SIGNOFF_ARGS=--record` of
-commit 568fe02 from a clean clone (1 h 58 min, `runs/release-1.5.rst`), ended **SIGNOFF PASS** for
-`crg_rel15` (29 checks passed; `frozen`, `antenna`, `rebuilt`, `levels` and `record` had nothing
-to judge) with every own script passing. `record` wrote the run's figures to `runs/signoff.csv`.
-Run `signoff18`, `make signoff THREADS=12` of commit 7d16a44 (which holds those figures) from a
-clean clone, rebuilt the same layout (its `final.def` byte for byte that of `signoff17`) and ended
-**SIGNOFF PASS** with 30 checks passed, `record` among them, and every own script passing. The
-integration guide describes release 1.5, with the views that `make rel15_views` built from the
-database of `signoff17`.
+Release 1.6 is signed off. Run `signoff21`, `make signoff THREADS=12 SIGNOFF_ARGS=--record` of
+commit 9de82d5 from a clean clone (2 h 9 min, `runs/release-1.6.rst`), ended **SIGNOFF PASS** for
+`crg_rel16` (29 checks passed, `faults` 23 of 23; `frozen`, `antenna`, `rebuilt`, `levels` and
+`record` had nothing to judge) with every own script passing. `record` wrote the run's figures to
+`runs/signoff.csv`, and no run has compared them yet. The integration guide describes release
+1.6, with the views that `make rel16_views` built from the database of `signoff21`.
 
-Release 1.5 changes the flow in one place against release 1.3 (`release/1.5/flow.patch`): each
-stage reads the constraints again once its parasitics are set, so the port budgets count from the
-register that the sign-off picks, and the flow's last records equal the sign-off's figures (setup
-+25.7 ps at SS and hold +10.8 ps at FF in `signoff17`; `runs/release-1.5.rst` has the case).
+Run `signoff19`, the first `make signoff` of release 1.6 (commit 95cb53b), ended SIGNOFF FAIL on
+the setup aim alone (+10.8 ps against 25 ps), and its clock tree report failed one launch/capture
+pair at FF (41.8 ps against 40 ps). Release 1.6 therefore changes the flow of release 1.5 in two
+places (`release/1.6/flow.patch`): the slow session of the routed repair repairs setup with a
+50 ps margin, and the routed trim holds the pairs within 24 ps at SS.
 
-The figures below come from run `signoff17` for release 1.5 and from run `signoff13-eco` for
-release 1.3 (release 1.2, run `signoff12`, is in `runs/release-1.2.rst`).
+The figures below come from run `signoff21` for release 1.6 and from run `signoff17` for release
+1.5 (releases 1.3 and 1.2 are in `runs/release-1.3.rst` and `runs/release-1.2.rst`).
 
-| Target | Limit | Release 1.5, `signoff17` | Release 1.3, `signoff13-eco` | Source |
+| Target | Limit | Release 1.6, `signoff21` | Release 1.5, `signoff17` | Source |
 |---|---|---|---|---|
-| Planned size (`logic_cells`) | about 50,000 | 65,126 at 2 carriers | 64,571 (`signoff4`) | synthesis |
-| Setup, both modes, SS/TT/FF, routed | no negative slack | func +25.7 ps at SS, +131.0 ps at TT, +179.9 ps at FF; shift +5.68 ns and more | func +29.6 ps at SS, +148.0 ps at TT, +193.8 ps at FF; shift +5.68 ns and more | sign-off |
-| Hold, both modes, SS/TT/FF, routed | no negative slack | worst +10.8 ps (FF), +22.7 ps at SS, +18.2 ps at TT | worst +9.1 ps (FF), +28.7 ps at SS, +18.3 ps at TT | sign-off |
-| Starting utilization | 53% | 53.11% | 53.15% | `scripts/utilization_outline.tcl` |
+| Planned size (`logic_cells`) | about 50,000 | 65,449 at 2 carriers | 65,126 | synthesis |
+| Setup, both modes, SS/TT/FF, routed | no negative slack | func +48.4 ps at SS, +139.5 ps at TT, +186.3 ps at FF; shift +5.90 ns and more | func +25.7 ps at SS, +131.0 ps at TT, +179.9 ps at FF; shift +5.68 ns and more | sign-off |
+| Hold, both modes, SS/TT/FF, routed | no negative slack | worst +8.8 ps (FF), +17.7 ps at SS, +16.5 ps at TT | worst +10.8 ps (FF), +22.7 ps at SS, +18.2 ps at TT | sign-off |
+| Starting utilization | 53% | 53.25% | 53.11% | `scripts/utilization_outline.tcl` |
 | Outline | 1.6:1, long sides west and east | die 154.224 × 246.780 µm (1.6001) | the same | floorplan |
-| Signal routing | M1 to M7 | M2 to M7, no router marker, no judged DRC deck marker | M2 to M7, no router marker, no judged DRC deck marker | sign-off |
-| Signal slew | 320 ps | 287.9 ps at SS, 262.4 ps at TT, 267.8 ps at FF, no pin over | 298.6 ps at SS, 294.2 ps at TT, 299.8 ps at FF | sign-off |
-| SLVT share | at most 28% of cells | 11.2% (9,124 of 81,774) | 11.4% (9,231 of 80,890) | `scripts/slvt_share.tcl` |
-| Skew within each clock | 80 ps | at SS 41.3 (clk_core), 46.4 (clk_div2), 48.5 (clk_div4), 36.0 (clk_fh), 24.9 ps (hclk); at FF at most 32.4 ps | at SS 65.9, 36.0, 47.5, 50.5, 21.4 ps; at FF at most 47.5 ps | `scripts/clock_tree_report.tcl` |
-| Insertion delay | 350 ps clk_core, 420 ps divided | 322.0, 332.0 and 336.0 ps at SS; 212.2, 220.9 and 222.2 ps at FF | 335.4, 329.8 and 342.8 ps at SS; 223.0, 221.3 and 227.5 ps at FF | `scripts/clock_tree_report.tcl` |
-| Launch/capture pairs in the core family | 40 ps | 31.4 ps at SS, 24.7 ps at FF | 26.7 ps at SS, 34.2 ps at FF | `scripts/clock_tree_report.tcl` |
-| Idle power against full load | at most 15% | 9.7% (1.437 against 14.747 mW) | 11.3% (1.644 against 14.603 mW) | `scripts/idle_power.sh` |
-| Clock pin slew | 60 ps at TT | 58.7 ps | 52.3 ps | sign-off |
-| Static IR drop | 3% per rail | 1.08% (7.55 mV, VSS) | 1.04% (7.31 mV, the worse rail) | sign-off |
-| Coding time (`code_time_ns`) | at most 8,000 ns | 2,615.8 ns at 2 carriers, full load | 2,442.7 ns | bench, workload |
+| Signal routing | M1 to M7 | M2 to M7, no router marker, no judged DRC deck marker | the same | sign-off |
+| Signal slew | 320 ps | 300.7 ps at SS, 263.6 ps at TT, 257.9 ps at FF, no pin over | 287.9 ps at SS, 262.4 ps at TT, 267.8 ps at FF | sign-off |
+| SLVT share | at most 28% of cells | 11.7% (9,808 of 83,942) | 11.2% (9,124 of 81,774) | `scripts/slvt_share.tcl` |
+| Skew within each clock | 80 ps | at SS 45.0 (clk_core), 32.0 (clk_div2), 57.1 (clk_div4), 31.5 (clk_fh), 24.3 ps (hclk); at FF at most 48.4 ps | at SS 41.3, 46.4, 48.5, 36.0, 24.9 ps; at FF at most 32.4 ps | `scripts/clock_tree_report.tcl` |
+| Insertion delay | 350 ps clk_core, 420 ps divided | 337.6, 328.2 and 355.0 ps at SS; 224.8, 219.3 and 240.5 ps at FF | 322.0, 332.0 and 336.0 ps at SS; 212.2, 220.9 and 222.2 ps at FF | `scripts/clock_tree_report.tcl` |
+| Launch/capture pairs in the core family | 40 ps | 23.9 ps at SS, 37.9 ps at FF | 31.4 ps at SS, 24.7 ps at FF | `scripts/clock_tree_report.tcl` |
+| Idle power against full load | at most 15% | 9.7% (1.544 against 15.887 mW) | 9.7% (1.437 against 14.747 mW) | `scripts/idle_power.sh` |
+| Clock pin slew | 60 ps at TT | 48.0 ps | 58.7 ps | sign-off |
+| Static IR drop | 3% per rail | 1.12% (7.83 mV, both rails) | 1.08% (7.55 mV, VSS) | sign-off |
+| Coding time (`code_time_ns`) | at most 8,000 ns | 2,615.8 ns at 2 carriers, full load | 2,615.8 ns | bench, workload |
 | Symbol strobe to first RE | at most 16 clk_core cycles | 3 | 3 | bench, workload |
 
 ## Tools
@@ -129,12 +134,11 @@ Releases 1.5 and 1.6 take only their patches.
 
 `build/` holds every result and is not committed.
 
-CI (`.ci/run`, which calls `make ci`) checks release 1.5. It passed in 1,160 s on a clean clone
-of commit 30517ca and in 1,126 s on a clean clone of commit 60eb766, each with an empty HOME,
-within the 20-minute aim, with the sign-off of the RTL running beside the flow. `make ci
-THREADS=3` with an empty HOME passed in 954 s on a clean clone of commit e2d192b, the first with
-the patched flow in the tree, beside the release run `signoff17`, and `.ci/run` with an empty HOME
-passed in 833 s on a clean clone of commit 9c5096d.
+CI (`.ci/run`, which calls `make ci`) checks release 1.6. `make ci THREADS=3` with an empty HOME
+passed in 986 s on a clean clone of commit 95cb53b, beside the release run `signoff19`, and in
+1,071 s on a clean clone of commit f0e33b3, beside the release run `signoff21`, within the
+20-minute aim. For release 1.5, `.ci/run` with an empty HOME passed in 833 s on a clean clone of
+commit 9c5096d.
 
 ## Targets checked by the project
 
@@ -173,9 +177,10 @@ are not counted.
 - Release 1.6 is laid out again, so none of its cells or wires are those of release 1.5. Its RTL
   is the frozen RTL in `rtl/` with the patches of releases 1.3 to 1.6, its constraints are the
   frozen ones with `release/1.5/constraints.patch`, and its flow is the frozen `flow/` with
-  `release/1.5/flow.patch`. The frozen RTL in `rtl/` still has every fault that those patches
-  mend, and a flow run from the project root still picks the port budgets' registers before any
-  parasitics are set.
+  `release/1.5/flow.patch` and `release/1.6/flow.patch`. The frozen RTL in `rtl/` still has every
+  fault that those patches mend, and a flow run from the project root still picks the port
+  budgets' registers before any parasitics are set, repairs setup on the routed block with a
+  30 ps margin and trims the launch/capture pairs to 34 ps.
 - At six carriers a subframe that is not output queues 18 discard jobs, and each job whose section
   never comes waits up to one strobe of its own, so jobs still queued at the next subframe drop its
   sections (design review W1). It is not mended in release 1.6. The six-carrier runs leave the
@@ -232,10 +237,11 @@ are not counted.
   sample in 200 of 640 subframe changes and reads TIMER 4,160 times back to back: no read returns
   a mixed number, and the new number is taken at most six hclk edges after the change
   (`--broken` removes the agreement of two samples and fails).
-- Two mutants survive the bench of release 1.5 (sign-off of run `signoff17`: 93.3% of all drawn
-  mutants and 100% of the control mutants caught), the first and last of the three below, which
-  survived the bench of release 1.2 too. Runs on release 1.2 showed that none of the three can be
-  told from the design at the ports; on release 1.5's RTL that was not run again. Two control
+- Two mutants survive the bench of release 1.6 (sign-off of run `signoff21`: 93.3% of all drawn
+  mutants and 100% of the control mutants caught, as in `signoff17` for release 1.5), the first
+  and last of the three below, which survived the bench of release 1.2 too. Runs on release 1.2
+  showed that none of the three can be told from the design at the ports; on the RTL of releases
+  1.5 and 1.6 that was not run again. Two control
   mutants that survived release 1.5's first bench (`pend_waited` stuck at 1, and a bank term of
   the sequencer's map-in-use stuck at 0) are caught by scenarios of the stalls run.
   - With the reset value of the configuration request synchronizer's first stage inverted, the
@@ -261,37 +267,40 @@ are not counted.
   it, but on run `signoff3` the worst pair changed by 0.5 ps from the first route to the final
   database. In run `signoff6` the routed repair added 330 cells, and its second route moved the
   clock wires as well.
-- clk_core insertion meets its limit with 28.0 ps to spare in run `signoff17` (322.0 ps at SS,
-  limit 350 ps; 14.6 ps in `signoff12`). The balance aims 15 ps below the latest sink, so the
+- clk_core insertion meets its limit with 12.4 ps to spare in run `signoff21` (337.6 ps at SS,
+  limit 350 ps; 28.0 ps in `signoff17`, 14.6 ps in `signoff12`). The balance aims 15 ps below the latest sink, so the
   latest sinks carry fewer balance cells, and the routed insertion trim found no register over its
   344 ps target. The trim removes the balance cell nearest to each late register and routes the
-  joined nets again (6 cells in `signoff6`, 25 in `signoff5t`, none in `signoff12` or
-  `signoff17`).
+  joined nets again (6 cells in `signoff6`, 25 in `signoff5t`, none in `signoff12`, `signoff17`
+  or `signoff21`).
 - Signal slew is held by the split of every signal net of more than 32 loads before routing
   (`flow/fanout_split.tcl`), not by the routed repair, whose slew check does not judge every net
   on its extracted wires: on the first route of `signoff5` it left an 80-load net at 295.6 ps
   against its 288 ps margin, and that net failed sign-off after the second route (runs
-  `signoff5`, `signoff5t`). The worst signal slew of `signoff17` is 287.9 ps at SS against 320 ps.
+  `signoff5`, `signoff5t`). The worst signal slew of `signoff21` is 300.7 ps at SS against 320 ps.
   Nets of up to 32 loads are not split.
-- clk_fh skew is 36.0 ps at SS in run `signoff17` (limit 80 ps, aim 60 ps), and its sinks spread
-  36.1 ps on the first route, so the routed trim removed nothing. In run `signoff12` they spread
+- clk_fh skew is 31.5 ps at SS in run `signoff21` (limit 80 ps, aim 60 ps), and its sinks spread
+  32.6 ps on the first route, so the routed trim removed nothing. In run `signoff12` they spread
   103.9 ps on the first route, because the branch with the long second-level wire routed much
   faster than its estimate, and only the trim (52 balance cells in four rounds) brought them to
   50.5 ps. The trim stops after four rounds, and the balance itself still works on the placement
   estimate of that wire (design review C19).
-- The worst launch/capture pair is 31.4 ps at SS (limit 40 ps) in run `signoff17`, from the
-  clk_div2 register `u_scheduler.pend_ng[1]` to the clk_div4 register `u_scheduler.out_gain[10]`,
-  and 24.7 ps at FF. In `signoff12` it was 34.2 ps at FF, from the free clk_core register
+- The worst launch/capture pair is 37.9 ps at FF (limit 40 ps) in run `signoff21`, from the
+  clk_core register `u_clock_reset.u_reset_core.reset` to the clk_div4 register
+  `u_mapper.u_sequencer.f2_map[35]`, and 23.9 ps at SS. The routed trim judges the pairs at SS
+  alone, and holds them within 24 ps there, because that pair spreads about 10 ps further at FF
+  (41.8 ps in `signoff19`, trimmed to 34 ps). In `signoff12` it was 34.2 ps at FF, from the free clk_core register
   `u_clock_reset.phase[1]`, whose short tree tracks the family trees less well from SS to FF
   (design review C22).
-- Hold has 10.8 ps left at FF and 22.7 ps at SS in run `signoff17`, on the west stream inputs into
+- Hold has 8.8 ps left at FF and 17.7 ps at SS in run `signoff21`, on the west stream inputs into
   their first registers.
-- Setup has 25.7 ps left at SS in run `signoff17`, 0.7 ps over the 25 ps aim of
-  `signoff/crg_rel15.toml`. Setup at the tree is +9.9 ps, and the routed repair brings it there
-  with its 30 ps margin. The worst path ends at a clk_div4 clock gate's enable, from the core reset
-  synchronizer's output.
-- Clock pin slew is 58.7 ps at TT in run `signoff17`, against the 60 ps limit (52.3 ps in
-  `signoff13-eco`), at a clk_core register of the output FIFO.
+- Setup has 48.4 ps left at SS in run `signoff21`, against the 25 ps aim of
+  `signoff/crg_rel16.toml`. Setup at the tree is +14.3 ps, the first route leaves −19.9 ps, and
+  the routed repair brings it to +49.9 ps with its 50 ps margin before the second route. With a
+  30 ps margin, the second route of `signoff19` took 25.7 ps from one path and ended at +10.8 ps.
+  The worst path runs from the window read side's `job_tag` to the window fetch.
+- Clock pin slew is 48.0 ps at TT in run `signoff21`, against the 60 ps limit (58.7 ps in
+  `signoff17`), at a clk_core register of the window read side's data FIFO.
 - The scan chains follow the clock tree, so the hold repair before routing adds 832 buffers in
   run `signoff17` (814 at FF, 18 at SS; 10,759 in `signoff6`), but the links between chain neighbours are about three times longer
   (151.5 mm against 46.0 mm), which took the routed wire from 766 to 869 mm (`runs/holdorder.rst`).
@@ -299,9 +308,11 @@ are not counted.
   they switch only between modes.
 - The own clock tree report takes insertion as the late arrival with the 5% OCV derate of the
   SDC on cell delays, so its insertion and skew figures are that much above the nominal delays.
-- The clock group of run `signoff17` draws 8.94 mW at full load (8.89 mW in `signoff12`), over
-  the 8.4 mW aim of release 1.2 (10.5 mW in `signoff6`), and idle standard-cell power is 1.437 mW,
-  9.7% of full load.
+- The clock group of run `signoff21` draws 10.03 mW at full load (8.94 mW in `signoff17`, 8.89 mW
+  in `signoff12`), over the 8.4 mW aim of release 1.2 (10.5 mW in `signoff6`), and idle
+  standard-cell power is 1.544 mW, 9.7% of full load. The 257 balance cells that the routed trim
+  of `signoff21` swapped to faster cells are the likely cause of the rise; it was not measured
+  apart.
   Unit gate copies of 32 registers cut the clock group to 7.69 mW in run `signoff9`, but each
   ICGx4 copy then drove its clock pins at up to 105 ps of slew at TT (limit 60 ps). The larger
   gate cells of the library (ICGx5, ICGx8DC) with larger groups were not tried.
