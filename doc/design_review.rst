@@ -1067,8 +1067,13 @@ the documents of release 1.5 stated for F2, A3 and V2, and G2 closes R12. No
 run can be added, so each case was written into a case that a run of the run
 list or a six-carrier run (``tests/six_carriers/run.sh``) already plays. Each
 run named below fails on the RTL of release 1.5 and passes with the mend, and
-the first run of each row fails again when that mend alone is taken out.
-Subframes named below are those of the run's case.
+the first run of each row fails again when that mend alone is taken out. On
+the RTL of release 1.6 the twelve runs of the run list, the runs under
+``[[extra_bench]]``, seeds 1 to 40 of ``eco/1.4/sweep.sh`` and
+``tests/six_carriers/run.sh`` pass in RTL simulation, and the sign-off of
+release run ``signoff21`` played the run list on its synthesized and routed
+netlists (``gatesim``, 24 of 24). Subframes named below are those of the run's
+case.
 
 .. list-table::
    :header-rows: 1
