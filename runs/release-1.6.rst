@@ -323,6 +323,9 @@ The project's own checks, run by the steps of the same ``make signoff`` in the t
    * - seed sweep, six-carrier runs
      - PASS
 
+The DRC deck's markers of rules that stock blocks break too, which it does not judge, were 57,601
+in 17 rules (57,438 in 16 rules in ``signoff19``). The added rule was not looked into.
+
 The trim held the pair that failed ``signoff19`` at FF to 37.9 ps there, 2.1 ps inside the limit.
 The clock power at full load rose from 8.94 mW in ``signoff17`` to 10.03 mW. The 257 balance cells
 that the trim swapped to faster cells are the likely cause, which was not measured apart. After the run, ``scripts/clock_tree_report.tcl`` at TT on its

@@ -200,6 +200,10 @@ are not counted.
   section is still taken by the next subframe. The marks of the strobe of symbol 13 can count a
   section whose first beat is taken less than about two clk_core cycles before the edge that
   samples the strobe as one of the next subframe.
+- The REG map of a carrier is rebuilt in place behind the last reads of the previous subframe
+  (design review G6). Its correctness rests on reasoning and on simulation: the builder's wait is
+  caught by the `stalls` run when taken out, but the guard that holds a new job until row 0 is
+  written never mattered in any run, and no formal proof was made.
 - A muted subframe runs its jobs as usual, so a bad section in it sets SECT_ERROR, which a subframe
   that is not output at all would not.
 - The AHB slave's address and transfer-kind registers have no reset and load on every transfer,
