@@ -26,7 +26,7 @@ all: place
 # Later stages, scan, releases 1.5 and 1.6, and sign-off
 # The ECO scripts of releases 1.3 and 1.4 in eco/ are not part of this build. Releases 1.5 and 1.6
 # take only their patches.
-include $(sort $(wildcard flow/*.mk tests/*/*.mk scripts/*.mk release/*/*.mk))
+include $(sort $(wildcard flow/*.mk tests/*/*.mk scripts/*.mk release/*/*.mk)) $(wildcard eco/1.7/*.mk)
 
 # Synthesis
 # The platform's own DONT_USE_CELLS is replaced on the command line, so it is repeated here.
