@@ -23,9 +23,9 @@ all: place
 
 -include model/vectors.mk
 
-# Later stages, scan, releases 1.5 and 1.6, and sign-off
+# Later stages, scan, releases 1.5 to 1.7, and sign-off
 # The ECO scripts of releases 1.3 and 1.4 in eco/ are not part of this build. Releases 1.5 and 1.6
-# take only their patches.
+# take only their patches, and release 1.7 is an ECO on release 1.6 (eco/1.7).
 include $(sort $(wildcard flow/*.mk tests/*/*.mk scripts/*.mk release/*/*.mk)) $(wildcard eco/1.7/*.mk)
 
 # Synthesis
@@ -102,31 +102,32 @@ lint:
 	verilator --lint-only -Wall --top-module crg $(RTL_FILES) models/fakeram7_128x64.v models/fakeram_256x64.v models/fakeregfile_128x64.v models/ICGx1_ASAP7_75t_R.v
 
 # Run every CI step even after a failure, and fail at the end
-# CI checks release 1.6: its RTL checks and six-carrier runs in the tree of the patched copy, and
-# the flow through scan stitching from that tree into build/flow/main. The sign-off of the RTL
+# CI checks release 1.7: its RTL checks and six-carrier runs in the tree of the patched copy, and
+# the flow through scan stitching from that tree into build/flow/main. The ECO itself needs a
+# routed database of release 1.6, so only make signoff lays it. The sign-off of the RTL
 # runs beside the flow, with its output held in a log until the flow ends, because the two in a
 # row took 22 minutes at eight threads.
 CI_LOG := build/ci_signoff.log
-CI_TREE_MAKE := $(MAKE) --no-print-directory -C $(REL16_TREE)
+CI_TREE_MAKE := $(MAKE) --no-print-directory -C $(REL17_TREE)
 ci:
 	status=0; \
-	echo "ci: patched copy of release 1.6 and its tree"; \
-	$(MAKE) rel16_src rel16_tree || exit 1; \
+	echo "ci: patched copy of release 1.7 and its tree"; \
+	$(MAKE) rel17_src rel17_tree || exit 1; \
 	echo "ci: lint of the RTL"; \
 	$(CI_TREE_MAKE) lint || status=1; \
 	echo "ci: design review case C10, the TIMER subframe reads, the six-carrier runs and the parser replays"; \
-	(cd $(REL16_TREE) && tests/c10/run.sh) || status=1; \
-	(cd $(REL16_TREE) && tests/subframe/run.sh) || status=1; \
-	(cd $(REL16_TREE) && tests/six_carriers/run.sh) || status=1; \
-	(cd $(REL16_TREE) && tests/unit/parser_replay/run.sh) || status=1; \
+	(cd $(REL17_TREE) && tests/c10/run.sh) || status=1; \
+	(cd $(REL17_TREE) && tests/subframe/run.sh) || status=1; \
+	(cd $(REL17_TREE) && tests/six_carriers/run.sh) || status=1; \
+	(cd $(REL17_TREE) && tests/unit/parser_replay/run.sh) || status=1; \
 	mkdir -p build; \
 	echo "ci: sign-off of lock, design, bench, coverage and mutants, beside the flow, log in $(CI_LOG)"; \
-	signoff run signoff/crg_rel16.toml -j 4 --only lock,design,bench,coverage,mutants >$(CI_LOG) 2>&1 & \
+	signoff run signoff/crg_rel17.toml -j 4 --only lock,design,bench,coverage,mutants >$(CI_LOG) 2>&1 & \
 	signoff_pid=$$!; \
 	echo "ci: flow through scan stitching"; \
 	if $(CI_TREE_MAKE) stitch RUN=main; then \
 		echo "ci: early sign-off of the placed database"; \
-		$(MAKE) early RUN=main EARLY_CONFIG=signoff/crg_rel16.toml -o $(PROJECT_DIR)/build/flow/main/6_1_stitch.odb || status=1; \
+		$(MAKE) early RUN=main EARLY_CONFIG=signoff/crg_rel17.toml -o $(PROJECT_DIR)/build/flow/main/6_1_stitch.odb || status=1; \
 		echo "ci: floorplan and scan chain check"; \
 		$(CI_TREE_MAKE) check RUN=main || status=1; \
 	else \

@@ -294,10 +294,11 @@ next subframe's sections may arrive from that strobe on. The block needs the
 strobes of symbols 3 to 13. The strobe of symbol 3 ends the wait for a symbol 2
 section that never comes, and the strobe of symbol 13 separates the late
 sections of a subframe from the sections of the next (see `Section checks`_).
-If the timer stops sending them, the read side holds the first section of the
-second subframe without them until that subframe's first strobe, and its first
-RE leaves 22 to 25 clk_core cycles after the strobe, over the 16-cycle bound.
-Later subframes are not held.
+A timer that leaves them out makes the read side hold the first section of one
+subframe until that subframe's first strobe. This is the first subframe output
+after ``rst_core_n``, or the second subframe without them when the timer stops
+sending them. Its first RE then leaves 22 to 25 clk_core cycles after the
+strobe, over the 16-cycle bound, and later subframes are not held.
 
 
 Descriptor stream
@@ -582,12 +583,11 @@ before the subframe's first strobe and often before the strobe of symbol 13 of
 the previous subframe. Until one of these two strobes has come, the section
 that it finds may still be a late one, so a decision that it meets then waits
 for whichever of them comes first. A missing-section decision always waits. A
-match waits only while the block expects the strobe of symbol 13, which it does
-from the strobe of symbol 3 of a subframe on, and at a ``tmr_subframe`` only
-when the strobe of symbol 13 came in the subframe before. After ``rst_core_n``,
-until the first strobe of symbol 3, a late section with the tag of the next
-subframe's first carrier-symbol is therefore still taken for that
-carrier-symbol when the read side reaches it.
+match waits while the block expects the strobe of symbol 13. It expects it from
+``rst_core_n`` on and from each strobe of symbols 3 to 13, and at a
+``tmr_subframe`` only when that strobe or ``rst_core_n`` came since the
+previous ``tmr_subframe``. With a timer that sends the strobes of symbols 3 to
+13, a match therefore always waits.
 
 In a subframe that is not output, each enabled carrier and symbol 0 to 2 in
 turn waits for the start of the oldest section in the window. The wait begins

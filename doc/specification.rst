@@ -425,10 +425,12 @@ turn out to be a late one. A matching section met then is held in the same
 way while ``closing_expected`` is set, so that the marks of the strobe of
 symbol 13 drop it when it is late. ``closing_expected`` is set by a strobe of
 symbols 3 to 13, and at each first strobe it takes ``closed_since_first``,
-which records a strobe of symbol 13 since the previous first strobe. The
-hold of a match depends on this flag so that a timer without the strobes of
-symbols 3 to 13 does not hold every pre-run until its first strobe, which
-would put every first RE past the 16-cycle bound.
+which records a strobe of symbol 13 since the previous first strobe. Both
+registers reset to 1, so a match is held from ``rst_core_n`` on, before the
+block has seen any strobe after the control region. The hold of a match
+depends on this flag so that a timer without the strobes of symbols 3 to 13,
+which the interface does not allow, holds one pre-run until its first strobe
+and not every one, which would put every first RE past the 16-cycle bound.
 
 .. list-table:: Registers of the late-section check
    :header-rows: 1
@@ -461,7 +463,7 @@ would put every first RE past the 16-cycle bound.
    * - ``closing_expected``, ``closed_since_first``
      - 1, 1
      - strobe of symbol 13 expected, and strobe of symbol 13 seen since the
-       last first strobe
+       last first strobe, both 1 after reset
 
 The entries in the window are the write count less ``boundary_taken``, both
 modulo 16 from the window reset. The write count is the binary of the

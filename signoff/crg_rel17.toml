@@ -172,112 +172,112 @@ plusargs = [
 # The cases of the copy are built files over 1 MB, which a fault's copy of the project leaves
 # out unless needs lists them.
 [[fault]]
-patch = "release/1.6/faults/unfixed_push.patch"
+patch = "eco/1.7/faults/unfixed_push.patch"
 fails = "bench"
 needs = ["build/rel17/src/tests/cases/*/*.hex"]
 
 [[fault]]
-patch = "release/1.6/faults/no_cut_error.patch"
+patch = "eco/1.7/faults/no_cut_error.patch"
 fails = "bench"
 needs = ["build/rel17/src/tests/cases/*/*.hex"]
 
 [[fault]]
-patch = "release/1.6/faults/starved_kept.patch"
+patch = "eco/1.7/faults/starved_kept.patch"
 fails = "bench"
 needs = ["build/rel17/src/tests/cases/*/*.hex"]
 
 [[fault]]
-patch = "release/1.6/faults/releases_dropped.patch"
+patch = "eco/1.7/faults/releases_dropped.patch"
 fails = "bench"
 needs = ["build/rel17/src/tests/cases/*/*.hex"]
 
 [[fault]]
-patch = "release/1.6/faults/no_late_give_up.patch"
+patch = "eco/1.7/faults/no_late_give_up.patch"
 fails = "bench"
 needs = ["build/rel17/src/tests/cases/*/*.hex"]
 
 [[fault]]
-patch = "release/1.6/faults/foreign_tag_kept.patch"
+patch = "eco/1.7/faults/foreign_tag_kept.patch"
 fails = "bench"
 needs = ["build/rel17/src/tests/cases/*/*.hex"]
 
 [[fault]]
-patch = "release/1.6/faults/late_section_kept.patch"
+patch = "eco/1.7/faults/late_section_kept.patch"
 fails = "bench"
 needs = ["build/rel17/src/tests/cases/*/*.hex"]
 
 [[fault]]
-patch = "release/1.6/faults/ring_fold.patch"
+patch = "eco/1.7/faults/ring_fold.patch"
 fails = "bench"
 needs = ["build/rel17/src/tests/cases/*/*.hex"]
 
 [[fault]]
-patch = "release/1.6/faults/late_prerun.patch"
+patch = "eco/1.7/faults/late_prerun.patch"
 fails = "bench"
 needs = ["build/rel17/src/tests/cases/*/*.hex"]
 
 [[fault]]
-patch = "release/1.6/faults/parser_payload_header.patch"
+patch = "eco/1.7/faults/parser_payload_header.patch"
 fails = "bench"
 needs = ["build/rel17/src/tests/cases/*/*.hex"]
 
 [[fault]]
-patch = "release/1.6/faults/parser_overflow_count.patch"
+patch = "eco/1.7/faults/parser_overflow_count.patch"
 fails = "bench"
 needs = ["build/rel17/src/tests/cases/*/*.hex"]
 
 [[fault]]
-patch = "release/1.6/faults/parser_reset_cut.patch"
+patch = "eco/1.7/faults/parser_reset_cut.patch"
 fails = "bench"
 needs = ["build/rel17/src/tests/cases/*/*.hex"]
 
 [[fault]]
-patch = "release/1.6/faults/parser_settings_replay.patch"
+patch = "eco/1.7/faults/parser_settings_replay.patch"
 fails = "bench"
 needs = ["build/rel17/src/tests/cases/*/*.hex"]
 
 [[fault]]
-patch = "release/1.6/faults/parser_judge_wait.patch"
+patch = "eco/1.7/faults/parser_judge_wait.patch"
 fails = "bench"
 needs = ["build/rel17/src/tests/cases/*/*.hex"]
 
 [[fault]]
-patch = "release/1.6/faults/transfer_in_reset.patch"
+patch = "eco/1.7/faults/transfer_in_reset.patch"
 fails = "bench"
 needs = ["build/rel17/src/tests/cases/*/*.hex"]
 
 [[fault]]
-patch = "release/1.6/faults/late_discard_blocked.patch"
+patch = "eco/1.7/faults/late_discard_blocked.patch"
 fails = "bench"
 needs = ["build/rel17/src/tests/cases/*/*.hex"]
 
 [[fault]]
-patch = "release/1.6/faults/late_first_taken.patch"
+patch = "eco/1.7/faults/late_first_taken.patch"
 fails = "bench"
 needs = ["build/rel17/src/tests/cases/*/*.hex"]
 
 [[fault]]
-patch = "release/1.6/faults/reset_wait_zeroed.patch"
+patch = "eco/1.7/faults/reset_wait_zeroed.patch"
 fails = "bench"
 needs = ["build/rel17/src/tests/cases/*/*.hex"]
 
 [[fault]]
-patch = "release/1.6/faults/replay_payload_typed.patch"
+patch = "eco/1.7/faults/replay_payload_typed.patch"
 fails = "bench"
 needs = ["build/rel17/src/tests/cases/*/*.hex"]
 
 [[fault]]
-patch = "release/1.6/faults/replay_drop_forgotten.patch"
+patch = "eco/1.7/faults/replay_drop_forgotten.patch"
 fails = "bench"
 needs = ["build/rel17/src/tests/cases/*/*.hex"]
 
 [[fault]]
-patch = "release/1.6/faults/handover_unprimed.patch"
+patch = "eco/1.7/faults/handover_unprimed.patch"
 fails = "bench"
 needs = ["build/rel17/src/tests/cases/*/*.hex"]
 
 [[fault]]
-patch = "release/1.6/faults/rebuild_after_late_output.patch"
+patch = "eco/1.7/faults/rebuild_after_late_output.patch"
 fails = "bench"
 needs = ["build/rel17/src/tests/cases/*/*.hex"]
 
@@ -285,7 +285,7 @@ needs = ["build/rel17/src/tests/cases/*/*.hex"]
 # cannot set, so the six-carrier runs must catch it.
 [[fault]]
 name = "store_wait_missed"
-build = "patch -p1 < release/1.6/faults/store_wait_missed.patch"
+build = "patch -p1 < eco/1.7/faults/store_wait_missed.patch"
 command = "cd build/rel17/tree && tests/six_carriers/run.sh"
 says = "six_carriers: FAIL"
 

@@ -51,9 +51,13 @@ rel17_synth: | $(REL17_TREE)/Makefile
 	$(MAKE) --no-print-directory -C $(REL17_TREE) synth RUN=$(REL17_RUN)-rel17-synth THREADS=$(THREADS)
 
 # Lay the ECO on a routed run of release 1.6
-# The stages run in the tree, where the flow's scripts are those of release 1.6.
+# The stages run in the tree, where the flow's scripts are those of release 1.6. The release's
+# final.odb is marked up to date under the real path of the tree, because its own rule would lay
+# the patched RTL out again from synthesis.
 rel17_eco: | $(REL17_TREE)/Makefile
-	$(MAKE) --no-print-directory -C $(REL17_TREE) rel17_eco_layout RUN=$(REL17_RUN) THREADS=$(THREADS)
+	base=$$(realpath $(REL17_TREE))/build/flow/$(REL17_RUN)/final.odb; \
+	test -f $$base || { echo "rel17_eco: no $$base"; exit 1; }; \
+	$(MAKE) --no-print-directory -C $(REL17_TREE) rel17_eco_layout RUN=$(REL17_RUN) THREADS=$(THREADS) -o $$base
 
 .PHONY: rel17_eco_layout
 rel17_eco_layout: $(REL17_DIR)/final.gds
