@@ -1125,8 +1125,8 @@ case.
        previous subframe and its own first strobe is held as well while the
        strobe of symbol 13 is expected (``closing_expected`` in
        ``crg_window_read``), and the marks of that strobe then drop the copy.
-       Until the first strobe of symbol 3 after ``rst_core_n`` the strobe is
-       not expected, and the interface description states that limit.
+       From release 1.7 on the strobe is expected from ``rst_core_n`` on
+       (H1).
      - ``+test=window +seed=4``, subframes 9 and 10; six-carrier
        ``handover``, subframes 20 and 21
    * - G4
@@ -1193,3 +1193,40 @@ case.
        the set.
      - ``+test=descriptor_errors``, case ``descriptor_sets``, subframes 22
        to 25, at two and six carriers
+
+Cases closed for release 1.7
+----------------------------
+
+Release 1.7 mends one fault that top-level simulations of release 1.6 showed
+at two and six carriers. The mend is an ECO on the routed database of release
+1.6 (``eco/1.7``). The case was written into a case that a run of the run list
+already plays, and that run fails on the RTL of release 1.6 and passes with the
+mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Two carriers at CFI 2. ``rst_core_n`` is asserted for its minimum
+       length in symbol 2 of a subframe, and TIMER is written again. The next
+       ``tmr_subframe`` starts A, which has no enabled carrier, and the set of
+       A + 1 is accepted 0.25 µs later. The DU goes on sending, and a section
+       with the tag of carrier 0, symbol 0 (1 to 400 beats) comes 0.2 to 12 µs
+       after the ``tmr_subframe`` of A, 2 µs before the strobe of symbol 3 of
+       A. Reset had cleared ``closing_expected``, so the pre-run of A + 1 took
+       that section at once. All 400 data REs of carrier 0 symbol 0 of A + 1
+       were wrong, and its own section was dropped as passed.
+     - serious
+     - ``closing_expected`` and ``closed_since_first`` reset to 1, so a match
+       is held from ``rst_core_n`` on, and the marks of the strobe of symbol
+       13 of A drop the section with SECT_ERROR. A timer without the strobes
+       of symbols 3 to 13, which the interface does not allow, now has the
+       first subframe output after ``rst_core_n`` held until its first strobe
+       (22 to 25 cycles), and the testbench allows that subframe this figure.
+     - COVERAGE

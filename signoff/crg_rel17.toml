@@ -17,7 +17,8 @@ gds = "build/flow/$run-rel17/final.gds"
 start = "build/flow/$run/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["M5", "M6", "M7", "V4", "V5", "V6"]
-reason = "a metal-only ECO on the base layers of release 1.6, with its patch on M1 to M4: two spare gates of one group and one inverter are rewired, and only the nets whose pins change are routed again"
+except = ["u_mapper.u_window_read.closing_expected$_SDFFE_PP*", "u_mapper.u_window_read.closed_since_first$_SDFFE_PP*"]
+reason = "a metal-only ECO on the base layers of release 1.6, with its patch on M1 to M4: two spare NAND2 cells of one group and one inverter are rewired, and only the nets whose pins change are routed again. The two registers whose reset value becomes 1 keep their cells, places and clock net, and take the names that synthesis gives such registers, so the clock tree lists them as removed and added under their old and new names"
 
 [[mode]]
 name = "func"
@@ -168,7 +169,7 @@ plusargs = [
     "+test=reset_fh +case=reset_lag +late_strobes=0 +seed=1 +cases=build/rel17/src/tests/cases",
 ]
 
-# Each fix of releases 1.3 to 1.6 left out must fail the bench
+# Each fix of releases 1.3 to 1.7 left out must fail the bench
 # The cases of the copy are built files over 1 MB, which a fault's copy of the project leaves
 # out unless needs lists them.
 [[fault]]
@@ -278,6 +279,11 @@ needs = ["build/rel17/src/tests/cases/*/*.hex"]
 
 [[fault]]
 patch = "eco/1.7/faults/rebuild_after_late_output.patch"
+fails = "bench"
+needs = ["build/rel17/src/tests/cases/*/*.hex"]
+
+[[fault]]
+patch = "eco/1.7/faults/hold_cleared_at_reset.patch"
 fails = "bench"
 needs = ["build/rel17/src/tests/cases/*/*.hex"]
 
