@@ -1199,9 +1199,12 @@ Cases closed for release 1.7
 
 Release 1.7 mends one fault that top-level simulations of release 1.6 showed
 at two and six carriers. The mend is an ECO on the routed database of release
-1.6 (``eco/1.7``). The case was written into a case that a run of the run list
-already plays, and that run fails on the RTL of release 1.6 and passes with the
-mend.
+1.6 (``eco/1.7``). The failing input was written into the ``reset_sweep``
+case, which two runs of the run list play. Both fail on the RTL of release 1.6
+with 12 errors, four in carrier 0 symbol 0 of each of the three rounds,
+and pass with the mend. The same case written for six carriers, with two of
+them enabled, failed in 12 of 12 seeds on the RTL of release 1.6 and passed in
+12 of 12 with the mend, in runs that no script of the project plays.
 
 .. list-table::
    :header-rows: 1
@@ -1229,4 +1232,7 @@ mend.
        of symbols 3 to 13, which the interface does not allow, now has the
        first subframe output after ``rst_core_n`` held until its first strobe
        (22 to 25 cycles), and the testbench allows that subframe this figure.
-     - COVERAGE
+     - ``+test=reset_all +case=reset_sweep +seed=9`` and ``+test=reset_sweep
+       +seed=8``, subframes 12 to 20 (400 beats at 0.2 µs, 159 beats at
+       9.7 µs and 1 beat at 12 µs); fault ``hold_cleared_at_reset``. The
+       six-carrier runs have no core reset in traffic and do not carry it

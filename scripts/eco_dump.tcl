@@ -35,7 +35,7 @@ foreach line [split [read $lines] \n] {
     # Take the net name, the first word of the line
     # A net that keeps its wire is listed with "branch" and the pin of its branch after it.
     set name [lindex [string trim $line] 0]
-    if {$name eq ""} continue
+    if {$name eq "" || $name in $changed} continue
     if {[$block findNet $name] eq "NULL"} { fail "net $name from $::env(NETS) is not in the database" }
     lappend changed $name
 }

@@ -335,8 +335,11 @@ def main():
 
     # Lay out the plan on the left and the spare group with the legend on the right
     plan_height = (window[3] - window[1]) * PLAN_SCALE
-    plan = View(window, GUTTER + AXIS, TOP, PLAN_SCALE)
-    column = int(plan.right + GUTTER + COLUMN_GAP)
+    # Widen the gutters to the longest label
+    gutter = max([GUTTER] + [max(text_width(cell[2]), text_width(cell[3])) + 30
+                             for cell in dump['cells'] if cell[0] in labelled])
+    plan = View(window, gutter + AXIS, TOP, PLAN_SCALE)
+    column = int(plan.right + gutter + COLUMN_GAP)
 
     # Frame the spare groups of the used cells with a small margin
     group = [cell for cell in dump['cells'] if cell[0] in ('used', 'unused')]
@@ -428,9 +431,11 @@ def main():
     y += 34
     canvas.text(column, y, 'Changed nets', BLACK)
     y += 30
+    # Put the figures clear of the longest name
+    offset = max(200, max(text_width(net[0]) for net in dump['nets']) + 24)
     for net, pins, length, patches in dump['nets']:
         canvas.text(column, y, net, INK)
-        canvas.text(column + 200, y, '%d pins, %.1f \u00b5m' % (pins, length), GREY)
+        canvas.text(column + offset, y, '%d pins, %.1f \u00b5m' % (pins, length), GREY)
         y += LINE
     patches = sum(net[3] for net in dump['nets'])
     if patches:

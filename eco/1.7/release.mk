@@ -109,3 +109,15 @@ rel17_sweep: rel17_src
 # Play the six-carrier runs in the tree
 rel17_carriers: | $(REL17_TREE)/Makefile
 	cd $(REL17_TREE) && THREADS=$(THREADS) tests/six_carriers/run.sh
+
+# Draw the spares, the patch wires and the cells that they join, and list the spares taken
+.PHONY: rel17_picture rel17_spares
+rel17_picture:
+	mkdir -p build/rel17
+	ODB=build/flow/$(REL17_RUN)-rel17/final.odb NETS=build/flow/$(REL17_RUN)-rel17/changed_nets.txt \
+		OUT=build/rel17/picture.txt $(OPENROAD) scripts/eco_dump.tcl
+	python3 scripts/eco_picture.py build/rel17/picture.txt runs/eco3.png
+
+rel17_spares:
+	ODB=build/flow/$(REL17_RUN)-rel17/final.odb NETS=build/flow/$(REL17_RUN)-rel17/changed_nets.txt \
+		OUT=runs/eco3-spares.rst $(OPENROAD) scripts/eco_spares.tcl
