@@ -7,19 +7,37 @@ its supply mesh on M8 and M9. It takes three clocks at its ports (``clk_core``, 
 connect, power and time the block in the chip. The ports, registers and port behaviour are
 specified in the interface description, and the design in the specification.
 
-Every figure below names the run that made it. Release 1.6 is laid out anew from its sources,
-and its database is that of run ``signoff21``, its release run (``make signoff`` from a clean
-clone, run record Release 1.6). The views quoted were built from that database, as the run
-record Hand-off views describes. Its abstract is byte for byte that of release 1.5 (run
-``signoff17``). A figure that names run ``signoff6`` or ``signoff12`` is of release 1.1 or 1.2,
-and is quoted where release 1.6 keeps it: the pins, the outline and the supply straps, whose
-abstract was compared pin by pin with the tables below.
+Every figure below names the run that made it. Release 1.7 is a metal-only ECO on the routed
+database of release 1.6. Its release run ``signoff22`` (``make signoff`` from a clean clone, run
+record Release 1.7) laid release 1.6 out again into ``signoff22``, whose run table and figures
+equal those of release 1.6's own release run ``signoff21``, and the ECO into
+``signoff22-rel17``. The views quoted were built from the ECO's database, as the run record
+Hand-off views describes. Its abstract is byte for byte that of releases 1.5 and 1.6 (runs
+``signoff17`` and ``signoff21``). A figure that names run ``signoff6`` or ``signoff12`` is of
+release 1.1 or 1.2, and is quoted where release 1.7 keeps it: the pins, the outline and the supply
+straps, whose abstract was compared pin by pin with the tables below.
 
-What release 1.6 changes for the chip
+What release 1.7 changes for the chip
 -------------------------------------
 
-Release 1.6 is laid out again, so you take a new netlist, GDS, timing models and SPEF, and every
-mask changes. The abstract is byte for byte that of release 1.5: the outline, the pins, their
+Release 1.7 changes only M1 to M4 and their vias of release 1.6, near x = 77 µm, y = 14 µm. You
+take a new netlist, GDS, timing models and SPEF, and the abstract stays. Two spare NAND2 cells of
+group ``spare_2_0`` are put to use, one inverter is rewired, and two registers of the window
+read side, ``closing_expected`` and ``closed_since_first``, take a reset value of 1 and the names
+that go with it (``$_SDFFE_PP1P_``). Against release 1.6 the ports behave as follows (each case
+is stated in the interface description):
+
+- In the first subframe after ``rst_core_n``, a late section with the tag of the next subframe's
+  first carrier-symbol is dropped with SECT_ERROR, as at any other time (Section checks).
+- A timer without the strobes of symbols 3 to 13, which the chip's timer must send, now also has
+  the first subframe output after ``rst_core_n`` held until its first strobe, with its first RE
+  22 to 25 clk_core cycles after it (Radio timer).
+
+What release 1.6 changed for the chip
+-------------------------------------
+
+Release 1.6 was laid out again, so it brought a new netlist, GDS, timing models and SPEF, and every
+mask changed. The abstract is byte for byte that of release 1.5: the outline, the pins, their
 layers and places, and the supply straps on M9 stay. Scan chains 19 and 20 swap their functional
 clocks (see Test). Against release 1.5 the ports behave as follows (each case is stated in the
 interface description):
@@ -519,8 +537,9 @@ Spare cells for metal-only ECOs
 
 The flow places 50 groups of spare cells right after global placement, so that a logic fix can be
 made in the metal and via masks alone. Release 1.2 (run ``signoff12``) is the first release that
-holds them, and release 1.1 holds none. Release 1.6 is laid out anew, so all 50 groups of run
-``signoff21`` are whole. Each group holds two INVx2, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x2
+holds them, and release 1.1 holds none. Release 1.6 was laid out anew, so all 50 groups of run
+``signoff21`` were whole, and release 1.7 takes ``spare_2_0_nand2_0`` and ``spare_2_0_nand2_1``
+(``runs/eco3-spares.rst``, ``runs/eco3.png``). Each group holds two INVx2, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x2
 and a BUFx2 in RVT, an SDFHx1 scan flop and a TIELOx1 in LVT. The groups stand on a grid of 5
 columns and 10 rows over the core, moved off the SRAMs and their halos. In run ``spares`` the
 farthest point of the standard-cell area, sampled every 2 µm on every fourth row, was 28.1 µm
@@ -556,15 +575,16 @@ To use a spare cell on the routed database:
    tied so that it stays off the chains. Check skew and the launch and capture pairs again with
    ``make clock_tree_report``.
 #. Destroy the wires of the touched nets, route them with every other wire held, and run the
-   sign-off with a ``[frozen]`` section, as ``signoff/crg_eco.toml`` does.
+   sign-off with a ``[frozen]`` section, as ``signoff/crg_rel17.toml`` does.
 
 No cell moves, so the base layers stay as they are. The detailed router routes every net again
 when it is run on a routed block, so ``eco/route.py`` routes the touched nets in a scratch session
 read from the DEF, with every other net held as special wiring, and copies only their new wires
 into the patched database. A touched net that reaches above M4 keeps its wire and gets a branch
-from its nearest M2 to M4 segment to its new pin. ``eco/patch.tcl`` is the script of release 1.3
-and shows the queries; it and the scripts of release 1.4 run at commit 4c35d90, on the database
-of release 1.2. Release 1.3 used ``spare_2_2_inv_0`` and ``spare_2_2_nand2_0``, and release 1.4
+from its nearest M2 to M4 segment to its new pin. ``eco/1.7/patch.tcl``, the script of release
+1.7, shows the queries on the current database and runs in this build (``make rel17_eco``). The
+scripts of releases 1.3 and 1.4 (``eco/patch.tcl``, ``eco/1.4/patch.tcl``) run at commit 4c35d90,
+on the database of release 1.2. Release 1.3 used ``spare_2_2_inv_0`` and ``spare_2_2_nand2_0``, and release 1.4
 (``eco/1.4/patch.tcl``, ``runs/eco2.rst``) 36 more spares in five groups.
 Release 1.4's router works as release 1.3's with three additions, since the router checks no corner or
 end-of-line spacing against the held wiring: a net that joined more than 12 pins or reaches above
@@ -623,7 +643,15 @@ an existing run folder without remaking its stages. The flow repeats a run exact
 thread count: ``signoff21`` and ``signoff19`` gave the same run table up to the routed repair,
 where their flows differ.
 
-Release 1.6 is rebuilt and signed off by ``make signoff`` (run ``signoff21``, twelve threads).
+To rebuild the database of release 1.7, rebuild that of release 1.6 as above, then run ``make
+rel17_synth rel17_eco REL17_RUN=<run> THREADS=12``, which synthesizes the patched RTL into
+``build/flow/<run>-rel17-synth`` and lays the ECO into ``build/flow/<run>-rel17`` (9 min in run
+``signoff22``), and ``make rel17_views REL17_RUN=<run> THREADS=1`` for its views. The ECO's router
+repeats its result at its fixed count of eight threads: the ECO of ``signoff22`` equals the one
+laid on the database of ``signoff21`` while the ECO was written.
+
+Release 1.7 is rebuilt and signed off by ``make signoff`` (run ``signoff22``, twelve threads), and
+release 1.6 was signed off by the same command at its own commit (run ``signoff21``).
 Release 1.5 is rebuilt in the same way with the ``rel15_*`` targets (run ``signoff17``). The views
 of release 1.3, an ECO on the database of release 1.2, come from commit 4c35d90, where ``make
 signoff`` writes the ECO's database to ``build/flow/<run>-eco`` and ``make views RUN=<run>-eco``

@@ -148,6 +148,10 @@ signoff21          2         clock tree    +14.3     0         +10.0      \-   1
 signoff21          2         detail route  -19.9     -19.9     +12.4      0    15,084 cells
 signoff21          2         repair        +48.4     0         +17.7      0    15,151 cells
 signoff21          2         sign-off      +48.4     0         +8.8       0    PASS (crg_rel16), release 1.6
+sig21-rel17        2         ECO           +48.2     0         +19.2      \-   on signoff21, trial, FAIL frozen
+signoff22          2         repair        +48.4     0         +17.7      0    15,151 cells, the same as signoff21
+signoff22-rel17    2         ECO           +48.2     0         +19.2      \-   two spare NAND2 cells
+signoff22-rel17    2         sign-off      +48.4     0         +8.8       0    PASS (crg_rel17), release 1.7
 =================  ========  ============  ========  ========  =========  ===  ====================
 
 The figure in parentheses is the global placer's overflow; from the global route on, the overflow
@@ -155,7 +159,8 @@ column is the router's. From the clock tree on, the area is the standard-cell ar
 run table, and hold is the flow's own figure at SS, except on the sign-off line, which gives the
 sign-off's worst setup (func, SS) and worst hold (shift, SS for freeze2, func, FF for signoff) on
 extracted parasitics. The ECO rows start from the routed database of ``signoff12`` (``eco2-*``
-from that of ``signoff13-eco``) and give the flow's own figures of the ECO's final database at SS
+from that of ``signoff13-eco``, ``sig21-rel17`` and ``signoff22-rel17`` from those of
+``signoff21`` and ``signoff22``) and give the flow's own figures of the ECO's final database at SS
 (``eco/final.tcl``), except the sign-off rows. ``eco2-c`` to ``eco2-h`` ended before a final
 database. The DRC column
 counts the detailed router's violations.
@@ -275,3 +280,11 @@ Records
   ``signoff19-signoff.txt`` and ``signoff21-signoff.txt`` hold their verdict lines,
   ``signoff.csv`` the ``crg_rel16`` figures of ``signoff21`` (``--record``), and ``layout.png``,
   ``congestion.png`` and ``floorplan.png`` are drawn from ``signoff21``.
+- ``release-1.7.rst``: release 1.7 (a metal-only ECO on the database of release 1.6 for the late
+  section taken after ``rst_core_n``): the fault, the bench case and the held first RE, the ECO,
+  its trial on the database of ``signoff21`` (run folder ``sig21-rel17``), and run ``signoff22``,
+  ``make signoff`` of release 1.7, which laid release 1.6 out again as in ``signoff21`` and the ECO
+  on it, and ended SIGNOFF PASS with every own script passing. ``signoff22-signoff.txt`` holds its
+  verdict lines, ``signoff.csv`` the ``crg_rel17`` figures (``--record``), ``eco3.png`` and
+  ``eco3-spares.rst`` the ECO, and ``layout.png`` and ``floorplan.png`` are drawn from
+  ``signoff22-rel17``; ``congestion.png`` stays that of ``signoff21``.

@@ -99,3 +99,23 @@ crg_rel16,setup_slack_ns,0.048418
 crg_rel16,synth_cells,71779
 crg_rel16,timed_endpoints,96322
 crg_rel16,wire_length_um,928988
+crg_rel17,bench_code_time_ns,2615.8
+crg_rel17,bench_cycles,738263
+crg_rel17,bench_full_load_end_ns,57347.9
+crg_rel17,bench_full_load_start_ns,4039.9
+crg_rel17,bench_idle_end_ns,76902.7
+crg_rel17,bench_idle_start_ns,59124.9
+crg_rel17,bench_symbol_latency_cycles,3
+crg_rel17,cell_area_um2,15171
+crg_rel17,core_area_um2,36345.7
+crg_rel17,die_area_um2,38059.4
+crg_rel17,excepted_endpoints,802
+crg_rel17,exceptions,31
+crg_rel17,hold_slack_ns,0.008843
+crg_rel17,max_delays_ns,18.4489
+crg_rel17,period_ns,0.888889
+crg_rel17,power_mw,75.2103
+crg_rel17,setup_slack_ns,0.048416
+crg_rel17,synth_cells,71798
+crg_rel17,timed_endpoints,96322
+crg_rel17,wire_length_um,929013

@@ -33,42 +33,48 @@ File                   Contents
                        nor the source constraints.
 =====================  ==========================================================================
 
-Views of run signoff21
-----------------------
+Views of run signoff22-rel17
+----------------------------
 
-The views below were built from the routed database of run ``signoff21``, the release run of
-release 1.6 (``make signoff`` of commit 9de82d5 from a clean clone, twelve threads), in its own run
-folder in the tree of release 1.6, with ``make rel16_views REL16_RUN=signoff21 THREADS=1``, which
-runs ``make -j3 views views_check`` there with the run's ``final.odb`` and ``final.gds`` marked up
-to date under the tree's real path. It ran up to three sessions at a time and took about 3 min
-(its files were written from 03:06:30 to 03:09:03), beside the sign-off of the run, and
-``views_check`` passed at every corner. The figures come from ``scripts/view_figures.py`` on the
-run folder. The views of release 1.5 (run ``signoff17``), release 1.2 (run ``signoff12``) and
-release 1.1 (run ``signoff6``) are described in this file at tags ``v1.5``, ``v1.2`` and
-``v1.1``.
+The views below were built from the routed database of the ECO of release 1.7 in run
+``signoff22-rel17``, from the release run ``signoff22`` (``make signoff`` of commit f282ca3 from a
+clean clone, twelve threads), in its run folder in the tree of release 1.7, with ``make
+rel17_views REL17_RUN=signoff22 THREADS=1``, which runs ``make -j3 views views_check`` there with
+the run's ``final.odb`` and ``final.gds`` marked up to date under the tree's real path. It ran up
+to three sessions at a time and took about 4 min (its files were written from 08:31 to 08:35),
+after the sign-off of the run, and ``views_check`` passed at every corner. The figures come from
+``scripts/view_figures.py`` on the run folder. Against the views of release 1.6 (run
+``signoff21``, described in this file at tag ``v1.6``), ``scripts/view_figures.py`` printed the
+same pins, straps, arcs, clock tree paths and ``views_check`` figures, the SPEF holds the two nets
+that the ECO adds, and only the file sizes below differ. The views of release 1.5 (run
+``signoff17``), release 1.2 (run ``signoff12``) and release 1.1 (run ``signoff6``) are described
+at tags ``v1.5``, ``v1.2`` and ``v1.1``.
 
 The TT column of the clock tree figures in the integration notes came from
-``scripts/clock_tree_report.tcl`` with ``CORNER=TT``, run once on run ``signoff21``'s
-``final.odb``, which met every limit at TT (``clk_core`` 263.2 ps, worst pair 31.2 ps).
+``scripts/clock_tree_report.tcl`` with ``CORNER=TT``, run once on the ``final.odb`` of run
+``signoff21``, which met every limit at TT (``clk_core`` 263.2 ps, worst pair 31.2 ps). The ECO
+touches no clock net, and its SS and FF reports on the database of ``signoff22-rel17`` equal
+those of ``signoff21`` but for the path of the database.
 
 ======================  =============  ====================================================
-View                    Size (bytes)   Run ``signoff21``
+View                    Size (bytes)   Run ``signoff22-rel17``
 ======================  =============  ====================================================
-``crg.gds``             168,656,874    copy of ``final.gds``
+``crg.gds``             168,658,994    copy of ``final.gds``
 ``crg.lef``             79,260         154.224 × 246.780 µm, 500 signal pins (west and
                                        east on M4, south and north on M5), ``clk_core``
                                        at the middle of the east edge, VDD and VSS as
                                        7 straps each on M9, obstruction on M1 to M9;
-                                       byte for byte that of run ``signoff17``
-``crg.v``               12,440,986     83,956 instances; fill and ``TAPCELL_ASAP7_75t_L``
+                                       byte for byte that of runs ``signoff17`` and
+                                       ``signoff21``
+``crg.v``               12,441,160     83,956 instances; fill and ``TAPCELL_ASAP7_75t_L``
                                        left out
-``crg_lvs.v``           42,837,261     429,539 fill and 7,017 tap cells included
+``crg_lvs.v``           42,837,435     429,539 fill and 7,017 tap cells included
 ``crg_SS.lib``          355,250        259 setup, 253 hold, 175 clock-to-output and 7
                                        combinational arcs, and a min and max clock tree
                                        path on each of ``clk_core``, ``clk_fh``, ``hclk``
 ``crg_TT.lib``          354,606        the same arcs at 0.70 V, 25 °C
 ``crg_FF.lib``          354,304        the same arcs at 0.77 V, 0 °C
-``crg_<corner>.spef``   197,893,079    84,568 nets. The three files differ only in their
+``crg_<corner>.spef``   197,897,112    84,570 nets. The three files differ only in their
                                        header, because ASAP7 has one set of extraction
                                        rules.
 ``crg_func.sdc``        225,157        5 clocks, 984 port delay lines, 8 max delays and
@@ -84,7 +90,7 @@ The combinational arcs run from the raw resets to the readies, to ``out_tvalid``
 registers to its 1 ns window. The models carry
 VDD and VSS as plain input pins without arcs, because ``write_timing_model`` writes every port of
 the database. Leave them unconnected in a signal netlist. The clock tree paths of the models of
-run ``signoff21`` (rising edge, ps), which count from the clock port without a driving cell:
+run ``signoff22-rel17`` (rising edge, ps), which count from the clock port without a driving cell:
 
 ==========  ===============  ===============  ===============
 Clock       SS min / max     TT min / max     FF min / max
@@ -96,7 +102,7 @@ hclk        54.1 / 80.6      43.0 / 62.9      37.2 / 53.8
 
 ``views_check`` links a wrapper of the netlist's ports to each model alone, checks every port bit
 for name and direction, and times the model with the three port clocks and no external delay.
-On the models of run ``signoff21`` it found 500 of 500 port bits at every corner and gave:
+On the models of run ``signoff22-rel17`` it found 500 of 500 port bits at every corner and gave:
 
 ==========  ==================  ==================  ==================
 Clock       SS setup / hold     TT setup / hold     FF setup / hold

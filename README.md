@@ -8,13 +8,19 @@ merges the control REs with the data sections that the fronthaul unpacker delive
 ASAP7 block with 14 SRAM macros, clocked at 1.125 GHz with on-block ÷2 and ÷4 clocks, and it is
 built here at `NUM_CARRIERS` = 2 (see `runs/synthesis-count.rst`).
 
-![Floorplan of run signoff21: SRAMs, standard cells by unit, upper clock tree levels and pins](runs/floorplan.png)
+![Floorplan of run signoff22-rel17: SRAMs, standard cells by unit, upper clock tree levels and pins](runs/floorplan.png)
 
-The routed layout of the same run is in `runs/layout.png`, and the spare cells of run
+The routed layout of the same run is in `runs/layout.png`, its ECO in `runs/eco3.png`, the
+global-route congestion of run `signoff21` in `runs/congestion.png`, and the spare cells of run
 `signoff12` are mapped in `runs/spares.png`.
 
-Release **1.6** (tag `v1.6`, run `signoff21`, `runs/release-1.6.rst`) is the signed-off release.
-It mends six functional faults that top-level simulations of release 1.5 showed at two and six
+Release **1.7** (tag `v1.7`, run `signoff22`, `runs/release-1.7.rst`) is the signed-off release.
+It is release 1.6 with one metal-only ECO (`eco/1.7`) that mends a late section taken after
+`rst_core_n` (design review H1): two registers of the window read side now reset to 1, so that
+the read side holds an early match from reset on. Two spare NAND2 cells and one inverter are
+rewired on M1 to M4, and the base layers and M5 to M7 stay those of release 1.6.
+
+Release 1.6 (tag `v1.6`, run `signoff21`, `runs/release-1.6.rst`) mends six functional faults that top-level simulations of release 1.5 showed at two and six
 carriers, and a seventh found while mending them (design review G1 to G7): late sections at a
 subframe that is not output and with the first carrier-symbol's tag, a wait cut by `rst_fh_n`,
 a DCI payload taken for a header in a replay and a DESC_ERROR lost by a second replay, and two
@@ -48,12 +54,15 @@ what each hand-off view holds.
 
 ## Status
 
-Release 1.6 is signed off. Run `signoff21`, `make signoff THREADS=12 SIGNOFF_ARGS=--record` of
-commit 9de82d5 from a clean clone (2 h 9 min, `runs/release-1.6.rst`), ended **SIGNOFF PASS** for
-`crg_rel16` (29 checks passed, `faults` 23 of 23; `frozen`, `antenna`, `rebuilt`, `levels` and
-`record` had nothing to judge) with every own script passing. `record` wrote the run's figures to
-`runs/signoff.csv`, and no run has compared them yet. The integration guide describes release
-1.6, with the views that `make rel16_views` built from the database of `signoff21`.
+Release 1.7 is signed off. Run `signoff22`, `make signoff THREADS=12 SIGNOFF_ARGS=--record` of
+commit f282ca3 from a clean clone (2 h 18 min, `runs/release-1.7.rst`), laid release 1.6 out
+again into `build/flow/signoff22`, laid the ECO into `build/flow/signoff22-rel17`, and ended
+**SIGNOFF PASS** for `crg_rel17` (30 checks passed, `frozen` 13 of 13, `faults` 24 of 24;
+`antenna`, `rebuilt`, `levels` and `record` had nothing to judge) with every own script passing.
+`record` wrote the run's figures to `runs/signoff.csv`, and no run has compared them yet. The
+database of release 1.6 in `signoff22` equals that of `signoff21`: its DEF and netlist are the
+same byte for byte, and its GDS differs only in the date of its header. The integration guide
+describes release 1.7, with the views that `make rel17_views` built from the ECO's database.
 
 Run `signoff19`, the first `make signoff` of release 1.6 (commit 95cb53b), ended SIGNOFF FAIL on
 the setup aim alone (+10.8 ps against 25 ps), and its clock tree report failed one launch/capture
@@ -61,27 +70,28 @@ pair at FF (41.8 ps against 40 ps). Release 1.6 therefore changes the flow of re
 places (`release/1.6/flow.patch`): the slow session of the routed repair repairs setup with a
 50 ps margin, and the routed trim holds the pairs within 24 ps at SS.
 
-The figures below come from run `signoff21` for release 1.6 and from run `signoff17` for release
-1.5 (releases 1.3 and 1.2 are in `runs/release-1.3.rst` and `runs/release-1.2.rst`).
+The figures below come from run `signoff22` for release 1.7 (the ECO's database in
+`signoff22-rel17`) and from run `signoff21` for release 1.6 (releases 1.5, 1.3 and 1.2 are in
+`runs/release-1.5.rst`, `runs/release-1.3.rst` and `runs/release-1.2.rst`).
 
-| Target | Limit | Release 1.6, `signoff21` | Release 1.5, `signoff17` | Source |
+| Target | Limit | Release 1.7, `signoff22` | Release 1.6, `signoff21` | Source |
 |---|---|---|---|---|
-| Planned size (`logic_cells`) | about 50,000 | 65,449 at 2 carriers | 65,126 | synthesis |
-| Setup, both modes, SS/TT/FF, routed | no negative slack | func +48.4 ps at SS, +139.5 ps at TT, +186.3 ps at FF; shift +5.90 ns and more | func +25.7 ps at SS, +131.0 ps at TT, +179.9 ps at FF; shift +5.68 ns and more | sign-off |
-| Hold, both modes, SS/TT/FF, routed | no negative slack | worst +8.8 ps (FF), +17.7 ps at SS, +16.5 ps at TT | worst +10.8 ps (FF), +22.7 ps at SS, +18.2 ps at TT | sign-off |
-| Starting utilization | 53% | 53.25% | 53.11% | `scripts/utilization_outline.tcl` |
+| Planned size (`logic_cells`) | about 50,000 | 65,532 at 2 carriers (synthesis of the RTL of release 1.7, for the sign-off's equivalence; the layout keeps the cells of release 1.6) | 65,449 | synthesis |
+| Setup, both modes, SS/TT/FF, routed | no negative slack | func +48.4 ps at SS, +139.4 ps at TT, +186.3 ps at FF; shift +5.90 ns and more | func +48.4 ps at SS, +139.5 ps at TT, +186.3 ps at FF; shift +5.90 ns and more | sign-off |
+| Hold, both modes, SS/TT/FF, routed | no negative slack | worst +8.8 ps (FF), +17.7 ps at SS, +16.5 ps at TT | the same | sign-off |
+| Starting utilization | 53% | 53.25% (the stages of release 1.6) | 53.25% | `scripts/utilization_outline.tcl` |
 | Outline | 1.6:1, long sides west and east | die 154.224 × 246.780 µm (1.6001) | the same | floorplan |
 | Signal routing | M1 to M7 | M2 to M7, no router marker, no judged DRC deck marker | the same | sign-off |
-| Signal slew | 320 ps | 300.7 ps at SS, 263.6 ps at TT, 257.9 ps at FF, no pin over | 287.9 ps at SS, 262.4 ps at TT, 267.8 ps at FF | sign-off |
-| SLVT share | at most 28% of cells | 11.7% (9,808 of 83,942) | 11.2% (9,124 of 81,774) | `scripts/slvt_share.tcl` |
-| Skew within each clock | 80 ps | at SS 45.0 (clk_core), 32.0 (clk_div2), 57.1 (clk_div4), 31.5 (clk_fh), 24.3 ps (hclk); at FF at most 48.4 ps | at SS 41.3, 46.4, 48.5, 36.0, 24.9 ps; at FF at most 32.4 ps | `scripts/clock_tree_report.tcl` |
-| Insertion delay | 350 ps clk_core, 420 ps divided | 337.6, 328.2 and 355.0 ps at SS; 224.8, 219.3 and 240.5 ps at FF | 322.0, 332.0 and 336.0 ps at SS; 212.2, 220.9 and 222.2 ps at FF | `scripts/clock_tree_report.tcl` |
-| Launch/capture pairs in the core family | 40 ps | 23.9 ps at SS, 37.9 ps at FF | 31.4 ps at SS, 24.7 ps at FF | `scripts/clock_tree_report.tcl` |
-| Idle power against full load | at most 15% | 9.7% (1.544 against 15.887 mW) | 9.7% (1.437 against 14.747 mW) | `scripts/idle_power.sh` |
-| Clock pin slew | 60 ps at TT | 48.0 ps | 58.7 ps | sign-off |
-| Static IR drop | 3% per rail | 1.12% (7.83 mV, both rails) | 1.08% (7.55 mV, VSS) | sign-off |
+| Signal slew | 320 ps | 300.7 ps at SS, 263.6 ps at TT, 257.9 ps at FF, no pin over | the same | sign-off |
+| SLVT share | at most 28% of cells | 11.7% (9,808 of 83,942) | the same | `scripts/slvt_share.tcl` |
+| Skew within each clock | 80 ps | at SS 45.0 (clk_core), 32.0 (clk_div2), 57.1 (clk_div4), 31.5 (clk_fh), 24.3 ps (hclk); at FF at most 48.4 ps | the same | `scripts/clock_tree_report.tcl` |
+| Insertion delay | 350 ps clk_core, 420 ps divided | 337.6, 328.2 and 355.0 ps at SS; 224.8, 219.3 and 240.5 ps at FF | the same | `scripts/clock_tree_report.tcl` |
+| Launch/capture pairs in the core family | 40 ps | 23.9 ps at SS, 37.9 ps at FF | the same | `scripts/clock_tree_report.tcl` |
+| Idle power against full load | at most 15% | 9.6% (1.544 against 15.995 mW) | 9.7% (1.544 against 15.887 mW) | `scripts/idle_power.sh` |
+| Clock pin slew | 60 ps at TT | 48.0 ps | the same | sign-off |
+| Static IR drop | 3% per rail | 1.12% (7.83 mV, both rails) | the same | sign-off |
 | Coding time (`code_time_ns`) | at most 8,000 ns | 2,615.8 ns at 2 carriers, full load | 2,615.8 ns | bench, workload |
-| Symbol strobe to first RE | at most 16 clk_core cycles | 3 | 3 | bench, workload |
+| Symbol strobe to first RE | at most 16 clk_core cycles | 3 (a first RE held after `rst_core_n` without the strobes of symbols 3 to 13 is left out, see Known weaknesses) | 3 | bench, workload |
 
 ## Tools
 
@@ -91,27 +101,33 @@ Verilator 5, Icarus Verilog and Python 3.11. Nothing is fetched at build time.
 
 ## Use
 
-Release 1.6 is built from a patched copy of the frozen sources. `make rel16_src` writes the copy
-and `make rel16_tree` links a project tree onto it, and the flow and the project's checks of
-release 1.6 run from that tree (`make -C build/rel16/tree <target> RUN=<run>`), whose run folders
-are those of `build/flow`. The `rel15_*` targets build release 1.5 in the same way from
+Release 1.7 is a metal-only ECO on the routed database of release 1.6. Release 1.6 is built
+from a patched copy of the frozen sources: `make rel16_src` writes the copy and `make rel16_tree`
+links a project tree onto it, and the flow runs from that tree (`make -C build/rel16/tree
+<target> RUN=<run>`), whose run folders are those of `build/flow`. `make rel17_src` and `make
+rel17_tree` do the same for the RTL and bench of release 1.7, and the ECO and the project's checks
+of release 1.7 run from that tree. The `rel15_*` targets build release 1.5 in the same way from
 `build/rel15`. A target run from the project root works on the frozen RTL and constraints of
 release 1.2.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: the copy and tree of release 1.6, lint of its RTL, C10, the TIMER subframe reads, the six-carrier runs and the parser replay unit test in the tree, `signoff run --only lock,design,bench,coverage,mutants` with `signoff/crg_rel16.toml`, the flow through scan stitching from the tree into `build/flow/main`, `signoff run --early` on the stitched database, and the floorplan and scan chain check |
+| `make ci` | the test command that `.ci/run` calls: the copy and tree of release 1.7, lint of its RTL, C10, the TIMER subframe reads, the six-carrier runs and the parser replay unit test in the tree, `signoff run --only lock,design,bench,coverage,mutants` with `signoff/crg_rel17.toml`, the flow through scan stitching from the tree into `build/flow/main`, `signoff run --early` on the stitched database, and the floorplan and scan chain check. The ECO needs a routed database of release 1.6, so only `make signoff` lays it |
 | `make rel16_src`, `make rel16_tree` | the copy of release 1.6 in `build/rel16/src` (the frozen RTL, bench, model, constraints and flow with the patches of releases 1.3 to 1.6 in turn, and the cases written by the patched model), and the tree of links onto it in `build/rel16/tree` |
 | `make rel16_place`, `make rel16_route` | the flow of release 1.6 from the tree, to `7_detail_place.odb` or to `final.odb` and `final.gds` in `build/flow/<REL16_RUN>` (default `rel16`) |
 | `make rel16_views` | the hand-off views of `build/flow/<REL16_RUN>` written and read back in the tree (`make views views_check` there, with the run's `final.odb` and `final.gds` marked up to date) |
-| `make rel16_sweep` | seeds 1 to 40 of every seeded bench run on release 1.6 (`eco/1.4/sweep.sh` on the copy) |
-| `make rel16_carriers` | the six-carrier runs in the tree (`tests/six_carriers/run.sh`) |
-| `make signoff` | builds release 1.6 from a clean checkout into `build/flow/signoff` (`SIGNOFF_RUN=name` picks another folder), signs it off with `signoff/crg_rel16.toml` against `runs/signoff.csv` (`SIGNOFF_ARGS=--record` writes the run's figures there instead, for a layout not recorded yet), and runs every own script below in the tree beside the sign-off; fails at the end if any step failed. The sign-off peaks at about 17 GB |
+| `make rel17_src`, `make rel17_tree` | the copy of release 1.7 in `build/rel17/src` (that of release 1.6 with `eco/1.7/rtl.patch` and `eco/1.7/tests.patch`), and the tree of links onto it in `build/rel17/tree` |
+| `make rel17_synth`, `make rel17_eco` | the synthesis of the RTL of release 1.7 into `build/flow/<REL17_RUN>-rel17-synth`, and the ECO on the routed run `build/flow/<REL17_RUN>` of release 1.6 into `build/flow/<REL17_RUN>-rel17`: `eco/1.7/patch.tcl`, then `eco/1.4/route.py` and `eco/1.4/drc.tcl` in up to eight rounds, then `eco/final.tcl` and the GDS |
+| `make rel17_views` | the hand-off views of `build/flow/<REL17_RUN>-rel17`, as `rel16_views` does |
+| `make rel17_picture`, `make rel17_spares` | `runs/eco3.png`, the spares and patch wires of the ECO, and `runs/eco3-spares.rst`, the spares that it takes |
+| `make rel17_sweep` | seeds 1 to 40 of every seeded bench run on release 1.7 (`eco/1.4/sweep.sh` on the copy) |
+| `make rel17_carriers` | the six-carrier runs in the tree of release 1.7 (`tests/six_carriers/run.sh`) |
+| `make signoff` | builds release 1.6 from a clean checkout into `build/flow/signoff` (`SIGNOFF_RUN=name` picks another folder), synthesizes the RTL of release 1.7 and lays the ECO into `build/flow/signoff-rel17`, signs that off with `signoff/crg_rel17.toml` against `runs/signoff.csv` (`SIGNOFF_ARGS=--record` writes the run's figures there instead, for a layout not recorded yet), and runs every own script below in the tree of release 1.7 beside the sign-off; fails at the end if any step failed. The sign-off peaks at about 17 GB |
 | `make vectors` | runs the model's self-test and regenerates `tests/cases/` (frozen model) |
 | `make place`, `make route` | the flow, to `7_detail_place.odb` or to `final.odb` and `final.gds` (`RUN=name` picks the folder) |
 | `make picture` | draws `runs/placement.png` from the placed database |
 | `make floorplan_picture` | draws `runs/floorplan.png` (SRAMs, standard cells by unit, upper clock tree levels, pins) from `FLOORPLAN_ODB` (default: the routed database) |
-| `make c10` | design review case C10: in every bench run of the sign-off, no clk_div2 or clk_div4 transfer into a clk_core gated register arrives while the clk_core gate is closed (`tests/c10/run.sh --broken` shows it failing); its list of crossing registers is that of releases 1.5 and 1.6, so run it in the tree |
+| `make c10` | design review case C10: in every bench run of the sign-off, no clk_div2 or clk_div4 transfer into a clk_core gated register arrives while the clk_core gate is closed (`tests/c10/run.sh --broken` shows it failing); its list of crossing registers is that of releases 1.5 to 1.7, so run it in the tree |
 | `make lint` | Verilator lint of the RTL with every warning on |
 | `make scan_shift` | scan shift simulation through every chain of the netlist of `SCAN_ODB` (default: the stitched database) |
 | `make eco` | the flow's repair on the routed block, up to `10_2_eco.odb` |
@@ -123,21 +139,23 @@ release 1.2.
 | `make pictures` | `runs/layout.png` and `runs/congestion.png` from the routed database |
 | `tests/four_state/run.sh` | four-state Icarus simulation: no control output unknown after reset |
 | `tests/subframe/run.sh` | TIMER reads across subframe changes with mixed synchronizer samples (Icarus) |
-| `tests/unit/parser_replay/run.sh` | the parser's replays at two and six carriers: a DCI header dropped before or during a replay, a header at word 128, two replays and `rst_fh_n` in a replay (from the tree of release 1.6) |
+| `tests/unit/parser_replay/run.sh` | the parser's replays at two and six carriers: a DCI header dropped before or during a replay, a header at word 128, two replays and `rst_fh_n` in a replay (from the tree of release 1.6 or 1.7) |
 | `tests/six_carriers/run.sh` | the bench at six carriers: workload, hand-over, descriptor errors and configuration resets (from the tree) |
 | `tests/unit/*/run.sh` | unit benches of each unit |
 
 The ECOs of releases 1.3 and 1.4 (`eco/`, `eco/1.4/`) are not part of this build. Their scripts
 run at commit 4c35d90, where `make signoff` rebuilds release 1.2, applies both ECOs and signs
 off all three, and `make eco_layout`, `make eco2_layout` and the other `eco` targets exist.
-Releases 1.5 and 1.6 take only their patches.
+Releases 1.5 and 1.6 take only their patches. The ECO of release 1.7 (`eco/1.7/`) is part of this
+build, and it takes the router and its check from release 1.4 (`eco/1.4/route.py`,
+`eco/1.4/drc.tcl`) and the last stage from release 1.3 (`eco/final.tcl`).
 
 `build/` holds every result and is not committed.
 
-CI (`.ci/run`, which calls `make ci`) checks release 1.6. `make ci THREADS=3` with an empty HOME
-passed in 986 s on a clean clone of commit 95cb53b, beside the release run `signoff19`, and in
-1,071 s on a clean clone of commit f0e33b3, beside the release run `signoff21`, within the
-20-minute aim. For release 1.5, `.ci/run` with an empty HOME passed in 833 s on a clean clone of
+CI (`.ci/run`, which calls `make ci`) checks release 1.7. `make ci THREADS=3` with an empty HOME
+passed in 1,001 s on a clean clone of commit 67d59b2, beside the release run `signoff22`, within
+the 20-minute aim. For release 1.6 it passed in 986 s (commit 95cb53b) and 1,071 s (commit
+f0e33b3), and for release 1.5, `.ci/run` with an empty HOME passed in 833 s on a clean clone of
 commit 9c5096d.
 
 ## Targets checked by the project
@@ -157,13 +175,14 @@ when it cannot run.
 | `scripts/slvt_share.tcl` | SLVT at most 28% of cells | `final.odb` |
 | `scripts/utilization_outline.tcl` | starting utilization 53%, 1.6:1 outline | `2_floorplan.odb`, `3_scan.odb` |
 | `scripts/idle_power.sh` | idle standard-cell power at most 15% of full load | `final.odb` and the workload run |
-| `eco/1.4/sweep.sh` on the copy (`make rel16_sweep`) | every seeded bench run of release 1.6 passes with seeds 1 to 40 | release 1.6's RTL and bench, in Verilator |
-| `tests/six_carriers/run.sh` (`make rel16_carriers`) | the workload, the hand-over, the descriptor errors and the configuration resets pass at six carriers | release 1.6's RTL and bench with `NUM_CARRIERS` 6, in Verilator |
+| `eco/1.4/sweep.sh` on the copy (`make rel17_sweep`) | every seeded bench run of release 1.7 passes with seeds 1 to 40 | release 1.7's RTL and bench, in Verilator |
+| `tests/six_carriers/run.sh` (`make rel17_carriers`) | the workload, the hand-over, the descriptor errors and the configuration resets pass at six carriers | release 1.7's RTL and bench with `NUM_CARRIERS` 6, in Verilator |
 
-In `make signoff` every script above runs in the tree of release 1.6, on its routed database and
-on its patched RTL, bench and cases, and so does the parser replay unit test.
-`tests/six_carriers/run.sh` fails on the RTL of release 1.5 (its hand-over case) and of release
-1.4, and the sign-off's fault `store_wait_missed` makes it fail on release 1.6.
+In `make signoff` every script above runs in the tree of release 1.7, on the ECO's routed database
+and on the patched RTL, bench and cases, and so does the parser replay unit test. The floorplan
+checks read the stitched and floorplan databases of the release 1.6 run under the ECO, which the
+ECO folder links. `tests/six_carriers/run.sh` fails on the RTL of release 1.5 (its hand-over case)
+and of release 1.4, and the sign-off's fault `store_wait_missed` makes it fail on release 1.7.
 
 The SLVT share counts every standard cell that has a function, and leaves out taps, fill and
 decap. Every script counts the spare cells as it counts other cells, and prints their number. Idle power is measured on the netlist of the database: the cells are modelled from their
@@ -174,16 +193,17 @@ are not counted.
 
 ## Known weaknesses
 
-- Release 1.6 is laid out again, so none of its cells or wires are those of release 1.5. Its RTL
-  is the frozen RTL in `rtl/` with the patches of releases 1.3 to 1.6, its constraints are the
-  frozen ones with `release/1.5/constraints.patch`, and its flow is the frozen `flow/` with
-  `release/1.5/flow.patch` and `release/1.6/flow.patch`. The frozen RTL in `rtl/` still has every
-  fault that those patches mend, and a flow run from the project root still picks the port
+- Release 1.7 is the layout of release 1.6 with a metal-only ECO, and release 1.6 was laid out
+  again, so none of its cells or wires are those of release 1.5. The RTL of release 1.7 is the
+  frozen RTL in `rtl/` with the patches of releases 1.3 to 1.6 and `eco/1.7/rtl.patch`, its
+  constraints are the frozen ones with `release/1.5/constraints.patch`, and its flow is the frozen
+  `flow/` with `release/1.5/flow.patch` and `release/1.6/flow.patch`, followed by the ECO scripts.
+  The frozen RTL in `rtl/` still has every fault that those patches mend, and a flow run from the project root still picks the port
   budgets' registers before any parasitics are set, repairs setup on the routed block with a
   30 ps margin and trims the launch/capture pairs to 34 ps.
 - At six carriers a subframe that is not output queues 18 discard jobs, and each job whose section
   never comes waits up to one strobe of its own, so jobs still queued at the next subframe drop its
-  sections (design review W1). It is not mended in release 1.6. The six-carrier runs leave the
+  sections (design review W1). It is not mended in release 1.7. The six-carrier runs leave the
   workload's coding-time trials out for this reason.
 - While the parser replays a set after a boundary that changed enable, Ng or duration, it takes
   no word for up to 0.68 µs, and `desc_tready` falls once the descriptor FIFO is full. Words after
@@ -192,14 +212,24 @@ are not counted.
   word that was pushed within about three clk_core cycles of the reset while the parser was idle
   is not.
 - The read side holds a section that matches the next subframe's first carrier-symbol before the
-  strobe of symbol 13 only while it expects that strobe, which it learns from the strobes of the
-  subframe before. After `rst_core_n`, until the first strobe of symbol 3, a late section with
-  that tag is still taken for it. A timer that stops sending the strobes of symbols 3 to 13 delays
-  the first RE of the second subframe without them to 22 to 25 cycles after its strobe, once
-  (design review G3). Without those strobes, which the interface description requires, a late
-  section is still taken by the next subframe. The marks of the strobe of symbol 13 can count a
-  section whose first beat is taken less than about two clk_core cycles before the edge that
-  samples the strobe as one of the next subframe.
+  strobe of symbol 13 while it expects that strobe. It does so from `rst_core_n` on and learns from
+  the strobes of each subframe whether the timer sends it. A timer that leaves out the strobes of
+  symbols 3 to 13, which the interface description requires, has the first subframe output after
+  `rst_core_n` held until its first strobe, and the second subframe without them when it stops
+  sending them. That first RE leaves 22 to 25 cycles after its strobe, over the 16-cycle bound
+  (design review G3, H1), and without those strobes a late section is still taken by the next
+  subframe. Most cases of the bench send no strobes of symbols 3 to 13, so the bench allows such a
+  held first RE 25 cycles, leaves it out of `symbol_latency_cycles` and prints how many it saw
+  (1 to 7 in each of 10 of the 12 runs of `signoff22`, at most 25 cycles). It does not check the
+  lower end of 22 cycles. The marks of the strobe of symbol 13 can count a section whose first beat is taken less than about two clk_core cycles
+  before the edge that samples the strobe as one of the next subframe.
+- The late section after `rst_core_n` (H1) is carried by the `reset_sweep` case at two carriers
+  only, with three fixed lengths (400, 159 and 1 beats) whose starts move by 0 to 31 cycles with
+  the seed. The six-carrier runs have no `rst_core_n` in traffic. A reset after the strobe of
+  symbol 13 and before the next `tmr_subframe` was reasoned about but not simulated, because the
+  bench cannot place one there. The reset value of `closing_expected` alone cannot be seen at the
+  ports, because the first `tmr_subframe` after the reset loads it before a subframe that is
+  output queues a job, so a mutant of it would survive.
 - The REG map of a carrier is rebuilt in place behind the last reads of the previous subframe
   (design review G6). Its correctness rests on reasoning and on simulation: the builder's wait is
   caught by the `stalls` run when taken out, but the guard that holds a new job until row 0 is
@@ -210,7 +240,7 @@ are not counted.
   including one presented while `hresetn` is low. They have no effect unless `taken` is set.
   `taken` is an unsynchronized endpoint of the raw `hresetn`, with about 1.8 ns to resolve, and the
   1 ns window on the raw path is held by `set_max_delay` and `set_min_delay` in the constraints.
-- The bench takes twelve runs at most, so the scenarios of releases 1.5 and 1.6 share the cases
+- The bench takes twelve runs at most, so the scenarios of releases 1.5 to 1.7 share the cases
   of existing runs, and an early failure in a run can hide a later one. Each scenario of release
   1.5 was also played alone on the RTL of release 1.4, where each failed. On the RTL of release 1.5
   the runs of release 1.6 fail at the subframes of each new scenario, and the scenarios of the
@@ -241,8 +271,8 @@ are not counted.
   sample in 200 of 640 subframe changes and reads TIMER 4,160 times back to back: no read returns
   a mixed number, and the new number is taken at most six hclk edges after the change
   (`--broken` removes the agreement of two samples and fails).
-- Two mutants survive the bench of release 1.6 (sign-off of run `signoff21`: 93.3% of all drawn
-  mutants and 100% of the control mutants caught, as in `signoff17` for release 1.5), the first
+- Two mutants survive the bench of release 1.7 (sign-off of run `signoff22`: 93.3% of all drawn
+  mutants and 100% of the control mutants caught, as in `signoff21` for release 1.6), the first
   and last of the three below, which survived the bench of release 1.2 too. Runs on release 1.2
   showed that none of the three can be told from the design at the ports; on the RTL of releases
   1.5 and 1.6 that was not run again. Two control
